@@ -1,0 +1,188 @@
+Carballo-FDU interface
+======================
+
+This is what a user of the unit sees at its ports and registers. The function
+behind it and the register map are in ``plan.rst``. Every port of ``fdu_top``
+except the register port is synchronous to ``clk``, and every output comes
+from a register.
+
+Top ports
+---------
+
+=====================  ====  =====  ==========  ================================================
+Port                   Dir   Width  Clock       Meaning
+=====================  ====  =====  ==========  ================================================
+``clk``                in    1                  core clock, 1.0 ns
+``rst_n``              in    1                  core reset, active low, asynchronous assertion
+``cfg_clk``            in    1                  register port clock, 4.0 ns
+``cfg_rst_n``          in    1                  register port reset, active low
+``ring_in_valid``      in    1      clk         flit present
+``ring_in_first``      in    1      clk         first flit of a block
+``ring_in_last``       in    1      clk         last flit of a block
+``ring_in_group``      in    8      clk         group that the block is for
+``ring_in_data``       in    128    clk         two records
+``ring_out_*``         out          clk         the same five fields, four cycles later
+``dens_valid``         in    1      clk         density word offered
+``dens_ready``         out   1      clk         density word taken when both are high
+``dens_addr``          in    8      clk         word address, 0 to 149
+``dens_data``          in    64     clk         two FP32 elements
+``drain_valid``        out   1      clk         sum offered
+``drain_ready``        in    1      clk         sum taken when both are high
+``drain_last``         out   1      clk         marks the 300th sum
+``drain_data``         out   64     clk         sum, 56 bits sign-extended, LSB 2^-36
+``cfg_req``            in    1      cfg_clk     request level
+``cfg_we``             in    1      cfg_clk     write
+``cfg_addr``           in    8      cfg_clk     register address
+``cfg_wdata``          in    32     cfg_clk     write data
+``cfg_ack``            out   1      cfg_clk     acknowledge level
+``cfg_rdata``          out   32     cfg_clk     read data, valid while ``cfg_ack`` is high
+``scan_en``            in    1      both        scan shift enable
+``scan_in``            in    28     both        chain inputs
+``scan_out``           out   28     both        chain outputs, low in the RTL
+=====================  ====  =====  ==========  ================================================
+
+Ring
+~~~~
+
+The ring has no back-pressure. Every flit presented at ``ring_in`` appears
+unchanged at ``ring_out`` exactly four cycles later, whatever the unit is
+doing, also while ``rst_n`` is low. ``ring_out_valid``, ``ring_out_first``,
+``ring_out_last`` and ``ring_out_group`` follow their inputs in every cycle.
+``ring_out_data`` is defined only while ``ring_out_valid`` is high. After
+power-up the ring outputs are unknown for the first four ``clk`` cycles.
+
+A block is a run of flits of one group, from one with ``first`` set to one
+with ``last`` set (both on a one-flit block). Flits of other groups may come
+between them. The unit copies flits whose group equals the running task's
+group. The copy logic is reset by ``rst_n``, and after a reset it takes the
+next flit with ``first`` set as a new block.
+
+Density port
+~~~~~~~~~~~~
+
+A word is taken at a rising edge of ``clk`` where ``dens_valid`` and
+``dens_ready`` are both high. ``dens_ready`` is low while ``rst_n`` is low or
+its release is still in the reset pipeline, and from the cycle after an
+accepted start until the drain has finished. It is high otherwise. The host
+holds ``dens_addr`` and ``dens_data`` while ``dens_valid`` is high and
+``dens_ready`` low. A word with an address of 150 or more is taken, not
+written, not counted, and flags ``dens_range``. A later word to an address
+replaces the earlier one, and both are counted.
+
+Drain port
+~~~~~~~~~~
+
+After a task, the unit offers the 300 sums in triangle order, F(0,0) first.
+A sum is taken at a rising edge where ``drain_valid`` and ``drain_ready`` are
+both high. Once ``drain_valid`` is high, ``drain_data`` and ``drain_last``
+stay unchanged until the sum is taken. ``drain_ready`` may be low for any
+number of cycles. ``drain_last`` is high with the 300th sum only. A core reset
+abandons the drain, and ``drain_valid`` falls.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a four-phase level handshake on ``cfg_clk``:
+
+#. The host sets ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raises
+   ``cfg_req``, and holds them until it sees ``cfg_ack`` high.
+#. The unit performs the access in the ``clk`` domain and raises ``cfg_ack``.
+   For a read, ``cfg_rdata`` holds the register's value while ``cfg_ack`` is
+   high. For a write it is 0.
+#. The host lowers ``cfg_req``.
+#. The unit lowers ``cfg_ack``. The host raises the next request only after
+   seeing ``cfg_ack`` low.
+
+An access takes about four ``cfg_clk`` cycles each way through the crossing.
+The unit acts once for each rise of ``cfg_req`` that comes after both resets
+have ended. A request that is already high when either reset ends, or that
+was on its way across the crossing, is acknowledged without action, returns
+0 and sets the ``replay`` flag. The host that sees ``replay`` repeats the
+access if it still needs it. ``cfg_ack`` is low while ``cfg_rst_n`` is low.
+
+Scan
+~~~~
+
+``scan_en`` high selects the scan path of every scan flop and opens every
+clock gate. In the shift mode all clocks run at 5.0 ns. ``scan_en`` is 0 in
+functional operation.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one register, buffer or port, the outcome is
+fixed as below.
+
+=================================================  ==================================================================
+Meeting                                            Outcome
+=================================================  ==================================================================
+ring copy and issue                                a buffer is never written and read at once: one fills while the
+                                                   other issues; blocks issue in the order their last flits arrive
+two counted blocks while both buffers are busy     the later one is dropped
+density word and start in the same cycle           the word is written and counted first, then start checks the count
+density word during a task                         not taken (``dens_ready`` low) until the drain ends
+start and drain                                    start is ignored and flags ``start_busy`` until the drain ends
+start and a block's first flit in the same cycle   the block belongs to the new task if its first flit reaches the
+                                                   copy logic after the start takes effect; the order is free for
+                                                   the host, which starts the task before the blocks are sent
+``GROUP`` or ``BLOCKS`` written during a task      stored, takes effect at the next start
+register read during a task                        returns the value at the ``clk`` edge where the access is made;
+                                                   counters and flags may move between two reads
+``rst_n`` during a ring block                      the ring forwards every flit; the unit's copy of the block is lost
+``rst_n`` during a density transfer                ``dens_ready`` falls; the host repeats the word after reset
+``rst_n`` during the drain                         the drain is abandoned, sums are cleared
+``rst_n`` during a register access                 acknowledged without action after the reset, ``replay`` set
+``cfg_rst_n`` during a register access             the port forgets the access; a request still high afterwards is
+                                                   acknowledged without action, ``replay`` set; a write that had
+                                                   already reached the ``clk`` side stays done
+both resets at once                                as each alone; the unit is idle with every register 0
+=================================================  ==================================================================
+
+Resets
+------
+
+``rst_n`` must stay low for at least 8 ``clk`` cycles and ``cfg_rst_n`` for at
+least 4 ``cfg_clk`` cycles, with the clocks running. After ``rst_n`` rises,
+``dens_ready`` rises and the drain and copy logic start working within 6
+``clk`` cycles. After ``cfg_rst_n`` rises, the port acts on a new request
+within 4 ``cfg_clk`` cycles. A transfer offered in the first cycle after a
+reset ends waits until the port is ready, and then completes normally.
+
+Tile ports
+----------
+
+``fdu_tile`` is hardened once and placed twelve times. Every tile input comes
+from a column register in the top, and every output from a register.
+
+=================  ====  ==========  ========================================================
+Port               Dir   Width       Meaning
+=================  ====  ==========  ========================================================
+``clk``            in    1           core clock
+``rst_n``          in    1           synchronous reset from the top's reset pipeline
+``tile_id``        in    4           tile number, tied at the top
+``upd_valid``      in    LANES       update present on the lane
+``upd_value``      in    32          FP32 integral value, shared by the lanes
+``upd_factor``     in    32 LANES    FP32 density factor of each lane
+``upd_owner``      in    4 LANES     owning tile of each lane's update
+``upd_entry``      in    5 LANES     target entry of each lane's update
+``upd_scale``      in    4 LANES     sign (bit 3) and exponent (bits 2:0, two's complement)
+``upd_clear``      in    1           clear the accumulators and flags
+``acc_rd_en``      in    1           read an accumulator
+``acc_rd_entry``   in    5           entry to read
+``acc_rd_data``    out   56          sum of the entry, one cycle after the read
+``flag_nan``       out   1           sticky NaN flag
+``flag_ovf``       out   1           sticky overflow flag
+``scan_en``        in    1           scan shift enable
+``scan_in``        in    4           chain inputs
+``scan_out``       out   4           chain outputs, low in the RTL
+=================  ====  ==========  ========================================================
+
+Lane n of a tile takes an update when ``upd_valid[n]`` is high and
+``upd_owner[n]`` equals ``tile_id``. Counting the first rising edge of
+``clk`` that samples the update as edge 1, the accumulator takes the new sum
+at edge 7, and a flag that the update sets is high after edge 8 at the
+latest. ``upd_clear`` sampled at edge 1 clears the 25 accumulators and both
+flags at edge 2. It must not come within eight cycles of a valid update.
+``acc_rd_data`` is the entry's sum from the edge after ``acc_rd_en`` is
+sampled, and holds its value while ``acc_rd_en`` is low. ``acc_rd_en`` must
+not be high while updates are in flight.

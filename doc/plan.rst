@@ -1,0 +1,365 @@
+Carballo-FDU specification
+==========================
+
+Carballo-FDU is one Fock digestion unit of the quantum-chemistry accelerator.
+It sits on the integral ring, forwards every flit from west to east, and copies
+the integral blocks tagged for its own 24-function group. Each record of such a
+block becomes six updates of the lower triangle of the Fock matrix F, weighted
+by elements of a density matrix D that the host loads before each task. Twelve
+identical tiles hold the 300 lower-triangle sums in 56-bit fixed point, and a
+control top feeds them, drains the sums at the end of the task and holds the
+register port. The kit is ASAP7 and the core clock is 1.0 GHz at the SS corner.
+
+What is seen at the ports and registers is given in ``interface.rst``. This
+document gives the function, the sequence of a task, the pipeline, the
+floorplan and the clocking, and derives the main sizes.
+
+Function
+--------
+
+Records
+~~~~~~~
+
+A ring flit carries 128 bits of payload, which hold two 64-bit records. Record
+0 is in bits 63:0 and record 1 in bits 127:64.
+
+===========  =======  ====================================================
+Bits         Field    Meaning
+===========  =======  ====================================================
+31:0         ``v``    integral value, IEEE 754 single precision
+36:32        ``i``    basis index, valid 0 to 23
+41:37        ``j``    basis index, valid 0 to 23
+46:42        ``k``    basis index, valid 0 to 23
+51:47        ``l``    basis index, valid 0 to 23
+54:52        code     degeneracy code
+63:55        --       ignored
+===========  =======  ====================================================
+
+A record stands for one unique integral (ij|kl). The code gives the number
+of distinct index permutations of that integral as 2^code, so codes 0 to 3
+stand for 1, 2, 4 and 8 permutations. Code 7 marks an empty record, which
+pads a block and is skipped without a flag. Codes 4 to 6 are unknown.
+
+The unit does not check that the code matches the indices, and the indices
+need not be in canonical order. The host sends each unique integral once.
+
+Updates
+~~~~~~~
+
+The target is the closed-shell two-electron part of the Fock matrix,
+F(a,b) = sum over c,d of D(c,d) x (2 (ab|cd) - (ac|bd)), with D symmetric.
+Summing that expression over the distinct permutations of one unique
+integral, and folding F(a,b) and F(b,a) into one lower-triangle element, gives
+six updates per record:
+
+=========  ========  ==============  ========  ==================
+Update     Target    Density factor  Sign      Exponent
+=========  ========  ==============  ========  ==================
+Coulomb 1  F(i,j)    D(k,l)          \+        code - 1
+Coulomb 2  F(k,l)    D(i,j)          \+        code - 1
+Exchange 1 F(i,k)    D(j,l)          \-        code - 3
+Exchange 2 F(i,l)    D(j,k)          \-        code - 3
+Exchange 3 F(j,k)    D(i,l)          \-        code - 3
+Exchange 4 F(j,l)    D(i,k)          \-        code - 3
+=========  ========  ==============  ========  ==================
+
+Every index pair is ordered so that the row is not below the column. An
+update whose target row equals its column adds one to its exponent, because
+the folded element F(a,b) + F(b,a) counts an off-diagonal contribution twice
+and a diagonal one once. Without that correction a diagonal element gets half
+its weight. For example, the single integral (10|00) = 1 with code 2 and
+D(0,0) = D(1,0) = 1 gives F(1,0) = 2 - 0.5 - 0.5 = 1 and
+F(0,0) = 4 - 1 - 1 = 2, which is the full-matrix result. The exponent runs
+from -3 to +3.
+
+Each update is an exact product v x D(r,c) x 2^exponent with its sign, turned
+into a 56-bit two's complement addend with its least significant bit at
+2^-36:
+
+#. An input with a zero exponent field (zero or denormal) is taken as zero.
+#. A NaN input, or an infinity times zero, sets the NaN flag and adds nothing.
+#. An infinity times a non-zero number saturates the addend and sets the
+   overflow flag.
+#. Otherwise the 48-bit product of the two significands P is scaled to
+   P x 2^s with s = ev + ed + exponent - 264 (ev and ed are the biased
+   exponent fields). For s below zero the magnitude is rounded to nearest
+   with ties to even. A magnitude beyond the 56-bit range saturates to
+   2^55 - 1 (positive) or -2^55 (negative) and sets the overflow flag.
+
+Updates that reach one tile in one cycle and target the same element are
+summed exactly at 58 bits. That sum is added to the element's 56-bit
+accumulator, and the result saturates to the 56-bit range and sets the
+overflow flag. Three addends of one sign therefore never wrap. The reference
+model in ``model/`` uses the same grouping and order, which the issue order
+below makes exact.
+
+Issue order
+~~~~~~~~~~~
+
+The updates of a record go out over the tiles' lanes, three a cycle with
+``LANES`` = 3 and two a cycle with ``LANES`` = 2:
+
+=======  ==========================================  =================
+LANES    Cycle 0                                     Cycle 1, 2
+=======  ==========================================  =================
+3        Coulomb 1, Coulomb 2, Exchange 1            Exchange 2, 3, 4
+2        Coulomb 1, Coulomb 2                        Exchange 1, 2, then 3, 4
+=======  ==========================================  =================
+
+Lane n carries the n-th update of its cycle. A block is issued flit by flit,
+record 0 before record 1, so a block of n flits takes 4n cycles at three
+lanes and 6n at two. Empty and discarded records keep their issue cycles with
+their lanes invalid.
+
+Ownership
+~~~~~~~~~
+
+Element F(r,c) with r >= c has the triangle index r(r+1)/2 + c. Tile t owns
+rows t and 23 - t, which are 25 elements. Entries 0 to t hold row t and
+entries t + 1 to 24 hold row 23 - t:
+
+=============  ===========  =================
+Row            Tile         Entry
+=============  ===========  =================
+r <= 11        r            c
+r >= 12        23 - r       24 - r + c
+=============  ===========  =================
+
+The top computes the owner and entry of each update. A tile compares the owner
+field with its ``tile_id`` pins and ignores updates of other tiles.
+
+Density
+~~~~~~~
+
+D is loaded as 150 words of two elements, element 2w in bits 31:0 of word w
+and element 2w + 1 in bits 63:32, in triangle order. Each word is written to
+all three density copies at once, so the three lanes read three factors in
+one cycle from their own copies.
+
+Task sequence
+-------------
+
+A task is one group's share of one Fock build. The host:
+
+#. writes the group number (``GROUP``) and the number of blocks (``BLOCKS``);
+#. loads the 150 density words over the density port;
+#. writes ``CTRL.start``;
+#. lets the integral engines send the task's blocks on the ring;
+#. takes the 300 sums from the drain port, the last one with ``drain_last``;
+#. reads ``FLAGS`` and ``STATUS``.
+
+Start is accepted only while the unit is idle and at least 150 density words
+with addresses 0 to 149 have been accepted since the previous accepted start
+or core reset. An accepted start copies ``GROUP`` and ``BLOCKS`` into the task,
+clears the accumulators, the flags, the block and record counters, the density
+word count and ``STATUS.done``, and makes the task run. ``GROUP`` and
+``BLOCKS`` may be written at any time, and take effect at the next start.
+
+While the task runs, every block for the group is counted at its first flit
+until the count reaches ``BLOCKS``. A counted block is copied into a free block
+buffer, and issue from that buffer starts once its last flit is written. A
+counted block that finds both buffers busy is dropped: it stays counted, the
+drop counter and flag are set, and the rest of the block is ignored. A drop
+never hangs the task.
+
+The task ends when the count has reached ``BLOCKS``, no counted block is still
+being copied, every copied block has been issued and the pipeline has emptied.
+The unit then drains the 300 sums in triangle order, and sets ``STATUS.done``
+and goes idle when the last one has been taken. A task with ``BLOCKS`` = 0
+drains 300 zeros.
+
+The integral engines must send at most two unissued blocks to one unit. At
+three lanes a full block of 256 flits takes 1,024 issue cycles, so one full
+block per 1,024 cycles never drops.
+
+Error cases
+~~~~~~~~~~~
+
+==================================================  ==============================================  ==============
+Case                                                Outcome                                         Flag
+==================================================  ==============================================  ==============
+block for the group while no task runs              ignored                                         ``stray``
+block for the group beyond the count                ignored, not counted                            ``stray``
+flit for the group outside a block (no first)       ignored                                         ``stray``
+counted block, both buffers busy                    dropped, counted, ``BLOCKS_DROPPED`` + 1        ``drop``
+block of more than 256 flits                        discarded at flit 257, rest ignored             ``long``
+first flit while a block is open (last missing)     open block discarded, new block starts          ``long``
+record index of 24 or more                          record discarded whole                          ``record``
+record code 4, 5 or 6                               record discarded whole                          ``record``
+NaN input, or infinity times zero                   update adds nothing                             ``nan``
+addend or accumulator beyond 56 bits                saturates                                       ``overflow``
+start while a task runs or drains                   ignored                                         ``start_busy``
+start with fewer than 150 density words             refused, unit stays idle                        ``start_density``
+density word address 150 or more                    accepted, not written, not counted              ``dens_range``
+register request high when a reset ends             acknowledged without action                     ``replay``
+==================================================  ==============================================  ==============
+
+A discarded block stays counted, so the task still ends. Flags are sticky
+until the next accepted start or core reset.
+
+Register map
+~~~~~~~~~~~~
+
+The registers live in the ``clk`` domain, and the register port reaches them
+through a request/acknowledge crossing. Addresses are word addresses. A read
+of an unmapped address returns 0, and a write to it or to a read-only register
+is ignored.
+
+=======  ====================  ======  =============================================
+Address  Name                  Access  Content
+=======  ====================  ======  =============================================
+0x00     ``CTRL``              W       bit 0: start (reads 0)
+0x01     ``GROUP``             RW      bits 7:0: the unit's group number
+0x02     ``BLOCKS``            RW      bits 15:0: blocks in the task
+0x03     ``STATUS``            R       bit 0 running, bit 1 draining, bit 2 done
+0x04     ``FLAGS``             R       sticky flags, below
+0x05     ``DENS_COUNT``        R       bits 7:0: density words since start, stops at 255
+0x06     ``BLOCKS_SEEN``       R       bits 15:0: blocks counted in the task
+0x07     ``BLOCKS_DROPPED``    R       bits 15:0: blocks dropped in the task
+0x08     ``RECORDS``           R       records issued in the task (neither empty nor discarded)
+=======  ====================  ======  =============================================
+
+``FLAGS`` bits: 0 ``nan``, 1 ``overflow``, 2 ``drop``, 3 ``stray``, 4 ``long``,
+5 ``record``, 6 ``start_busy``, 7 ``start_density``, 8 ``dens_range``,
+9 ``replay``. After a core reset every register reads 0.
+
+Pipeline
+--------
+
+The read-to-accumulate latency is counted for each update from the clock edge
+at which a block buffer takes the read address that carries it to the edge at
+which the accumulator takes the new sum. The bound is 13 cycles, and the
+design uses 9. The issuing buffer is read in every issue cycle, and the record
+and slot number travel with the data from that read, so every update of every
+record has the same latency.
+
+====  =====  ====================================  ===========================================================
+Edge  Level  Register at the end of the stage      Work in the stage
+====  =====  ====================================  ===========================================================
+0     top    block buffer read address             issue sequencer
+1     top    density addresses, target register    buffer access, record select, index checks, pair order,
+                                                   triangle index, owner and entry
+2     top    six column registers                  density access, element select, drive across half the band
+3     tile   lane stage 1                          owner compare, operand classes, exponent sum, Booth recoding
+4     tile   lane stage 2                          partial product tree to carry-save
+5     tile   lane stage 3                          48-bit add, shift amount
+6     tile   lane stage 4                          alignment shift and sticky
+7     tile   lane stage 5                          nearest-even increment, sign, addend saturation
+8     tile   merge                                 same-cycle updates to one entry summed at 58 bits, entry decode
+9     tile   accumulator                           entry select, 58-bit add, saturation to 56 bits, write
+====  =====  ====================================  ===========================================================
+
+The accumulate is a one-cycle loop, so updates to one element in consecutive
+cycles need no hazard logic. The merge stage compares the lanes' entries: the
+lowest lane of each set of equal entries carries the sum, and the others go
+invalid. The stage boundaries were set from the first synthesis and are moved
+in the RTL, never by retiming.
+
+The ring path is four registers: the input register at the west edge, two
+registers spread across the band and the output register at the east edge.
+Blocks are copied from the second register.
+
+Clock gating
+~~~~~~~~~~~~
+
+Only payload registers are gated, through clock-gate wrapper instances with
+their test enable on ``scan_en``. Each lane stage's data is gated by its valid
+and each accumulator entry by its write enable, which includes the clear and
+the reset. Valid bits, the clear and the sticky flags are loaded every cycle,
+so a closed gate never holds a stale valid. Payload registers that count only
+under their valid have no reset.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. The north row holds tiles 0 to 5 in orientation
+R0 and the south row holds tiles 6 to 11 mirrored (MX), so every tile's pin
+edge faces the band between the rows. Column n holds tiles n and n + 6, which
+share one column register. Channels between tiles are 10 um wide.
+
+The band holds the control logic. The issue logic and the three density
+copies stand at the band centre, with the block buffers on either side of
+them so that their power is not drawn from one spot. Each SRAM has its pins
+on its left edge on M4 and is placed with that edge facing its logic. The
+broadcast spreads about 250 um each way from the centre to the six column
+registers, each of which feeds the tile above and the tile below. The ring
+enters at the west, crosses the band in four registers and leaves at the east,
+beside the drain, whose short register chain ends in a small FIFO. The
+register port and its crossing sit at the south side of the band near the
+centre.
+
+=====================  ==========================================
+Interface              Edge
+=====================  ==========================================
+ring in                west
+ring out, drain        east
+density load           north, near the centre
+register port          south, near the centre
+clocks, resets, scan   south, near the centre
+=====================  ==========================================
+
+Tiles route on M1 to M5. The top routes signals up to M7, over the tiles on
+M6 and M7, and uses M8 and M9 for power. Tile supply pins are M5 straps,
+which the top's M6 straps join. The SRAM supply pins are M4 straps, so each
+SRAM gets M5 straps in a macro grid.
+
+Sizes
+~~~~~
+
+The tile was estimated at 28,000 cells, about 3,100 um2 at synthesis. Scan
+flops, the clock tree, repair and taps bring it to about 3,900 um2 placed, so
+the tile core is about 6,450 um2 at 60% utilization, about 80 x 80 um. Six
+tiles and five 10 um channels make a row about 530 um long, and the band is
+about 105 um tall, set by the 84 um block buffers standing upright. The die is
+therefore about 530 x 265 um. These sizes are set again from the first
+placement.
+
+Clocks, resets, scan and power
+------------------------------
+
+``clk`` (1.0 ns) runs the whole datapath. ``cfg_clk`` (4.0 ns) runs only the
+port side of the register crossing and is asynchronous to ``clk``. ``clk``
+enters at the south centre and feeds a balanced trunk along the band, with a
+tap at each column for the tile clock pins and the top's registers. The SRAM
+clock pins hang on the register tree, and the top's tree is balanced against
+the tile's insertion delay from its timing model.
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain. Every other flip-flop has a
+synchronous reset or none, because ASAP7's scan flops have no asynchronous
+reset. The core reset reaches the top's registers one cycle and the tiles two
+cycles after the synchronizer, through a reset pipeline with one register per
+column.
+
+==============  ===============================================  ================================
+Reset           Clears                                           Minimum length
+==============  ===============================================  ================================
+``rst_n``       task, copy, issue, pipeline valids, accumulators 8 ``clk`` cycles, clock running
+                and flags, drain, density count, registers, the
+                ``clk`` side of the register crossing
+``cfg_rst_n``   the ``cfg_clk`` side of the register crossing    4 ``cfg_clk`` cycles, clock
+                                                                 running
+==============  ===============================================  ================================
+
+The core reset needs two cycles to pass its synchronizer's assertion into the
+pipeline, two more to reach every tile register, and the ring path must have
+flushed, which takes four. Eight cycles cover both. The register reset needs
+its synchronizer and one pipeline register. The four ring forwarding
+registers have no reset, so a core reset never removes a flit from the ring.
+Each reset alone leaves the other domain's state as it is, and the handshake
+across the crossing recovers as ``interface.rst`` describes.
+
+Scan is full. Every flip-flop except the reset synchronizers is a scan flop.
+Chains are stitched by location, never mix clock domains, never start or end
+on a synchronizer's first stage and hold at most 1,600 flops. Each tile has
+four chains. The top joins the chains of the two tiles of a column, giving 24
+chains through tiles, and has three ``clk`` chains and one ``cfg_clk`` chain
+of its own, 28 in all. In the RTL the scan outputs are tied low until
+stitching.
+
+The static drop limit of 3% per rail is shared as 1% for the tile and 2% for
+the top. The top's grid is fed at bump positions about 50 um apart per rail,
+with a bump of each rail over every SRAM. The SRAMs count 3 mW per 256x64 and
+5 mW per 256x128, and every top drop run also counts each tile's power spread
+over its supply pins: an estimate at the floorplan and the tile's own
+sustained-workload power at sign-off.
