@@ -61,9 +61,11 @@ Density port
 ~~~~~~~~~~~~
 
 A word is taken at a rising edge of ``clk`` where ``dens_valid`` and
-``dens_ready`` are both high. ``dens_ready`` is low while ``rst_n`` is low or
-its release is still in the reset pipeline, and from the cycle after an
-accepted start until the drain has finished. It is high otherwise. The host
+``dens_ready`` are both high. ``dens_ready`` comes from a register, so it
+falls by the third rising edge of ``clk`` after ``rst_n`` falls (a word taken
+in those cycles is lost with the reset), and rises again once the release has
+passed the reset pipeline. It is also low from the cycle after an accepted
+start until the drain has finished, and high otherwise. The host
 holds ``dens_addr`` and ``dens_data`` while ``dens_valid`` is high and
 ``dens_ready`` low. A word with an address of 150 or more is taken, not
 written, not counted, and flags ``dens_range``. A later word to an address
@@ -94,11 +96,15 @@ The register port is a four-phase level handshake on ``cfg_clk``:
    seeing ``cfg_ack`` low.
 
 An access takes about four ``cfg_clk`` cycles each way through the crossing.
-The unit acts once for each rise of ``cfg_req`` that comes after both resets
-have ended. A request that is already high when either reset ends, or that
-was on its way across the crossing, is acknowledged without action, returns
-0 and sets the ``replay`` flag. The host that sees ``replay`` repeats the
-access if it still needs it. ``cfg_ack`` is low while ``cfg_rst_n`` is low.
+After either reset begins, the unit acts on a request only once ``cfg_req``
+has been seen low at an edge of its clock. A request held high through a
+reset, or one that was on its way across the crossing when the reset began,
+is acknowledged without action after the reset, returns 0 and sets the
+``replay`` flag. The host that sees ``replay`` repeats the access if it still
+needs it. A request raised after the host lowered ``cfg_req`` during the
+reset, including one raised in the first cycle after the reset ends, waits
+until the port is ready and is then performed normally. ``cfg_ack`` is low
+while ``cfg_rst_n`` is low.
 
 Scan
 ~~~~
@@ -183,6 +189,7 @@ Lane n of a tile takes an update when ``upd_valid[n]`` is high and
 at edge 7, and a flag that the update sets is high after edge 8 at the
 latest. ``upd_clear`` sampled at edge 1 clears the 25 accumulators and both
 flags at edge 2. It must not come within eight cycles of a valid update.
-``acc_rd_data`` is the entry's sum from the edge after ``acc_rd_en`` is
-sampled, and holds its value while ``acc_rd_en`` is low. ``acc_rd_en`` must
+``acc_rd_data`` shows the entry's sum from the same edge that samples
+``acc_rd_en`` and ``acc_rd_entry``, and holds its value while ``acc_rd_en`` is
+low. ``acc_rd_en`` must
 not be high while updates are in flight.

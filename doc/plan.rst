@@ -178,12 +178,12 @@ Error cases
 ==================================================  ==============================================  ==============
 Case                                                Outcome                                         Flag
 ==================================================  ==============================================  ==============
-block for the group while no task runs              ignored                                         ``stray``
+flit for the group while no task runs               ignored                                         ``stray``
 block for the group beyond the count                ignored, not counted                            ``stray``
 flit for the group outside a block (no first)       ignored                                         ``stray``
 counted block, both buffers busy                    dropped, counted, ``BLOCKS_DROPPED`` + 1        ``drop``
 block of more than 256 flits                        discarded at flit 257, rest ignored             ``long``
-first flit while a block is open (last missing)     open block discarded, new block starts          ``long``
+first flit while a copied block is open            open block discarded, new block starts          ``long``
 record index of 24 or more                          record discarded whole                          ``record``
 record code 4, 5 or 6                               record discarded whole                          ``record``
 NaN input, or infinity times zero                   update adds nothing                             ``nan``
@@ -194,8 +194,17 @@ density word address 150 or more                    accepted, not written, not c
 register request high when a reset ends             acknowledged without action                     ``replay``
 ==================================================  ==============================================  ==============
 
-A discarded block stays counted, so the task still ends. Flags are sticky
-until the next accepted start or core reset.
+A discarded block stays counted, so the task still ends. A first flit that
+arrives while a dropped block is still open simply starts the next block.
+While no task runs, the group compared is the previous task's (0 after a core
+reset), and every flit of it flags ``stray``, also the tail of a block dropped
+before the task ended. Flags are sticky until the next accepted start or core
+reset.
+
+The density count counts transfers, not distinct addresses, so the host must
+write each of the 150 words once before every start. A word that is missing
+and replaced by a repeat of another leaves a stale element that the unit does
+not see.
 
 Register map
 ~~~~~~~~~~~~
@@ -211,7 +220,7 @@ Address  Name                  Access  Content
 0x00     ``CTRL``              W       bit 0: start (reads 0)
 0x01     ``GROUP``             RW      bits 7:0: the unit's group number
 0x02     ``BLOCKS``            RW      bits 15:0: blocks in the task
-0x03     ``STATUS``            R       bit 0 running, bit 1 draining, bit 2 done
+0x03     ``STATUS``            R       bit 0 running, bit 1 draining, bit 2 done (one at a time)
 0x04     ``FLAGS``             R       sticky flags, below
 0x05     ``DENS_COUNT``        R       bits 7:0: density words since start, stops at 255
 0x06     ``BLOCKS_SEEN``       R       bits 15:0: blocks counted in the task

@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was read against the requirements before any design work, by
+reviewers who had no part in it. They worked concrete cases through it and
+reported only faults that they could show. A second reading of the plan added
+cases S1 to S6. Each row gives the failing case, its severity, the fix now in
+the specification and the test or run that covers it. Bench runs are the
+plusargs of ``tb/fdu_top_tb.sv`` (``test=NAME``) and of ``tb/fdu_tile_tb.sv``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Reading the buffer once per flit made later slots of a flit reach the
+       accumulator 14 to 16 cycles after the read.
+     - high
+     - The issuing buffer is read in every issue cycle and the record and slot
+       travel with the data, so every update has the same latency (9 cycles).
+     - RTL assertions in the top and the tile, and ``scripts/latency.py`` on
+       the workload
+   * - R2
+     - A gated lane valid held 1 while lane 0 carried an update for tile 3 and
+       then tile 5, so tile 3 added the update again in later cycles.
+     - high
+     - Valid, clear and flag registers are loaded every cycle and only payload
+       is gated.
+     - bench run with back-to-back updates on one lane to different tiles
+   * - R3
+     - A synchronous clear behind a clock gate acted only when the enable was
+       high, so sums, flags and the write pointer survived a start or reset.
+     - high
+     - Every gated register's reset and clear are part of its gate's enable,
+       and payload registers that count only under their valid have no reset.
+     - two tasks back to back with NaN and overflow in the first, resets in
+       mid-block, gate-level runs from random starts
+   * - R4
+     - Record (5,5|2,2) with v = 2^18 and D(5,2) = 1 sends three updates of
+       -2^18 to F(5,2) in one cycle, and the 56-bit merge wrapped to +2^18.
+     - high
+     - Merge and accumulate carry 58 bits and saturate to 56 at the write.
+     - arithmetic corner run, against the model
+   * - R5
+     - Wire-only and SRAM-only stages left 300 to 450 ps more slack than the
+       accumulate loop, a spread far above 150 ps.
+     - high
+     - No stage is only wire or only an SRAM access. The density select
+       registers into the column registers, which drive the tile inputs, and
+       the tile's first stage does real work.
+     - per-stage slack table at placement and on the routed flat design
+   * - R6
+     - With a block count of 3 and three blocks 256 cycles apart, the third was
+       dropped and the task never ended.
+     - high
+     - A block is counted at its first flit whether copied or dropped, and the
+       task ends when the count is reached and every copied block has issued.
+     - error-case run with a back-to-back overrun
+   * - R7
+     - The next task's first block, or a start during a stalled drain, was
+       copied or cleared into sums not yet drained.
+     - medium
+     - Blocks count only while a task runs, start is ignored while a task or
+       drain runs, and ``dens_ready`` is low during a task.
+     - two-task run with an early block, a start during a stalled drain and a
+       density word during a task
+   * - R8
+     - Index 28 mapped to tile 11 and updated F(12,5), indices 24 to 27
+       vanished without a flag, and a 257-flit block wrapped.
+     - medium
+     - Every index and the code are checked after the read, and a bad record
+       is discarded and flagged. A block past 256 flits is discarded and
+       flagged.
+     - error-case run with every bad index class and code and a 257-flit block
+   * - R9
+     - A register-port reset while the host held a request replayed a start.
+     - medium
+     - After a reset the port acts only on a request that rises after the
+       reset ends. One already high is acknowledged without action and flagged.
+     - ``cfg_rst_n`` in each cycle of a register transfer on both clock phases
+   * - R10
+     - No port shows an issue, so the record rate could not be measured.
+     - medium
+     - The rate runs from the cycle after the first block's last flit to the
+       first ``drain_valid``, over at least sixteen full blocks.
+     - workload run, ``FIGURE records_per_kcycle``
+   * - R11
+     - A 74 x 74 um tile places at 66 to 75%, not 60%.
+     - medium
+     - The tile core is sized from the placed estimate.
+     - floorplan check of placed utilization
+   * - R12
+     - Five SRAMs side by side draw 19 mW from about 80 x 84 um, and their M4
+       supply straps met no top layer.
+     - medium
+     - The block buffers stand either side of the density copies, each SRAM
+       has M5 straps and a bump of each rail over it, and the top's drop is
+       checked at the floorplan.
+     - the top's IR estimate at the floorplan and the sign-off drop run
+   * - R13
+     - The planned sizes of 56,000 and 24,000 cells were read as the
+       synthesized limit.
+     - no fault
+     - None. They are twice the estimates, and the size check allows 1.5 times
+       that.
+     - none needed
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - One weight per update gave diagonal elements half their weight: with
+       (10|00) = 1 and D(0,0) = D(1,0) = 1, F(1,0) and F(0,0) both got 1
+       instead of 1 and 2.
+     - high
+     - An update whose target row equals its column adds one to its exponent,
+       and the code gives the number of distinct permutations.
+     - model test against a direct full-matrix sum, and the diagonal bench case
+   * - S2
+     - A core reset cleared the ring valid bits and removed flits of a block
+       passing to the next unit, which then issued a short block.
+     - high
+     - The four ring registers have no reset. Only the copy logic is reset.
+     - bench run with ``rst_n`` pulsed during a passing block
+   * - S3
+     - A start could overtake density words still in the network, and the
+       task ran on old densities without a flag.
+     - high
+     - Start is refused and flagged until 150 words have been taken since the
+       previous start or reset, and the count is readable.
+     - bench case with a start before the last density words
+   * - S4
+     - A core reset while a start crossed the register port replayed the
+       start, and the unit waited for blocks that never came.
+     - medium
+     - The replay rule covers both resets. A request pending across the
+       crossing when either reset ends is acknowledged without action and
+       flagged.
+     - bench case with ``rst_n`` during a start's crossing
+   * - S5
+     - The top's drop estimate counted only the SRAMs, not the twelve tiles.
+     - medium
+     - Every top drop run counts each tile's power over its supply pins.
+     - the top's IR estimate at the floorplan
+   * - S6
+     - The tile's input budget left out its own insertion delay, giving lane
+       stage 1 time that does not exist at the top.
+     - medium
+     - Tile port budgets count from the mean clock arrival at the tile's
+       registers, which follows the tree at every corner.
+     - the tile SDC and flat timing at sign-off

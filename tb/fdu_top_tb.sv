@@ -1,0 +1,796 @@
+// Self-checking bench of fdu_top, driven by the programs that tests/gen_cases.py writes
+`timescale 1ns / 1ps
+
+module fdu_top_tb;
+  import fdu_pkg::*;
+
+  // Program opcodes and flags
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_WRITE = 8'h01;
+  localparam logic [7:0] OP_READ = 8'h02;
+  localparam logic [7:0] OP_DENS = 8'h04;
+  localparam logic [7:0] OP_DENS_WAIT = 8'h06;
+  localparam logic [7:0] OP_DENS_PENDING = 8'h07;
+  localparam logic [7:0] OP_RING = 8'h08;
+  localparam logic [7:0] OP_DRAIN = 8'h0B;
+  localparam logic [7:0] OP_WAIT_CLK = 8'h0E;
+  localparam logic [7:0] OP_CORE_RESET = 8'h10;
+  localparam logic [7:0] OP_CFG_RESET = 8'h11;
+  localparam logic [7:0] OP_RESET_WAIT = 8'h12;
+  localparam logic [7:0] OP_DRAIN_IDLE = 8'h13;
+  localparam logic [7:0] OP_FIGURE = 8'h14;
+  localparam logic [7:0] OP_REG_WAIT = 8'h15;
+  localparam logic [7:0] OP_CFG_SWEEP = 8'h16;
+  localparam logic [7:0] OP_CASE = 8'h17;
+
+  localparam int BACKGROUND = 1;
+  localparam int AFTER_CORE_RESET = 2;
+  localparam int AFTER_CFG_RESET = 4;
+
+  localparam int TRIGGER_NOW = 0;
+  localparam int TRIGGER_DENS = 1;
+  localparam int TRIGGER_RING = 2;
+  localparam int TRIGGER_DRAIN = 3;
+  localparam int TRIGGER_REQUEST = 4;
+
+  localparam int WATCHDOG_CYCLES = 400000;
+  localparam int ACCESS_TIMEOUT = 600;
+  localparam int DRAIN_TIMEOUT = 40000;
+
+  // Clocks
+  real period_ns = 1.0;
+  real cfg_period_ns;
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+
+  // Ports
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic ring_in_first = 1'b0;
+  logic ring_in_last = 1'b0;
+  logic [7:0] ring_in_group = '0;
+  logic [127:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic ring_out_first;
+  logic ring_out_last;
+  logic [7:0] ring_out_group;
+  logic [127:0] ring_out_data;
+  logic dens_valid = 1'b0;
+  logic dens_ready;
+  logic [7:0] dens_addr = '0;
+  logic [63:0] dens_data = '0;
+  logic drain_valid;
+  logic drain_ready = 1'b0;
+  logic drain_last;
+  logic [63:0] drain_data;
+  logic cfg_req = 1'b0;
+  logic cfg_we = 1'b0;
+  logic [7:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic scan_en = 1'b0;
+  logic [TOP_SCAN_CHAINS-1:0] scan_in = '0;
+  logic [TOP_SCAN_CHAINS-1:0] scan_out;
+
+  fdu_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_first  (ring_in_first),
+    .ring_in_last   (ring_in_last),
+    .ring_in_group  (ring_in_group),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_first (ring_out_first),
+    .ring_out_last  (ring_out_last),
+    .ring_out_group (ring_out_group),
+    .ring_out_data  (ring_out_data),
+    .dens_valid     (dens_valid),
+    .dens_ready     (dens_ready),
+    .dens_addr      (dens_addr),
+    .dens_data      (dens_data),
+    .drain_valid    (drain_valid),
+    .drain_ready    (drain_ready),
+    .drain_last     (drain_last),
+    .drain_data     (drain_data),
+    .cfg_req        (cfg_req),
+    .cfg_we         (cfg_we),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_ack        (cfg_ack),
+    .cfg_rdata      (cfg_rdata),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Case data. Program words hold op 127:120, flags 119:112 and fields 111:96, 95:64, 63:32 and 31:0.
+  // Ring entries hold data 127:0, group 135:128, last, first, valid, figure mark 139 and idle cycles 159:144.
+  logic [127:0] program_words [0:4095];
+  logic [159:0] ring_words [0:16383];
+  logic [71:0] dens_words [0:8191];
+  logic [67:0] sum_words [0:8191];
+  string test_name;
+
+  // Failures
+  int errors = 0;
+  int cycle = 0;
+  int case_number = 0;
+
+  // Reset engine state
+  int core_armed = 0;
+  int core_active = 0;
+  int core_trigger;
+  int core_count;
+  int core_length;
+  int core_left;
+  int core_armed_cycle;
+  int core_release_count = 0;
+  int core_low_cycles = 0;
+  int core_high_cycles = 100;
+  int cfg_armed = 0;
+  int cfg_active = 0;
+  int cfg_trigger;
+  int cfg_count;
+  int cfg_length;
+  int cfg_armed_cycle;
+  int cfg_edges_at_assert;
+  int cfg_release_count = 0;
+  int cfg_reset_seq = 0;
+  int cfg_reset_done_seq = 0;
+  int core_reset_seq = 0;
+  int core_reset_done_seq = 0;
+  int request_rise_cycle = -1;
+  logic cfg_req_before = 1'b0;
+  int replay_events = 0;
+  realtime cfg_reset_time;
+  int cfg_posedges = 0;
+
+  always @(posedge cfg_clk) cfg_posedges++;
+
+  // Ring engine state
+  int ring_seq = 0;
+  int ring_done_seq = 0;
+  int ring_active = 0;
+  int ring_first;
+  int ring_count;
+  int ring_index;
+  int ring_left;
+  int ring_idle;
+  int ring_cycles;
+  logic [138:0] ring_history [0:7];
+  int ring_sent_cycle [$];
+  int ring_latency_max = 0;
+  int mark_cycle = -1;
+  int first_drain_cycle = -1;
+
+  // Density engine state
+  int dens_seq = 0;
+  int dens_done_seq = 0;
+  int dens_active = 0;
+  int dens_waiting_release = 0;
+  int dens_release_mark;
+  int dens_first;
+  int dens_count;
+  int dens_gap;
+  int dens_index;
+  int dens_accepted;
+  logic dens_fire = 1'b0;
+  int dens_stall_cycles;
+  int reg_flags_dens = 0;
+
+  // Drain engine state
+  int drain_seq = 0;
+  int drain_done_seq = 0;
+  int drain_active = 0;
+  int drain_first;
+  int drain_count;
+  int drain_stall;
+  int drain_taken;
+  int drain_wait_cycles;
+  logic drain_held = 1'b0;
+  logic [64:0] drain_seen;
+
+  // Register engine state
+  int reg_seq = 0;
+  int reg_done_seq = 0;
+  int reg_state = 0;
+  logic reg_write;
+  logic [7:0] reg_address;
+  logic [31:0] reg_data;
+  logic [31:0] reg_expect;
+  logic [31:0] reg_mask;
+  int reg_flags;
+  int reg_release_mark;
+  int reg_timer;
+  logic [31:0] reg_rdata;
+  realtime reg_ack_time;
+  int cfg_low_edges = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    // Keep running after the first failures, so that one fault does not hide the later cases
+    if (errors <= 40) $display("BENCH FAIL case %0d cycle %0d (%0t): %s", case_number, cycle, $realtime, text);
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE ring_latency_cycles %0d", ring_latency_max);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors in +test=%s", errors, test_name);
+    $finish;
+  endtask
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    // cfg_clk runs 0.3% slow against 4 clk periods, so the crossing sees every phase over a run
+    cfg_period_ns = 4.0 * period_ns * 1.003;
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(0.37 * period_ns);
+        forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
+      end
+    join_none
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle > WATCHDOG_CYCLES) begin
+      fail("watchdog: the run did not finish");
+      finish_run();
+    end
+  end
+
+  // clk side: sample, check, then drive resets, ring, density and drain
+  always @(negedge clk) begin
+    cycle++;
+    check_ring();
+    check_levels();
+    reset_engine();
+    ring_engine();
+    dens_engine();
+    drain_engine();
+  end
+
+  function automatic logic [138:0] ring_inputs();
+    return {ring_in_valid, ring_in_first, ring_in_last, ring_in_group, ring_in_data};
+  endfunction
+
+  task automatic check_ring();
+    logic [138:0] sent;
+    sent = ring_history[(cycle - 4) % 8];
+    if (cycle >= 5) begin
+      if ({ring_out_valid, ring_out_first, ring_out_last, ring_out_group} != sent[138:128])
+        fail($sformatf("ring_out control %b %b %b %02x, ring_in four cycles earlier %b %b %b %02x",
+                       ring_out_valid, ring_out_first, ring_out_last, ring_out_group,
+                       sent[138], sent[137], sent[136], sent[135:128]));
+      else if (ring_out_valid && ring_out_data != sent[127:0])
+        fail($sformatf("ring_out_data %032x, ring_in four cycles earlier %032x", ring_out_data, sent[127:0]));
+      if (ring_out_valid) begin
+        if (ring_sent_cycle.size() == 0) fail("ring_out_valid with no flit sent");
+        else begin
+          int latency;
+          latency = cycle - ring_sent_cycle.pop_front();
+          if (latency > ring_latency_max) ring_latency_max = latency;
+        end
+      end
+    end
+    if (mark_cycle >= 0 && first_drain_cycle < 0 && drain_valid) first_drain_cycle = cycle;
+  endtask
+
+  task automatic check_levels();
+    if (!rst_n) begin
+      core_low_cycles++;
+      core_high_cycles = 0;
+    end else begin
+      core_high_cycles++;
+      core_low_cycles = 0;
+    end
+    // The core reset reaches the output registers through its synchronizer and one pipeline stage
+    if (core_low_cycles >= 4) begin
+      if (dens_ready) fail("dens_ready high while rst_n is low");
+      if (drain_valid) fail("drain_valid high while rst_n is low");
+    end
+    // A core reset leaves the unit idle, so the density port opens within six cycles of the release
+    if (core_high_cycles == 6 && !dens_ready) fail("dens_ready still low six cycles after rst_n rose");
+  endtask
+
+  // Resets
+  task automatic reset_engine();
+    logic trigger_core;
+    logic trigger_cfg;
+
+    if (core_reset_seq != core_reset_done_seq && !core_armed && !core_active) begin
+      core_armed = 1;
+      core_armed_cycle = cycle;
+      if (core_trigger == TRIGGER_REQUEST) request_rise_cycle = -1;
+    end
+    if (cfg_reset_seq != cfg_reset_done_seq && !cfg_armed && !cfg_active) begin
+      cfg_armed = 1;
+      cfg_armed_cycle = cycle;
+      if (cfg_trigger == TRIGGER_REQUEST) request_rise_cycle = -1;
+    end
+    if (cfg_req && !cfg_req_before) request_rise_cycle = cycle;
+    cfg_req_before = cfg_req;
+
+    trigger_core = core_armed && triggered(core_trigger, core_count, core_armed_cycle);
+    trigger_cfg = cfg_armed && triggered(cfg_trigger, cfg_count, cfg_armed_cycle);
+
+    if (core_active) begin
+      core_left--;
+      if (core_left == 0) begin
+        rst_n = 1'b1;
+        core_active = 0;
+        core_release_count++;
+        core_reset_done_seq = core_reset_seq;
+        if (cfg_req) replay_events++;
+      end
+    end
+    if (cfg_active && cfg_posedges - cfg_edges_at_assert >= cfg_length) begin
+      cfg_rst_n = 1'b1;
+      cfg_active = 0;
+      cfg_release_count++;
+      cfg_reset_done_seq = cfg_reset_seq;
+      if (cfg_req) replay_events++;
+    end
+
+    if (trigger_core) begin
+      rst_n = 1'b0;
+      core_armed = 0;
+      core_active = 1;
+      core_left = core_length;
+    end
+    if (trigger_cfg) begin
+      cfg_rst_n = 1'b0;
+      cfg_armed = 0;
+      cfg_active = 1;
+      cfg_edges_at_assert = cfg_posedges;
+      cfg_reset_time = $realtime;
+    end
+  endtask
+
+  function automatic logic triggered(input int kind, input int count, input int armed_cycle);
+    case (kind)
+      TRIGGER_NOW: return cycle - armed_cycle >= count;
+      TRIGGER_DENS: return dens_active && !dens_waiting_release && dens_accepted == count;
+      TRIGGER_RING: return ring_active && ring_cycles == count;
+      TRIGGER_DRAIN: return drain_active && drain_taken == count;
+      TRIGGER_REQUEST: return request_rise_cycle >= 0 && cycle - request_rise_cycle >= count;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // Ring
+  task automatic ring_engine();
+    logic [159:0] entry;
+
+    if (ring_seq != ring_done_seq && !ring_active) begin
+      ring_active = 1;
+      ring_index = ring_first;
+      ring_left = ring_count;
+      ring_idle = 0;
+      ring_cycles = 0;
+    end
+
+    if (ring_active && ring_idle == 0 && ring_left > 0) begin
+      entry = ring_words[ring_index];
+      ring_in_valid = entry[138];
+      ring_in_first = entry[137];
+      ring_in_last = entry[136];
+      ring_in_group = entry[135:128];
+      ring_in_data = entry[127:0];
+      if (entry[139]) mark_cycle = cycle;
+      ring_idle = int'(entry[159:144]);
+      ring_index++;
+      ring_left--;
+    end else begin
+      // Idle cycles carry random control fields, which the ring must forward too
+      ring_in_valid = 1'b0;
+      ring_in_first = 1'($urandom);
+      ring_in_last = 1'($urandom);
+      ring_in_group = 8'($urandom);
+      ring_in_data = {$urandom, $urandom, $urandom, $urandom};
+      if (ring_active) ring_idle--;
+    end
+
+    if (ring_in_valid) ring_sent_cycle.push_back(cycle);
+    ring_history[cycle % 8] = ring_inputs();
+
+    if (ring_active) begin
+      ring_cycles++;
+      if (ring_left == 0 && ring_idle == 0) begin
+        ring_active = 0;
+        ring_done_seq = ring_seq;
+      end
+    end
+  endtask
+
+  // Density port
+  task automatic dens_engine();
+    if (dens_fire) begin
+      dens_index++;
+      dens_stall_cycles = 0;
+    end
+    dens_fire = 1'b0;
+
+    if (dens_seq != dens_done_seq && !dens_active) begin
+      dens_active = 1;
+      dens_index = dens_first;
+      dens_accepted = 0;
+      dens_stall_cycles = 0;
+      dens_waiting_release = (reg_flags_dens & AFTER_CORE_RESET) != 0;
+      dens_release_mark = core_release_count;
+    end
+    if (dens_active && dens_waiting_release && core_release_count != dens_release_mark)
+      dens_waiting_release = 0;
+
+    if (!dens_active || dens_waiting_release || !rst_n || dens_index == dens_first + dens_count) begin
+      dens_valid = 1'b0;
+      if (dens_active && !dens_waiting_release && dens_index == dens_first + dens_count) begin
+        dens_active = 0;
+        dens_done_seq = dens_seq;
+      end
+      return;
+    end
+
+    if (!dens_valid && dens_gap > 0 && $urandom_range(255) < dens_gap) return;
+    dens_valid = 1'b1;
+    dens_addr = dens_words[dens_index][71:64];
+    dens_data = dens_words[dens_index][63:0];
+    dens_fire = dens_ready;
+    if (dens_fire) dens_accepted++;
+    dens_stall_cycles++;
+    if (dens_stall_cycles > DRAIN_TIMEOUT) fail("density word never taken");
+  endtask
+
+  // Drain port
+  task automatic drain_engine();
+    logic [67:0] expected;
+
+    if (drain_held && rst_n && core_high_cycles > 1) begin
+      if (!drain_valid) fail("drain_valid fell before the sum was taken");
+      else if ({drain_last, drain_data} != drain_seen) fail("drain_data or drain_last changed while held");
+    end
+    drain_held = 1'b0;
+
+    if (drain_seq != drain_done_seq && !drain_active) begin
+      drain_active = 1;
+      drain_taken = 0;
+      drain_wait_cycles = 0;
+    end
+    if (drain_active && (!rst_n || drain_taken == drain_count)) begin
+      drain_active = 0;
+      drain_done_seq = drain_seq;
+    end
+
+    drain_ready = drain_active && rst_n && (drain_stall == 0 || $urandom_range(255) >= drain_stall);
+    if (drain_valid && rst_n) begin
+      drain_seen = {drain_last, drain_data};
+      drain_held = !drain_ready;
+      if (drain_ready) begin
+        expected = sum_words[drain_first + drain_taken];
+        if (drain_data != expected[63:0] || drain_last != expected[64])
+          fail($sformatf("drain sum %0d: data %016x last %b, expected %016x last %b", drain_taken,
+                         drain_data, drain_last, expected[63:0], expected[64]));
+        drain_taken++;
+        drain_wait_cycles = 0;
+      end
+    end
+
+    if (drain_active) begin
+      drain_wait_cycles++;
+      if (drain_wait_cycles > DRAIN_TIMEOUT) begin
+        fail($sformatf("drain stopped after %0d of %0d sums", drain_taken, drain_count));
+        drain_active = 0;
+        drain_done_seq = drain_seq;
+      end
+    end
+  endtask
+
+  // Register port, on cfg_clk
+  always @(negedge cfg_clk) begin
+    if (!cfg_rst_n) cfg_low_edges++;
+    else cfg_low_edges = 0;
+    // cfg_ack comes from a register behind the port's own reset synchronizer
+    if (cfg_low_edges >= 2 && cfg_ack) fail("cfg_ack high while cfg_rst_n is low");
+    register_engine();
+  end
+
+  task automatic register_engine();
+    case (reg_state)
+      0: begin
+        if (reg_seq != reg_done_seq) begin
+          reg_release_mark = (reg_flags & AFTER_CORE_RESET) ? core_release_count : cfg_release_count;
+          reg_state = (reg_flags & (AFTER_CORE_RESET | AFTER_CFG_RESET)) ? 1 : 2;
+          if (reg_state == 2) raise_request();
+        end
+      end
+      1: begin
+        if (((reg_flags & AFTER_CORE_RESET) && core_release_count != reg_release_mark)
+            || ((reg_flags & AFTER_CFG_RESET) && cfg_release_count != reg_release_mark)) begin
+          reg_state = 2;
+          raise_request();
+        end
+      end
+      2: begin
+        reg_timer++;
+        if (cfg_ack) begin
+          reg_rdata = cfg_rdata;
+          reg_ack_time = $realtime;
+          if (reg_write && cfg_rdata != 0)
+            fail($sformatf("cfg_rdata %08x with the acknowledge of a write", cfg_rdata));
+          if (!reg_write && ((cfg_rdata ^ reg_expect) & reg_mask) != 0)
+            fail($sformatf("register %02x reads %08x, expected %08x", reg_address, cfg_rdata, reg_expect));
+          cfg_req = 1'b0;
+          reg_state = 3;
+        end else if (reg_timer > ACCESS_TIMEOUT) begin
+          fail($sformatf("no acknowledge for register %02x", reg_address));
+          cfg_req = 1'b0;
+          reg_state = 3;
+        end
+      end
+      3: begin
+        reg_timer++;
+        if (!cfg_ack || reg_timer > 2 * ACCESS_TIMEOUT) begin
+          if (cfg_ack) fail("cfg_ack stayed high after cfg_req fell");
+          reg_state = 0;
+          reg_done_seq = reg_seq;
+        end
+      end
+      default: reg_state = 0;
+    endcase
+  endtask
+
+  task automatic raise_request();
+    cfg_we = reg_write;
+    cfg_addr = reg_address;
+    cfg_wdata = reg_write ? reg_data : 32'($urandom);
+    cfg_req = 1'b1;
+    reg_timer = 0;
+  endtask
+
+  // Sequencer helpers, all on the rising edge of clk away from the engines
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic register_access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                                 input logic [31:0] expect_value, input logic [31:0] mask, input int flags);
+    while (reg_seq != reg_done_seq) @(posedge clk);
+    reg_write = write;
+    reg_address = address;
+    reg_data = data;
+    reg_expect = expect_value;
+    reg_mask = mask;
+    reg_flags = flags;
+    reg_seq++;
+    if (!(flags & BACKGROUND))
+      while (reg_seq != reg_done_seq) @(posedge clk);
+  endtask
+
+  task automatic reset_wait();
+    while (core_reset_seq != core_reset_done_seq || cfg_reset_seq != cfg_reset_done_seq) @(posedge clk);
+  endtask
+
+  task automatic arm_core_reset(input int length, input int trigger, input int count);
+    while (core_reset_seq != core_reset_done_seq) @(posedge clk);
+    core_length = length;
+    core_trigger = trigger;
+    core_count = count;
+    core_reset_seq++;
+  endtask
+
+  task automatic arm_cfg_reset(input int length, input int trigger, input int count);
+    while (cfg_reset_seq != cfg_reset_done_seq) @(posedge clk);
+    cfg_length = length;
+    cfg_trigger = trigger;
+    cfg_count = count;
+    cfg_reset_seq++;
+  endtask
+
+  // cfg_rst_n at every 1 ns step of a GROUP write, with a core reset between steps to clear the flags
+  task automatic cfg_sweep(input int steps, input logic [31:0] base);
+    int replay_mark;
+    logic [31:0] value;
+    logic acked_before;
+    realtime issued;
+    for (int step = 0; step < steps; step++) begin
+      arm_core_reset(8, TRIGGER_NOW, 0);
+      reset_wait();
+      wait_clk(40);
+      replay_mark = replay_events;
+      value = base + 32'(step);
+      arm_cfg_reset(4, TRIGGER_REQUEST, step);
+      issued = $realtime;
+      register_access(1'b1, REG_GROUP, value, 0, 0, 0);
+      reset_wait();
+      acked_before = reg_ack_time > issued && reg_ack_time < cfg_reset_time;
+      wait_clk(40);
+      register_access(1'b0, REG_GROUP, 0, 0, 0, 0);
+      if (acked_before ? reg_rdata != value : (reg_rdata != value && reg_rdata != 0))
+        fail($sformatf("sweep step %0d: GROUP reads %02x after a write of %02x (acknowledged before the reset: %b)",
+                       step, reg_rdata, value, acked_before));
+      register_access(1'b0, REG_FLAGS, 0, replay_events != replay_mark ? 32'h200 : 32'h0, 32'hFFFFFFFF, 0);
+    end
+    arm_core_reset(8, TRIGGER_NOW, 0);
+    reset_wait();
+    wait_clk(10);
+  endtask
+
+  // Runs and the cases that they cover (case numbers are printed as the run goes):
+  //   +test=workload    1   sixteen full blocks paced so that a full buffer always waits; figures and power
+  //   +test=arith       2   diagonal case (10|00) = 1, F(1,0) = 1 and F(0,0) = 2
+  //                     3   ties at 2^-36, sticky bits, denormals, negative zero, tiny products
+  //                     4-5 NaN and overflow in one task, then a clean task right after it
+  //                     6-7 addend saturation, and -2^55 exactly without a flag
+  //                     8-10 (5,5|2,2) with v = 2^18 and D(5,2) = 1 (three -2^18 updates in one cycle),
+  //                         the same-sign case, and a merge that stays in range
+  //                     11  accumulator saturation and recovery from the rail
+  //                     12  same-cycle and back-to-back updates to one entry, lane 0 for tile 3 then tile 5
+  //   +test=errors      20-31 every row of the error table, BLOCKS = 0, DENS_COUNT stopping at 255
+  //   +test=overlap     40-44 density gaps and drain back-pressure, GROUP and BLOCKS written during a task,
+  //                         density word during a task, early block during the drain, start during a
+  //                         stalled drain
+  //   +test=reset_core  50-56 rst_n during a block, a density transfer, the drain, a register read and a
+  //                         start crossing the port, each followed by an access in the first cycle after it;
+  //                         the ring forwarding while rst_n pulses under a passing block
+  //   +test=reset_cfg   60-63 cfg_rst_n during register accesses, an access in the first cycle after it,
+  //                         cfg_rst_n alone in the middle of a task
+  //   +test=cfg_sweep   70  cfg_rst_n asserted at every 1 ns step of a register write
+  //   +test=reset_min   80-82 minimum-length resets alone and together from random starts in a task
+  //   +test=random_a    90-92 random tasks, records, drops, strays, discards and back-pressure
+  //   +test=random_b    90-92 the same with another seed
+  // Every run checks the ring on every cycle, the drain handshake and the reset levels of the outputs.
+  function automatic string case_title(input int number);
+    case (number)
+      1: return "sustained workload, sixteen full blocks";
+      2: return "diagonal weight, (10|00) = 1";
+      3: return "rounding ties, sticky bits, denormals";
+      4: return "NaN and overflow in one task";
+      5: return "clean task right after it";
+      6: return "addend saturation";
+      7: return "-2^55 exactly, no flag";
+      8: return "(5,5|2,2) three -2^18 updates in one cycle";
+      9: return "same-sign merge saturation";
+      10: return "merge within range";
+      11: return "accumulator saturation and recovery";
+      12: return "same-cycle and back-to-back updates, lane 0 from tile 3 to tile 5";
+      20: return "start with too few density words";
+      21: return "density address out of range, DENS_COUNT stops at 255";
+      22: return "stray flit, start while running, block beyond the count";
+      23: return "block for the group while no task runs";
+      24: return "drop with both buffers busy";
+      25: return "long block and a first flit while a block is open";
+      26: return "block of exactly 256 flits";
+      27: return "bad indices, unknown codes, empty records";
+      28: return "NaN and overflow flags";
+      29: return "task with no blocks";
+      30: return "start during the drain";
+      31: return "replay after a core reset during a read";
+      40: return "density gaps, read while the task waits for blocks";
+      41: return "GROUP and BLOCKS written during a task";
+      42: return "density word during a task";
+      43: return "early block and start during a stalled drain";
+      44: return "next task with the new GROUP, BLOCKS and density word";
+      50: return "rst_n during a copied block, accesses in the first cycle after";
+      51: return "ring forwarding while rst_n pulses under a block";
+      52: return "rst_n during a density transfer";
+      53: return "rst_n during the drain";
+      54: return "rst_n while a start crosses the register port";
+      55: return "rst_n during a register write";
+      56: return "normal task after the resets";
+      60: return "cfg_rst_n while a read crosses";
+      61: return "write in the first cfg cycle after cfg_rst_n";
+      62: return "cfg_rst_n alone in the middle of a task";
+      63: return "core reset clears the replay flag";
+      70: return "cfg_rst_n at every step of a register write";
+      80, 81, 82: return "minimum-length resets from random starts";
+      90, 91, 92: return "random task";
+      default: return "";
+    endcase
+  endfunction
+
+  // Sequencer
+  initial begin
+    logic [127:0] command;
+    logic [7:0] op;
+    int flags;
+    int a;
+    int b;
+    int c;
+    int d;
+    string folder;
+    real records_per_kcycle;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    folder = $sformatf("tests/cases/lanes%0d/%s", LANES, test_name);
+    $readmemh({folder, ".prog"}, program_words);
+    $readmemh({folder, ".ring"}, ring_words);
+    $readmemh({folder, ".dens"}, dens_words);
+    $readmemh({folder, ".sums"}, sum_words);
+    if (program_words[0][127:120] !== OP_CASE) begin
+      $display("BENCH FAIL no program for +test=%s in %s.prog", test_name, folder);
+      $finish;
+    end
+
+    // Both resets at power-up, longer than their minimum
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (24) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    // Access in the first cycle after a reset is the business of the reset cases, not of every run
+    wait_clk(40);
+
+    for (int pc = 0; pc < 4096; pc++) begin
+      command = program_words[pc];
+      op = command[127:120];
+      flags = int'(command[119:112]);
+      a = int'(command[111:96]);
+      b = int'(command[95:64]);
+      c = int'(command[63:32]);
+      d = int'(command[31:0]);
+      case (op)
+        OP_END: break;
+        OP_CASE: begin
+          case_number = a;
+          $display("case %0d at cycle %0d: %s", a, cycle, case_title(a));
+        end
+        OP_WRITE: register_access(1'b1, 8'(a), 32'(b), 0, 0, flags);
+        OP_READ: register_access(1'b0, 8'(a), 32'(b), 32'(b), 32'(c), flags);
+        OP_REG_WAIT: while (reg_seq != reg_done_seq) @(posedge clk);
+        OP_DENS: begin
+          while (dens_seq != dens_done_seq) @(posedge clk);
+          dens_first = b;
+          dens_count = a;
+          dens_gap = c;
+          reg_flags_dens = flags;
+          dens_seq++;
+          if (!(flags & BACKGROUND)) while (dens_seq != dens_done_seq) @(posedge clk);
+        end
+        OP_DENS_WAIT: while (dens_seq != dens_done_seq) @(posedge clk);
+        OP_DENS_PENDING: if (dens_seq == dens_done_seq) fail("density word taken while a task runs or drains");
+        OP_RING: begin
+          ring_first = c;
+          ring_count = b;
+          ring_seq++;
+          while (ring_seq != ring_done_seq) @(posedge clk);
+        end
+        OP_DRAIN: begin
+          drain_first = c;
+          drain_count = b;
+          drain_stall = d;
+          drain_seq++;
+          while (drain_seq != drain_done_seq) @(posedge clk);
+        end
+        OP_DRAIN_IDLE: if (drain_valid) fail("drain_valid high with no sums left to drain");
+        OP_WAIT_CLK: wait_clk(b);
+        OP_CORE_RESET: arm_core_reset(a, b, c);
+        OP_CFG_RESET: arm_cfg_reset(a, b, c);
+        OP_RESET_WAIT: reset_wait();
+        OP_FIGURE: begin
+          if (mark_cycle < 0 || first_drain_cycle <= mark_cycle) fail("no window for records_per_kcycle");
+          else begin
+            records_per_kcycle = 1000.0 * b / (first_drain_cycle - mark_cycle);
+            $display("records %0d over cycles %0d to %0d", b, mark_cycle + 1, first_drain_cycle);
+            $display("FIGURE records_per_kcycle %0d", int'($floor(records_per_kcycle)));
+          end
+        end
+        OP_CFG_SWEEP: cfg_sweep(a, 32'(b));
+        default: fail($sformatf("unknown program word %032x at %0d", command, pc));
+      endcase
+    end
+
+    while (reg_seq != reg_done_seq || dens_seq != dens_done_seq) @(posedge clk);
+    wait_clk(20);
+    finish_run();
+  end
+
+endmodule
