@@ -1,0 +1,19 @@
+// Carry-save (3:2) compressor, carry vector already shifted to its weight
+// (High-Speed Multi Operand Addition Utilizing Flag Bits, section 3.5)
+module fdu_csa #(
+  parameter int WIDTH = 58
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] c,
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH-1:0] carry
+);
+
+  logic [WIDTH-1:0] majority;
+
+  assign sum = a ^ b ^ c;
+  assign majority = (a & b) | (a & c) | (b & c);
+  assign carry = {majority[WIDTH-2:0], 1'b0};
+
+endmodule
