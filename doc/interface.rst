@@ -96,15 +96,23 @@ The register port is a four-phase level handshake on ``cfg_clk``:
    seeing ``cfg_ack`` low.
 
 An access takes about four ``cfg_clk`` cycles each way through the crossing.
-After either reset begins, the unit acts on a request only once ``cfg_req``
-has been seen low at an edge of its clock. A request held high through a
-reset, or one that was on its way across the crossing when the reset began,
-is acknowledged without action after the reset, returns 0 and sets the
-``replay`` flag. The host that sees ``replay`` repeats the access if it still
-needs it. A request raised after the host lowered ``cfg_req`` during the
-reset, including one raised in the first cycle after the reset ends, waits
-until the port is ready and is then performed normally. ``cfg_ack`` is low
-while ``cfg_rst_n`` is low.
+A request that is pending when a reset ends is acknowledged without action,
+returns 0 and sets the ``replay`` flag, so a reset never replays an access.
+The host that sees ``replay`` repeats the access if it still needs it. In
+detail:
+
+* After ``cfg_rst_n``, the port acts on a request only once ``cfg_req`` has
+  been seen low at a ``cfg_clk`` edge since the reset began. The check runs
+  through the reset, so a request held high through it is a replay, and one
+  raised in the first cycle after the reset ends is performed normally.
+* After ``rst_n``, a request that is high at the ``clk`` side of the crossing
+  in each of the three cycles before the core logic leaves reset (about three
+  ``clk`` cycles after ``rst_n`` rises) is a replay. That covers every request
+  raised before the core reset ended. A request raised after ``rst_n`` rises
+  needs at least one ``cfg_clk`` cycle and the two-stage synchronizer to
+  cross, so it arrives later and is performed normally.
+
+``cfg_ack`` is low while ``cfg_rst_n`` is low.
 
 Scan
 ~~~~

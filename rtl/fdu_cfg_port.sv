@@ -1,0 +1,105 @@
+// Register port, cfg_clk side of the crossing.
+// A rise of cfg_req is captured with its command and raised as the internal
+// request level. The acknowledge level that returns from the clk side raises
+// cfg_ack with the read data, which the clk side holds while its acknowledge is
+// high. A request held high through a reset is sent on as a replay.
+module fdu_cfg_port (
+  input  logic        cfg_clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        cfg_req,
+  input  logic        cfg_we,
+  input  logic [7:0]  cfg_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] cfg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        cfg_ack,
+  output logic [31:0] cfg_rdata,
+
+  output logic        request,
+  output logic        request_we,
+  output logic [7:0]  request_addr,
+  output logic [15:0] request_wdata,
+  output logic        request_replay,
+  input  logic        acknowledge,
+  input  logic [31:0] acknowledge_rdata
+);
+
+  logic       request_q;
+  logic       ack_q;
+  logic       seen_low_q;
+  logic       in_reset_q;
+  logic       stale;
+  logic idle;
+  logic capture;
+  logic respond;
+  logic finish;
+  logic command_clk;
+
+  assign idle = !request_q && !ack_q && !acknowledge;
+  assign capture = idle && cfg_req;
+  assign respond = request_q && acknowledge && !ack_q;
+  assign finish = ack_q && !cfg_req;
+
+  // Handshake
+  always_ff @(posedge cfg_clk) begin
+    if (!rst_n) begin
+      request_q <= 1'b0;
+      ack_q <= 1'b0;
+      cfg_rdata <= '0;
+    end else begin
+      if (capture) begin
+        request_q <= 1'b1;
+      end else if (finish) begin
+        request_q <= 1'b0;
+      end
+
+      if (respond) begin
+        ack_q <= 1'b1;
+        cfg_rdata <= acknowledge_rdata;
+      end else if (finish) begin
+        ack_q <= 1'b0;
+      end
+    end
+  end
+
+  // A request counts only once cfg_req has been low since the reset began. The
+  // check keeps running through the reset, so a request raised in the first
+  // cycle after cfg_rst_n rises is a fresh one although the internal reset
+  // still lasts a few cycles.
+  always_ff @(posedge cfg_clk) begin
+    in_reset_q <= !rst_n;
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (!rst_n) begin
+      seen_low_q <= (in_reset_q && seen_low_q) || !cfg_req;
+    end else if (!cfg_req) begin
+      seen_low_q <= 1'b1;
+    end
+  end
+
+  assign stale = !seen_low_q;
+
+  // Command held across the crossing, without reset so that it never moves while the clk side may sample it
+  fdu_clock_gate u_command_gate (
+    .clk         (cfg_clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    request_we <= cfg_we;
+    request_addr <= cfg_addr;
+    request_wdata <= cfg_wdata[15:0];
+    request_replay <= stale;
+  end
+
+  assign request = request_q;
+  assign cfg_ack = ack_q;
+
+  assert property (@(posedge cfg_clk) disable iff (!rst_n) ack_q && $past(ack_q) |-> $stable(cfg_rdata));
+
+endmodule
