@@ -52,8 +52,10 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": []
+    "config": "flow/fdu_tile/config.mk",
+    "sdc": [
+      "constraints/fdu_tile/func.sdc"
+    ]
   },
   "goal": {
     "figure": "area",

@@ -1,0 +1,41 @@
+# Carballo-FDU build: every result is rebuilt from the committed files into build/
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -e -c
+
+BLOCK_MAKE = $(MAKE) --no-print-directory -f flow/lib/block.mk
+TILE_BUILD = build/flow_tile
+
+.PHONY: all ci test tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-final \
+  tile-bench tile-early tile-check top-bench
+
+all: tile-place
+
+# Tile stages
+tile: tile-place
+
+tile-synth tile-floorplan tile-place tile-cts tile-route tile-final:
+	$(BLOCK_MAKE) BLOCK=fdu_tile $(patsubst tile-%,%,$@)
+
+# Tile checks
+tile-bench:
+	signoff run signoff/fdu_tile.toml --only lock,design,bench --out $(TILE_BUILD)/bench
+
+tile-early: tile-place
+	signoff run signoff/fdu_tile.toml --early $(TILE_BUILD)/placed.odb --out $(TILE_BUILD)/early
+
+tile-check: tile-place
+	python3 scripts/check_floorplan.py --config flow/fdu_tile/config.mk --odb $(TILE_BUILD)/placed.odb \
+	  --out $(TILE_BUILD)/check
+
+# Top
+top-bench:
+	signoff run signoff/fdu_top.toml --only lock,design,bench --out build/flow_top/bench
+
+include flow/fdu_top/top.mk
+
+# What CI runs; top.mk adds top-early, the early run on the top's synthesized netlist
+ci: tile-bench top-bench tile-early tile-check top-early
+	@echo "ci: all steps passed"
+
+test: ci

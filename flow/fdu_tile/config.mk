@@ -1,0 +1,70 @@
+# fdu_tile flow settings
+
+DESIGN = fdu_tile
+BUILD_DIR = build/flow_tile
+NUM_CORES = 8
+
+# Sources
+DESIGN_JSON = designs/fdu_tile.json
+RTL_FILES ?= $(shell python3 scripts/design_files.py $(DESIGN_JSON))
+RTL_DEFINES = -D SYNTHESIS
+SDC_FILES = constraints/fdu_tile/func.sdc
+
+# Synthesis
+# LVT comes first, so flops and clock buffers are LVT. SLVT is held to a third of the
+# cells in placement, so ABC maps on LVT alone and repair moves critical cells up.
+VT_LIST = LVT SLVT
+SYNTH_VT = LVT
+SYNTH_ARGS = -noabc -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# The prefix adders are mapped on their own. In a flat netlist ABC relaxed them to
+# carry chains as long as the slowest cone of the tile, and the merge missed by 57 ps.
+SYNTH_KEEP_MODULES = fdu_prefix_adder
+SYNTH_DRIVER = BUFx2_ASAP7_75t_L
+SYNTH_LOAD_FF = 3.898
+SYNTH_BUFFER = BUFx2_ASAP7_75t_L A Y
+TIEHI_CELL = TIEHIx1_ASAP7_75t_L H
+TIELO_CELL = TIELOx1_ASAP7_75t_L L
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASR*
+
+# Floorplan
+# The core is square, 84.24 um (312 rows), for 60% utilization once placed, with the
+# tree and hold buffers in. Synthesis gives 3,733 um2 of cells, and the SDFH swap adds
+# 0.073 um2 on each of 2,864 flops (209 um2). Repair and taps added 4% at placement, and
+# the tree and hold buffers are taken as 4% more: 3,942 x 1.08 / 0.60 = 7,096 um2.
+CORE_WIDTH = 84.24
+CORE_HEIGHT = 84.24
+CORE_MARGIN = 1.08
+SIGNAL_PIN_LAYER = M3
+SIGNAL_PIN_EDGE = south
+SUPPLY_PIN_LAYER = M5
+UTILIZATION_TARGET = 60
+UTILIZATION_TOLERANCE = 5
+KEEPOUTS = 0
+MACROS = 0
+MACRO_ORIENTATIONS =
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M5
+TAP_CELL = TAPCELL_ASAP7_75t_L
+TAP_DISTANCE = 25
+FLOORPLAN_TCL = flow/fdu_tile/floorplan.tcl
+PINS_TCL = flow/fdu_tile/pins.tcl
+PDN_TCL = flow/fdu_tile/pdn.tcl
+
+# Scan
+SCAN_CHAINS = 4
+SCAN_MAX_LENGTH = 1600
+SCAN_FLOP_PATTERN = ^SDFH
+PLAIN_FLOP_PATTERN = ^(DFF|DHL|DLL|SDFL)
+SCAN_SWAP_TCL = flow/fdu_tile/scan_swap.tcl
+SCAN_STITCH_TCL = flow/fdu_tile/scan_stitch.tcl
+
+# Placement
+PLACE_DENSITY = 0.66
+SLVT_MAX_PERCENT = 32
+PLACE_REPAIR_TIMING = 1
+
+# Clock tree
+CLOCK_WIRE_LAYER = M5
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+HOLD_MARGIN_PS = 10
+CTS_TCL = flow/fdu_tile/cts.tcl

@@ -1,0 +1,121 @@
+# Stages of one block, run as: make -f flow/lib/block.mk BLOCK=fdu_tile place
+#
+# A stage is redone when the digest of its inputs changes: each .digest file holds
+# the hashes of the stage's files and settings, and is rewritten only when they differ.
+
+ifeq ($(BLOCK),)
+$(error BLOCK is not set)
+endif
+
+FLOW_LIB = flow/lib
+BLOCK_DIR = flow/$(BLOCK)
+include $(BLOCK_DIR)/config.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -e -c
+.EXPORT_ALL_VARIABLES:
+.DELETE_ON_ERROR:
+
+B = $(BUILD_DIR)
+LOGS = $(B)/logs
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# digest FILES, SETTINGS
+define digest
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } > $@.new
+	@cmp -s $@.new $@ || mv -f $@.new $@
+	@rm -f $@.new
+endef
+
+# run TOOL-COMMAND, LOG
+define run
+	@mkdir -p $(LOGS)
+	@echo "$(BLOCK): $(notdir $(2))"
+	@start=$$(date +%s); $(1) > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }; \
+	  echo "$(BLOCK): $(notdir $(2)) took $$(( $$(date +%s) - start )) s"
+endef
+
+COMMON_TCL = $(FLOW_LIB)/platform.tcl $(FLOW_LIB)/open.tcl
+PLATFORM_SETTINGS = FLOW_HOME VT_LIST DONT_USE_CELLS
+
+.PHONY: synth floorplan place cts route final FORCE
+synth: $(B)/synth/$(DESIGN).v
+floorplan: $(B)/floorplan.odb
+place: $(B)/placed.odb
+cts: $(B)/cts.odb
+route: $(B)/routed.odb
+final: $(B)/final.odb
+
+# Synthesis
+SYNTH_SETTINGS = $(PLATFORM_SETTINGS) DESIGN RTL_DEFINES SYNTH_VT SYNTH_ARGS \
+  SYNTH_KEEP_MODULES SYNTH_DRIVER SYNTH_LOAD_FF SYNTH_BUFFER TIEHI_CELL TIELO_CELL
+
+$(B)/synth.digest: FORCE
+	@test -n "$(RTL_FILES)" || { echo "$(BLOCK): no RTL files"; exit 1; }
+	$(call digest,$(RTL_FILES) $(FLOW_LIB)/synth.tcl $(FLOW_LIB)/platform.tcl,$(SYNTH_SETTINGS))
+
+$(B)/synth/$(DESIGN).v: $(B)/synth.digest
+	@mkdir -p $(B)/synth
+	$(call run,env TMPDIR=/tmp STAGE_DIR=$(B)/synth yosys -c $(FLOW_LIB)/synth.tcl,synth)
+	@grep -E "Number of cells|Chip area" $(B)/synth/stat.rpt | tail -2
+
+# Floorplan, power grid and scan flops
+FLOORPLAN_FILES = $(B)/synth/$(DESIGN).v $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/floorplan.tcl \
+  $(FLOW_LIB)/scan.tcl $(FLOORPLAN_TCL) $(PINS_TCL) $(PDN_TCL) $(SCAN_SWAP_TCL)
+FLOORPLAN_SETTINGS = $(PLATFORM_SETTINGS) DESIGN CORE_WIDTH CORE_HEIGHT CORE_MARGIN SIGNAL_PIN_LAYER \
+  SUPPLY_PIN_LAYER SCAN_CHAINS TAP_CELL TAP_DISTANCE CLOCK_WIRE_LAYER
+
+$(B)/floorplan.digest: $(B)/synth/$(DESIGN).v FORCE
+	$(call digest,$(FLOORPLAN_FILES),$(FLOORPLAN_SETTINGS))
+
+$(B)/floorplan.odb: $(B)/floorplan.digest
+	$(call run,$(OPENROAD) $(FLOW_LIB)/floorplan.tcl,floorplan)
+	@cat $(B)/reports/floorplan.figures | tr '\n' ' '; echo
+
+# Global and detailed placement, scan stitch, repair
+PLACE_FILES = $(B)/floorplan.odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan.tcl \
+  $(SCAN_STITCH_TCL)
+PLACE_SETTINGS = $(PLATFORM_SETTINGS) PLACE_DENSITY SLVT_MAX_PERCENT SCAN_CHAINS SCAN_MAX_LENGTH \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER PLACE_REPAIR_TIMING
+
+$(B)/place.digest: $(B)/floorplan.odb FORCE
+	$(call digest,$(PLACE_FILES),$(PLACE_SETTINGS))
+
+$(B)/placed.odb: $(B)/place.digest
+	$(call run,$(OPENROAD) $(FLOW_LIB)/place.tcl,place)
+	@cat $(B)/reports/place.figures | tr '\n' ' '; echo
+
+# Clock tree and repair
+CTS_FILES = $(B)/placed.odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/cts.tcl $(CTS_TCL)
+CTS_SETTINGS = $(PLATFORM_SETTINGS) CTS_BUFFERS CLOCK_WIRE_LAYER HOLD_MARGIN_PS
+
+$(B)/cts.digest: $(B)/placed.odb FORCE
+	$(call digest,$(CTS_FILES),$(CTS_SETTINGS))
+
+$(B)/cts.odb: $(B)/cts.digest
+	$(call run,$(OPENROAD) $(FLOW_LIB)/cts.tcl,cts)
+	@cat $(B)/reports/cts.figures | tr '\n' ' '; echo
+
+# Routing
+ROUTE_FILES = $(B)/cts.odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/route.tcl
+ROUTE_SETTINGS = $(PLATFORM_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+$(B)/route.digest: $(B)/cts.odb FORCE
+	$(call digest,$(ROUTE_FILES),$(ROUTE_SETTINGS))
+
+$(B)/routed.odb: $(B)/route.digest
+	$(call run,$(OPENROAD) $(FLOW_LIB)/route.tcl,route)
+	@cat $(B)/reports/route.figures | tr '\n' ' '; echo
+
+# Fill, netlist and GDS
+FINAL_FILES = $(B)/routed.odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/final.tcl
+FINAL_SETTINGS = $(PLATFORM_SETTINGS)
+
+$(B)/final.digest: $(B)/routed.odb FORCE
+	$(call digest,$(FINAL_FILES),$(FINAL_SETTINGS))
+
+$(B)/final.odb: $(B)/final.digest
+	$(call run,$(OPENROAD) $(FLOW_LIB)/final.tcl,final)
+
+FORCE:
