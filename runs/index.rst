@@ -1,0 +1,24 @@
+Runs
+====
+
+Every run that reached a stage, newest last. Times are in ps at SS (0.63 V,
+100 C) with 5% derates and 30 ps setup uncertainty, hold at FF with 8 ps.
+Overflow at placement is the placer's own estimate in percent. Area is the
+standard-cell area in um2 without fill. A dash is a figure that the stage does
+not give. Commits name the tree that the run was made from.
+
+=======  ========  ==========  ============  =====  =======  ======  ========  ===  ======  =====  ==========================
+Run      Level     Stage       Commit        WNS    TNS      Hold    Overflow  DRC  Area    SLVT   Record
+=======  ========  ==========  ============  =====  =======  ======  ========  ===  ======  =====  ==========================
+t-syn2   tile      synthesis   eb20761       --     --       --      --        --   2,734   --     ``tile-lanes.rst`` (LANES 2)
+t-r1     tile      placement   90af1a3\*     -56.5  -33,143  +15.3   21.1      --   4,045   5.8%   ``tile-place-adders.rst``
+t-r2     tile      placement   90af1a3\*     +0.0   0        +15.2   4.0       --   4,050   2.1%   ``tile-place-adders.rst``
+t-r3     tile      placement   90af1a3\*     -1.7   -12.1    +15.2   2.4       --   4,024   1.9%
+t-r4     tile      placement   eb20761       -4.7   -76.1    +15.1   8.7       --   4,049   1.2%
+t-r5     tile      clock tree  eb20761       -6.4   -193.5   +8.7    --        --   4,223   3.4%   first tree, before tuning
+=======  ========  ==========  ============  =====  =======  ======  ========  ===  ======  =====  ==========================
+
+\* The tile RTL of that commit with the flow settings that were later
+committed in eb20761. Runs t-r1 to t-r3 were made while the flow was being
+written and differ from eb20761 only in the synthesis settings named in their
+record.
