@@ -78,7 +78,9 @@ After a task, the unit offers the 300 sums in triangle order, F(0,0) first.
 A sum is taken at a rising edge where ``drain_valid`` and ``drain_ready`` are
 both high. Once ``drain_valid`` is high, ``drain_data`` and ``drain_last``
 stay unchanged until the sum is taken. ``drain_ready`` may be low for any
-number of cycles. ``drain_last`` is high with the 300th sum only. A core reset
+number of cycles. While it is high the unit gives one sum per cycle, so the
+300 sums take about 300 cycles. ``drain_last`` is high with the 300th sum
+only. A core reset
 abandons the drain, and ``drain_valid`` falls.
 
 Register port

@@ -238,25 +238,30 @@ Pipeline
 The read-to-accumulate latency is counted for each update from the clock edge
 at which a block buffer takes the read address that carries it to the edge at
 which the accumulator takes the new sum. The bound is 13 cycles, and the
-design uses 9. The issuing buffer is read in every issue cycle, and the record
-and slot number travel with the data from that read, so every update of every
-record has the same latency.
+design uses 10. The issuing buffer is read in every issue cycle, and the
+record and slot number travel with the data from that read, so every update
+of every record has the same latency.
 
 ====  =====  ====================================  ===========================================================
 Edge  Level  Register at the end of the stage      Work in the stage
 ====  =====  ====================================  ===========================================================
 0     top    block buffer read address             issue sequencer
-1     top    density addresses, target register    buffer access, record select, index checks, pair order,
-                                                   triangle index, owner and entry
-2     top    six column registers                  density access, element select, drive across half the band
-3     tile   lane stage 1                          owner compare, operand classes, exponent sum, Booth recoding
-4     tile   lane stage 2                          partial product tree to carry-save
-5     tile   lane stage 3                          48-bit add, shift amount
-6     tile   lane stage 4                          alignment shift and sticky
-7     tile   lane stage 5                          nearest-even increment, sign, addend saturation
-8     tile   merge                                 same-cycle updates to one entry summed at 58 bits, entry decode
-9     tile   accumulator                           entry select, 58-bit add, saturation to 56 bits, write
+1     top    ordered pairs, checks, slot           buffer access, record select, index checks, pair order
+2     top    density addresses, target register    triangle index, owner and entry, density word address
+3     top    six column registers                  density access, element select, drive across half the band
+4     tile   lane stage 1                          owner compare, operand classes, exponent sum, Booth recoding
+5     tile   lane stage 2                          partial product tree to carry-save
+6     tile   lane stage 3                          48-bit add, shift amount
+7     tile   lane stage 4                          alignment shift and sticky
+8     tile   lane stage 5                          nearest-even increment, sign, addend saturation
+9     tile   merge                                 same-cycle updates to one entry summed at 58 bits, entry decode
+10    tile   accumulator                           entry select, 58-bit add, saturation to 56 bits, write
 ====  =====  ====================================  ===========================================================
+
+The first cut had nine edges, with the triangle index and the density address
+in the same stage as the buffer access. That stage missed by 40 ps at SS before
+any wire, because the block buffer alone takes about 230 ps from its clock, so
+the triangle index and owner moved into a stage of their own.
 
 The accumulate is a one-cycle loop, so updates to one element in consecutive
 cycles need no hazard logic. The merge stage compares the lanes' entries: the
@@ -293,7 +298,9 @@ on its left edge on M4 and is placed with that edge facing its logic. The
 broadcast spreads about 250 um each way from the centre to the six column
 registers, each of which feeds the tile above and the tile below. The ring
 enters at the west, crosses the band in four registers and leaves at the east,
-beside the drain, whose short register chain ends in a small FIFO. The
+beside the drain, whose short register chain ends in an 8-entry FIFO. The
+drain reads with credits, so it gives one sum per cycle while ``drain_ready`` is
+high. The
 register port and its crossing sit at the south side of the band near the
 centre.
 

@@ -29,7 +29,9 @@ module fdu_control
   output logic [63:0] dens_write_data,
 
   output logic        running,
-  output logic [7:0]  next_group,
+  output logic        starting,
+  output logic [7:0]  start_group,
+  output logic [7:0]  task_group,
   output logic        count_open,
   input  logic        count_block,
   input  logic        drop_block,
@@ -51,9 +53,12 @@ module fdu_control
   input  logic        drain_last_taken
 );
 
-  // Clear to first update, and last read to drain, in cycles
+  // Clear to first issue, and last buffer read to the end of the task, in cycles.
+  // The first update reaches the tiles CLEAR_WAIT + 4 cycles after their clear,
+  // and the last update's flag is in FLAGS 13 cycles after its buffer read,
+  // one cycle before the task ends with QUIET_WAIT = 13.
   localparam logic [3:0] CLEAR_WAIT = 4'd8;
-  localparam logic [3:0] QUIET_WAIT = 4'd12;
+  localparam logic [3:0] QUIET_WAIT = 4'd13;
 
   logic [7:0]  group_q;
   logic [15:0] blocks_q;
@@ -260,7 +265,9 @@ module fdu_control
   end
 
   assign running = running_q;
-  assign next_group = start_accept ? group_q : task_group_q;
+  assign starting = start_accept;
+  assign start_group = group_q;
+  assign task_group = task_group_q;
   assign count_open = count_open_q;
   assign issue_enable = running_q && (clear_wait_q == 4'd0);
   assign drain_start = task_end;

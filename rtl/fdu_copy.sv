@@ -10,7 +10,9 @@ module fdu_copy (
   input  logic         scan_en,
 
   input  logic [7:0]   early_group,
-  input  logic [7:0]   next_group,
+  input  logic         starting,
+  input  logic [7:0]   start_group,
+  input  logic [7:0]   task_group,
 
   input  logic         tap_valid,
   input  logic         tap_first,
@@ -58,16 +60,23 @@ module fdu_copy (
   logic       write;
   logic [7:0] write_index;
   logic       write_last;
-  logic       match_q;
   logic       hit;
   logic       data_clk;
 
-  // The group compare is made a cycle early on the first ring register, against the group the task will have
+  // The group compare is made a cycle early on the first ring register, against
+  // the group the task will have. Both groups are compared and the start,
+  // which comes late from the density port, selects after the registers.
+  logic match_start_q;
+  logic match_task_q;
+  logic starting_q;
+
   always_ff @(posedge clk) begin
-    match_q <= (early_group == next_group);
+    match_start_q <= (early_group == start_group);
+    match_task_q <= (early_group == task_group);
+    starting_q <= starting;
   end
 
-  assign hit = tap_valid && match_q;
+  assign hit = tap_valid && (starting_q ? match_start_q : match_task_q);
 
   // Block rules
   always_comb begin

@@ -1,8 +1,9 @@
-// Update decode, stage 1 of the update pipeline.
-// The record named by the read tag is taken from the block buffer output, its
-// indices and code are checked, and the updates of the current slot are
-// formed lane by lane: pair order, triangle index, owner tile and entry, scale
-// and the density word address, which the three density copies take at edge 1.
+// Update decode, stages 1 and 2 of the update pipeline.
+// Stage 1 takes the record named by the read tag from the block buffer output,
+// checks its indices and code, and registers the ordered index pairs and scale
+// of each lane's update at edge 1. Stage 2 turns the pairs into the target's
+// owner tile and entry and into the density word address, which the three
+// density copies take at edge 2 beside the stage 2 registers.
 module fdu_decode
   import fdu_pkg::*;
 (
@@ -17,7 +18,7 @@ module fdu_decode
   input  logic [127:0]                buffer0_data,
   input  logic [127:0]                buffer1_data,
 
-  output logic                        dens_read_en,
+  output logic [LANES-1:0]            dens_read_en,
   output logic [LANES-1:0][7:0]       dens_read_addr,
 
   output logic [LANES-1:0]            lane_valid,
@@ -52,22 +53,14 @@ module fdu_decode
   // Row base r(r+1)/2 as a table
   function automatic logic [8:0] row_base(input logic [4:0] row);
     row_base = 9'd0;
-    for (int r = 0; r < 32; r++) begin
+    for (int r = 0; r < BASIS; r++) begin
       if (row == 5'(r)) begin
         row_base = 9'(r * (r + 1) / 2);
       end
     end
   endfunction
 
-  // Owner tile and entry of F(row, column) with row >= column
-  function automatic logic [3:0] owner_of(input logic [4:0] row);
-    owner_of = (row <= 5'd11) ? row[3:0] : 4'(5'd23 - row);
-  endfunction
-
-  function automatic logic [4:0] entry_of(input logic [4:0] row, input logic [4:0] column);
-    entry_of = (row <= 5'd11) ? column : 5'd24 - row + column;
-  endfunction
-
+  // Record select and checks
   logic [127:0] word;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]  record;
@@ -89,7 +82,6 @@ module fdu_decode
   assign index_l = record[REC_L_LSB +: 5];
   assign code = record[REC_CODE_LSB +: 3];
 
-  // Record checks
   assign empty = (code == CODE_EMPTY);
   assign bad = !empty && ((index_i >= 5'(BASIS)) || (index_j >= 5'(BASIS)) || (index_k >= 5'(BASIS)) ||
                           (index_l >= 5'(BASIS)) || code[2]);
@@ -106,14 +98,14 @@ module fdu_decode
     end
   end
 
-  // Lane n carries update slot * LANES + n. Its index pairs are picked by slot
-  // before any arithmetic, and both pair orders are formed in parallel so that
-  // the compare only selects and stays off the adder path.
-  logic [LANES-1:0]      valid_d;
-  logic [LANES-1:0][3:0] owner_d;
-  logic [LANES-1:0][4:0] entry_d;
-  logic [LANES-1:0][3:0] scale_d;
-  logic [LANES-1:0]      element_d;
+  // Stage 1 lanes. Lane n carries update slot * LANES + n, and both of its
+  // index pairs leave this stage with the row first.
+  logic [LANES-1:0]      pair_valid_d;
+  logic [LANES-1:0][4:0] target_row_d;
+  logic [LANES-1:0][4:0] target_column_d;
+  logic [LANES-1:0][4:0] density_row_d;
+  logic [LANES-1:0][4:0] density_column_d;
+  logic [LANES-1:0][3:0] pair_scale_d;
 
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
@@ -122,9 +114,6 @@ module fdu_decode
       logic [4:0] density_a;
       logic [4:0] density_b;
       logic       coulomb;
-      logic [8:0] density_ab;
-      logic [8:0] density_ba;
-      logic [8:0] density_index;
       logic [2:0] exponent;
 
       target_a = pick(index_i, index_j, index_k, index_l, TARGET_A[n]);
@@ -132,7 +121,7 @@ module fdu_decode
       density_a = pick(index_i, index_j, index_k, index_l, DENSITY_A[n]);
       density_b = pick(index_i, index_j, index_k, index_l, DENSITY_B[n]);
       coulomb = (n < 2);
-      valid_d[n] = 1'b0;
+      pair_valid_d[n] = 1'b0;
       for (int s = 0; s * LANES + n < UPDATES; s++) begin
         if (tag_slot == 2'(s)) begin
           target_a = pick(index_i, index_j, index_k, index_l, TARGET_A[s * LANES + n]);
@@ -140,17 +129,25 @@ module fdu_decode
           density_a = pick(index_i, index_j, index_k, index_l, DENSITY_A[s * LANES + n]);
           density_b = pick(index_i, index_j, index_k, index_l, DENSITY_B[s * LANES + n]);
           coulomb = (s * LANES + n < 2);
-          valid_d[n] = tag_valid && usable;
+          pair_valid_d[n] = tag_valid && usable;
         end
       end
 
-      // Target owner and entry
+      // Pair order
       if (target_a >= target_b) begin
-        owner_d[n] = owner_of(target_a);
-        entry_d[n] = entry_of(target_a, target_b);
+        target_row_d[n] = target_a;
+        target_column_d[n] = target_b;
       end else begin
-        owner_d[n] = owner_of(target_b);
-        entry_d[n] = entry_of(target_b, target_a);
+        target_row_d[n] = target_b;
+        target_column_d[n] = target_a;
+      end
+
+      if (density_a >= density_b) begin
+        density_row_d[n] = density_a;
+        density_column_d[n] = density_b;
+      end else begin
+        density_row_d[n] = density_b;
+        density_column_d[n] = density_a;
       end
 
       // Coulomb at code - 1, exchange negative at code - 3, one more on the diagonal
@@ -158,43 +155,93 @@ module fdu_decode
       if (target_a == target_b) begin
         exponent = exponent + 3'd1;
       end
-      scale_d[n] = {!coulomb, exponent};
+      pair_scale_d[n] = {!coulomb, exponent};
+    end
+  end
 
-      // Density word and element
-      density_ab = row_base(density_a) + 9'(density_b);
-      density_ba = row_base(density_b) + 9'(density_a);
-      density_index = (density_a >= density_b) ? density_ab : density_ba;
+  // Edge 1 pair registers
+  logic [LANES-1:0]      pair_valid;
+  logic [LANES-1:0][4:0] target_row;
+  logic [LANES-1:0][4:0] target_column;
+  logic [LANES-1:0][4:0] density_row;
+  logic [LANES-1:0][4:0] density_column;
+  logic [LANES-1:0][3:0] pair_scale;
+  logic [31:0]           pair_value;
+  logic                  pair_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_valid <= '0;
+    end else begin
+      pair_valid <= pair_valid_d;
+    end
+  end
+
+  fdu_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (tag_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    target_row <= target_row_d;
+    target_column <= target_column_d;
+    density_row <= density_row_d;
+    density_column <= density_column_d;
+    pair_scale <= pair_scale_d;
+    pair_value <= record[REC_VALUE_LSB +: 32];
+  end
+
+  // Stage 2 lanes, owner and entry of the target and the density word
+  logic [LANES-1:0][3:0] owner_d;
+  logic [LANES-1:0][4:0] entry_d;
+  logic [LANES-1:0]      element_d;
+
+  always_comb begin
+    for (int n = 0; n < LANES; n++) begin
+      logic [8:0] density_index;
+
+      if (target_row[n] <= 5'd11) begin
+        owner_d[n] = target_row[n][3:0];
+        entry_d[n] = target_column[n];
+      end else begin
+        owner_d[n] = 4'(5'd23 - target_row[n]);
+        entry_d[n] = 5'd24 - target_row[n] + target_column[n];
+      end
+
+      density_index = row_base(density_row[n]) + 9'(density_column[n]);
       dens_read_addr[n] = density_index[8:1];
       element_d[n] = density_index[0];
     end
   end
 
-  assign dens_read_en = tag_valid;
+  assign dens_read_en = pair_valid;
 
-  // Edge 1 target register
-  logic payload_clk;
+  // Edge 2 target registers, beside the density copies
+  logic target_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_valid <= '0;
     end else begin
-      lane_valid <= valid_d;
+      lane_valid <= pair_valid;
     end
   end
 
-  fdu_clock_gate u_payload_gate (
+  fdu_clock_gate u_target_gate (
     .clk         (clk),
-    .enable      (tag_valid),
+    .enable      (|pair_valid),
     .test_enable (scan_en),
-    .gated_clk   (payload_clk)
+    .gated_clk   (target_clk)
   );
 
-  always_ff @(posedge payload_clk) begin
+  always_ff @(posedge target_clk) begin
     lane_owner <= owner_d;
     lane_entry <= entry_d;
-    lane_scale <= scale_d;
+    lane_scale <= pair_scale;
     lane_element <= element_d;
-    value <= record[REC_VALUE_LSB +: 32];
+    value <= pair_value;
   end
 
 endmodule

@@ -2,9 +2,14 @@
 // After a task the 300 sums are read in triangle order, one entry from every
 // tile at once, with the owning tile named to its column. The returned column
 // sums are merged at the centre and carried east through a short register
-// chain. Reads are paced by credits for the output FIFO and its output register.
+// chain. Reads are paced by credits for the output FIFO and its port register,
+// and there are enough credits to cover the whole loop, so the drain streams
+// one sum per cycle while the port takes them.
 module fdu_drain
   import fdu_pkg::*;
+#(
+  parameter int CREDITS = 9
+)
 (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -25,22 +30,20 @@ module fdu_drain
   output logic                 sum_last
 );
 
-  localparam int FIFO_DEPTH = 4;
-  localparam int CREDITS = FIFO_DEPTH + 1;
-
   // Column return arrives three cycles after the read leaves here
   localparam int RETURN_DELAY = 3;
 
   logic       active_q;
   logic [4:0] row_q;
   logic [4:0] column_q;
-  logic [2:0] credits_q;
+  logic [3:0] credits_q;
   logic       issue;
   logic       final_element;
   logic [3:0] owner;
   logic [4:0] entry;
 
-  assign issue = active_q && (credits_q != 3'd0);
+  // A returned credit is spent in the cycle it arrives, which shortens the loop by one
+  assign issue = active_q && ((credits_q != 4'd0) || credit_return);
   assign final_element = (row_q == 5'd23) && (column_q == 5'd23);
 
   // Element walk
@@ -66,11 +69,11 @@ module fdu_drain
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits_q <= 3'(CREDITS);
+      credits_q <= 4'(CREDITS);
     end else if (issue && !credit_return) begin
-      credits_q <= credits_q - 3'd1;
+      credits_q <= credits_q - 4'd1;
     end else if (!issue && credit_return) begin
-      credits_q <= credits_q + 3'd1;
+      credits_q <= credits_q + 4'd1;
     end
   end
 
@@ -179,5 +182,7 @@ module fdu_drain
   always_ff @(posedge out_clk) begin
     sum_data <= east_q;
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) credits_q <= 4'(CREDITS));
 
 endmodule

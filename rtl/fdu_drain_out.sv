@@ -1,6 +1,13 @@
-// Drain output stage at the east edge: a small FIFO behind the port registers
+// Drain output stage at the east edge: a small FIFO behind the port registers.
+// A sum that finds the FIFO empty and the port register free goes straight to
+// the port, otherwise it waits in the FIFO. Every take returns one credit to
+// the drain sequencer, which never has more sums in flight than the FIFO and
+// the port register hold together.
 module fdu_drain_out
   import fdu_pkg::*;
+#(
+  parameter int DEPTH = 8
+)
 (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -19,47 +26,62 @@ module fdu_drain_out
   output logic                 last_taken
 );
 
-  localparam int DEPTH = 4;
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
 
-  logic [ACC_WIDTH-1:0] entry_data_q [DEPTH];
-  logic                 entry_last_q [DEPTH];
-  logic [1:0]           write_ptr_q;
-  logic [1:0]           read_ptr_q;
-  logic [2:0]           count_q;
-  logic                 take;
-  logic                 load;
-  logic                 entry_clk [DEPTH];
-  logic                 out_clk;
+  logic [ACC_WIDTH-1:0]     entry_data_q [DEPTH];
+  logic                     entry_last_q [DEPTH];
+  logic [POINTER_WIDTH-1:0] write_ptr_q;
+  logic [POINTER_WIDTH-1:0] read_ptr_q;
+  logic [POINTER_WIDTH:0]   count_q;
+  logic                     take;
+  logic                     port_free;
+  logic                     stored;
+  logic                     bypass;
+  logic                     push;
+  logic                     pop;
+  logic                     load;
+  logic                     entry_clk [DEPTH];
+  logic                     out_clk;
 
   assign take = drain_valid && drain_ready;
-  assign load = (count_q != 3'd0) && (!drain_valid || take);
+  assign port_free = !drain_valid || take;
+  assign stored = (count_q != '0);
+  assign bypass = port_free && !stored && sum_valid;
+  assign push = sum_valid && !bypass;
+  assign pop = port_free && stored;
+  assign load = pop || bypass;
 
   // FIFO pointers, space is guaranteed by the drain credits
+  function automatic logic [POINTER_WIDTH-1:0] advance(input logic [POINTER_WIDTH-1:0] pointer);
+    advance = (pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr_q <= 2'd0;
-      read_ptr_q <= 2'd0;
-      count_q <= 3'd0;
+      write_ptr_q <= '0;
+      read_ptr_q <= '0;
+      count_q <= '0;
     end else begin
-      if (sum_valid) begin
-        write_ptr_q <= write_ptr_q + 2'd1;
+      if (push) begin
+        write_ptr_q <= advance(write_ptr_q);
       end
-      if (load) begin
-        read_ptr_q <= read_ptr_q + 2'd1;
+      if (pop) begin
+        read_ptr_q <= advance(read_ptr_q);
       end
-      if (sum_valid && !load) begin
-        count_q <= count_q + 3'd1;
-      end else if (!sum_valid && load) begin
-        count_q <= count_q - 3'd1;
+      if (push && !pop) begin
+        count_q <= count_q + 1'b1;
+      end else if (!push && pop) begin
+        count_q <= count_q - 1'b1;
       end
     end
   end
 
-  // FIFO entries
+  // FIFO entries. Every sum is written at the write pointer, which only moves
+  // when the sum stays, so the entry gates do not wait for drain_ready.
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
     fdu_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (sum_valid && (write_ptr_q == 2'(e))),
+      .enable      (sum_valid && (write_ptr_q == POINTER_WIDTH'(e))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[e])
     );
@@ -77,6 +99,12 @@ module fdu_drain_out
   end
 
   // Port registers, held until taken
+  logic [ACC_WIDTH-1:0] next_data;
+  logic                 next_last;
+
+  assign next_data = stored ? entry_data_q[read_ptr_q] : sum_data;
+  assign next_last = stored ? entry_last_q[read_ptr_q] : sum_last;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_valid <= 1'b0;
@@ -95,8 +123,8 @@ module fdu_drain_out
   );
 
   always_ff @(posedge out_clk) begin
-    drain_data <= {{(64 - ACC_WIDTH){entry_data_q[read_ptr_q][ACC_WIDTH-1]}}, entry_data_q[read_ptr_q]};
-    drain_last <= entry_last_q[read_ptr_q];
+    drain_data <= {{(64 - ACC_WIDTH){next_data[ACC_WIDTH-1]}}, next_data};
+    drain_last <= next_last;
   end
 
   // Returned to the centre one cycle late
@@ -111,6 +139,6 @@ module fdu_drain_out
   end
 
   // Drain credits never let the FIFO overflow
-  assert property (@(posedge clk) disable iff (!rst_n) sum_valid |-> (count_q < 3'(DEPTH)) || load);
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> (count_q < (POINTER_WIDTH+1)'(DEPTH)) || pop);
 
 endmodule

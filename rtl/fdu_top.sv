@@ -1,10 +1,11 @@
 // Carballo-FDU control top.
 // The ring passes through four registers and blocks of the task's group are
 // copied from the second into two block buffers. The issue sequencer reads the
-// buffers record by record, stage 1 decodes the updates and addresses the
-// three density copies, and stage 2 selects the factors into six column
-// registers that feed the twelve tiles. After the task the drain reads the
-// sums back in triangle order, and the registers sit behind a cfg_clk crossing.
+// buffers record by record, stage 1 checks the record and orders the index
+// pairs, stage 2 forms owners, entries and the addresses of the three density
+// copies, and stage 3 selects the factors into six column registers that feed
+// the twelve tiles. After the task the drain streams the sums back in triangle
+// order, and the registers sit behind a cfg_clk crossing.
 module fdu_top
   import fdu_pkg::*;
 (
@@ -151,7 +152,9 @@ module fdu_top
 
   // Task control
   logic        running;
-  logic [7:0]  next_group;
+  logic        starting;
+  logic [7:0]  start_group;
+  logic [7:0]  task_group;
   logic        count_open;
   logic        count_block;
   logic        drop_block;
@@ -191,7 +194,9 @@ module fdu_top
     .dens_write_addr   (dens_write_addr),
     .dens_write_data   (dens_write_data),
     .running           (running),
-    .next_group        (next_group),
+    .starting          (starting),
+    .start_group       (start_group),
+    .task_group        (task_group),
     .count_open        (count_open),
     .count_block       (count_block),
     .drop_block        (drop_block),
@@ -224,7 +229,9 @@ module fdu_top
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .early_group     (early_group),
-    .next_group      (next_group),
+    .starting        (starting),
+    .start_group     (start_group),
+    .task_group      (task_group),
     .tap_valid       (tap_valid),
     .tap_first       (tap_first),
     .tap_last        (tap_last),
@@ -294,8 +301,8 @@ module fdu_top
     .read_data  (buffer1_data)
   );
 
-  // Stage 1, edge 1
-  logic                  dens_read_en;
+  // Stages 1 and 2, edges 1 and 2
+  logic [LANES-1:0]      dens_read_en;
   logic [LANES-1:0][7:0] dens_read_addr;
   logic [LANES-1:0]      lane_valid;
   logic [LANES-1:0][3:0] lane_owner;
@@ -338,7 +345,7 @@ module fdu_top
       copy_read_en[n] = 1'b0;
       copy_read_addr[n] = 8'd0;
       if (n < LANES) begin
-        copy_read_en[n] = dens_read_en;
+        copy_read_en[n] = dens_read_en[n];
         copy_read_addr[n] = dens_read_addr[n];
       end
     end
@@ -374,7 +381,7 @@ module fdu_top
     .read_data  (copy_read_data[2])
   );
 
-  // Stage 2, element select toward the column registers
+  // Stage 3, element select toward the column registers
   logic [LANES-1:0][31:0] lane_factor;
 
   always_comb begin
@@ -389,7 +396,10 @@ module fdu_top
     end
   end
 
-  // Drain
+  // Drain. Nine credits cover the loop from a read to its take and the
+  // returned credit, so the FIFO holds eight sums behind the port register.
+  localparam int DRAIN_FIFO_DEPTH = 8;
+
   logic                 drain_read_en;
   logic [4:0]           drain_read_entry;
   logic [COLUMNS-1:0]   drain_read_hit;
@@ -400,7 +410,9 @@ module fdu_top
   logic                 drain_sum_last;
   logic                 drain_credit;
 
-  fdu_drain u_drain (
+  fdu_drain #(
+    .CREDITS (DRAIN_FIFO_DEPTH + 1)
+  ) u_drain (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
@@ -416,7 +428,9 @@ module fdu_top
     .sum_last      (drain_sum_last)
   );
 
-  fdu_drain_out u_drain_out (
+  fdu_drain_out #(
+    .DEPTH (DRAIN_FIFO_DEPTH)
+  ) u_drain_out (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
@@ -936,7 +950,7 @@ module fdu_top
 
   // Assertions
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column_check
-    assert property (@(posedge clk) disable iff (!core_rst_n) (column_valid[c] != '0) |-> $past(tag_valid, 2));
+    assert property (@(posedge clk) disable iff (!core_rst_n) (column_valid[c] != '0) |-> $past(tag_valid, 3));
     assert property (@(posedge clk) disable iff (!core_rst_n) column_valid[c] == column_valid[0]);
   end
 
@@ -944,7 +958,7 @@ module fdu_top
     assert property (@(posedge clk) disable iff (!core_rst_n) !(buffer_write_en[b] && buffer_read_en[b]));
   end
 
-  assert property (@(posedge clk) disable iff (!core_rst_n) !(dens_write_en && dens_read_en));
+  assert property (@(posedge clk) disable iff (!core_rst_n) !(dens_write_en && (dens_read_en != '0)));
   assert property (@(posedge clk) disable iff (!core_rst_n) drain_valid && !drain_ready |=> $stable(drain_data) && $stable(drain_last));
   assert property (@(posedge clk) disable iff (!core_rst_n) tag_valid |-> running);
 

@@ -190,10 +190,13 @@ def write_workload(path, blocks, seed):
         handle.write("\n".join(lines) + "\n")
 
 
-def add_column_stages(source, stages):
-    """Delay every update output of the column register by extra register stages."""
+def add_column_stages(source, stages, lane=None):
+    """Delay the update outputs of the column register by extra register stages,
+    all of them or only those of one lane."""
     text = open(source).read()
     names = ("upd_valid", "upd_value", "upd_factor", "upd_owner", "upd_entry", "upd_scale")
+    if lane is not None:
+        names = names[:1] + names[2:]
     extra = []
     for name in names:
         pattern = re.compile(r"  assign %s = (\w+);\n" % name)
@@ -201,10 +204,18 @@ def add_column_stages(source, stages):
         if not match:
             raise SystemExit("latency: cannot find the %s output in %s" % (name, source))
         register = match.group(1)
-        text = pattern.sub("  assign %s = %s_extra[%d];\n" % (name, register, stages - 1), text)
+        delayed = "%s_extra[%d]" % (register, stages - 1)
         extra.append("  logic [$bits(%s)-1:0] %s_extra [%d];\n" % (register, register, stages))
         extra.append("  always_ff @(posedge clk) begin\n    %s_extra[0] <= %s;\n" % (register, register))
         extra.append("    for (int s = 1; s < %d; s++) %s_extra[s] <= %s_extra[s-1];\n  end\n" % (stages, register, register))
+        if lane is not None:
+            width = "($bits(%s) / LANES)" % register
+            extra.append("  logic [$bits(%s)-1:0] %s_skew;\n" % (register, register))
+            extra.append("  always_comb begin\n    %s_skew = %s;\n" % (register, register))
+            extra.append("    %s_skew[%d * %s +: %s] = %s[%d * %s +: %s];\n  end\n"
+                         % (register, lane, width, width, delayed, lane, width, width))
+            delayed = "%s_skew" % register
+        text = pattern.sub("  assign %s = %s;\n" % (name, delayed), text)
     return text.replace("\nendmodule", "\n" + "".join(extra) + "\nendmodule")
 
 
@@ -233,7 +244,7 @@ def build(work, args):
     if args.extra_stages:
         column = os.path.join(rtl, "fdu_column.sv")
         edited = os.path.join(work, "fdu_column.sv")
-        open(edited, "w").write(add_column_stages(column, args.extra_stages))
+        open(edited, "w").write(add_column_stages(column, args.extra_stages, args.extra_lane))
         sources = [edited if path == column else path for path in sources]
 
     monitors = "".join(MONITOR.format(tile=t, valid=args.acc_valid, select=args.acc_select) for t in range(TILES))
@@ -307,12 +318,16 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, help="Verilator build threads")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "latency"))
     parser.add_argument("--acc-valid", default="sum_valid", help="tile signal, per lane, that writes an accumulator")
-    parser.add_argument("--acc-select", default="sum_select", help="tile signal, per lane, one-hot entry of the write")
+    parser.add_argument("--acc-select", default="write_select", help="tile signal, per lane, one-hot entry of the write")
     parser.add_argument("--extra-stages", type=int, default=0,
                         help="registers added behind each column register at run time, to see the check fail")
+    parser.add_argument("--extra-lane", type=int, choices=range(LANES), default=None,
+                        help="add the extra registers to this lane only, to see the equal-latency check fail")
     args = parser.parse_args()
     if args.blocks < 16:
         raise SystemExit("latency: the workload needs at least 16 full blocks")
+    if args.extra_lane is not None and not args.extra_stages:
+        raise SystemExit("latency: --extra-lane needs --extra-stages")
 
     work = os.path.abspath(args.out)
     if os.path.isdir(work):
@@ -355,6 +370,9 @@ def main():
         print("FAIL: " + problem)
     if problems:
         print("FAIL: %d unmatched reads or writes" % len(problems))
+        failed = True
+    if distances and min(distances)[0] != max(distances)[0]:
+        print("FAIL: the read-to-accumulate distance is not the same for every update")
         failed = True
     if distances and max(distances)[0] > BOUND:
         print("FAIL: largest read-to-accumulate distance %d is over the bound of %d" % (max(distances)[0], BOUND))
