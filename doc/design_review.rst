@@ -25,7 +25,7 @@ First review
        accumulator 14 to 16 cycles after the read.
      - high
      - The issuing buffer is read in every issue cycle and the record and slot
-       travel with the data, so every update has the same latency (9 cycles).
+       travel with the data, so every update has the same latency (10 cycles).
      - RTL assertions in the top and the tile, and ``scripts/latency.py`` on
        the workload
    * - R2

@@ -31,7 +31,7 @@ table below, and the open items are listed in `signoff/pending` and
 | Top's own cells at synthesis | about 12,000 (planned size 24,000) | 7,977 (Yosys, tile as a black box) | 17c2880, top RTL synthesis |
 | Sustained record rate | at least 490 per 1,000 cycles | 499 | 17c2880, bench `test=workload` |
 | Ring latency | at most 4 cycles | 4 | 17c2880, bench `test=workload` |
-| Read to accumulate | at most 13 cycles | 9 | 17c2880, `scripts/latency.py` |
+| Read to accumulate | at most 13 cycles | 10 | 80daf3d, `scripts/latency.py` |
 | Tile setup WNS at placement | about -50 ps or better | -4.7 ps | eb20761, t-r4 |
 | Tile placed utilization | 60% | 57.7% | eb20761, t-r4 |
 | Tile SLVT share | at most 32% | 1.2% | eb20761, t-r4 |
