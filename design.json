@@ -83,8 +83,11 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": []
+    "config": "flow/fdu_top/config.mk",
+    "sdc": [
+      "constraints/fdu_top/func.sdc",
+      "constraints/fdu_top/shift.sdc"
+    ]
   },
   "goal": {
     "figure": "area",

@@ -22,9 +22,14 @@ reason = "flops become SDFH scan flops at the floorplan and the four chains are 
 
 # Port budgets, from the column registers and to the drain in the band
 [[timing.port]]
-name = ["rst_n", "tile_id*", "upd_*", "acc_rd_en", "acc_rd_entry*"]
+name = ["rst_n", "tile_id*", "upd_*"]
 modes = ["func"]
-input_ns = [0.02, 0.15]
+input_ns = [0.02, 0.30]
+
+[[timing.port]]
+name = ["acc_rd_en", "acc_rd_entry*"]
+modes = ["func"]
+input_ns = [0.02, 0.20]
 
 [[timing.port]]
 name = ["acc_rd_data*", "flag_*"]
@@ -34,8 +39,8 @@ output_ns = [-0.02, 0.6]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_pct = [2.0, 40.0]
-output_pct = [-2.0, 40.0]
+input_pct = [2.0, 60.0]
+output_pct = [-2.0, 60.0]
 
 [[timing.port]]
 name = "*"

@@ -21,10 +21,18 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Update lanes and controls from the column registers
-# Column register clock-to-output and about 60 um of wire take about 120 ps.
-set column_inputs [get_ports {rst_n tile_id* upd_* acc_rd_en acc_rd_entry*}]
-set_input_delay {*}$outside -max 150 $column_inputs
+# A column register sits in the band and drives the tile above and the tile
+# below, about 60 um each way. Its clock-to-output, that wire and the buffer
+# the top needs for two tiles take up to about 300 ps, and lane stage 1 has
+# more than 400 ps to spare, so the top gets 300 ps.
+set column_inputs [get_ports {rst_n tile_id* upd_*}]
+set_input_delay {*}$outside -max 300 $column_inputs
 set_input_delay {*}$outside -min 20 $column_inputs
+
+# Accumulator read controls, whose entry select fills the rest of the cycle
+set read_inputs [get_ports {acc_rd_en acc_rd_entry*}]
+set_input_delay {*}$outside -max 200 $read_inputs
+set_input_delay {*}$outside -min 20 $read_inputs
 
 # Accumulator read and flags to the drain
 # The top's drain selects one tile of the column and registers it, which needs 600 ps.
@@ -32,8 +40,10 @@ set drain_outputs [get_ports {acc_rd_data* flag_*}]
 set_output_delay {*}$outside -max 600 $drain_outputs
 set_output_delay {*}$outside -min -20 $drain_outputs
 
-# Scan ports, 40% of the period
-set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in*}]
+# Scan ports
+# The top's scan ports take 40% of the period outside the unit and the wire
+# across the band to each tile comes on top, so the tile keeps 40% inside.
+set_input_delay {*}$outside -max 600 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 20 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min -20 [get_ports scan_out*]

@@ -1,0 +1,73 @@
+# fdu_top functional mode, times in ps and loads in fF
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Register port clock
+create_clock -name cfg_clk -period 4000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 30 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view alone, so their cells take 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+
+# Boundary
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# Ring
+set_input_delay {*}$core_outside -max 400 [get_ports ring_in_*]
+set_input_delay {*}$core_outside -min 0 [get_ports ring_in_*]
+set_output_delay {*}$core_outside -max 400 [get_ports ring_out_*]
+set_output_delay {*}$core_outside -min 0 [get_ports ring_out_*]
+
+# Density load and drain
+set stream_inputs [get_ports {dens_valid dens_addr* dens_data* drain_ready}]
+set stream_outputs [get_ports {dens_ready drain_valid drain_last drain_data*}]
+set_input_delay {*}$core_outside -max 500 $stream_inputs
+set_input_delay {*}$core_outside -min 0 $stream_inputs
+set_output_delay {*}$core_outside -max 500 $stream_outputs
+set_output_delay {*}$core_outside -min 0 $stream_outputs
+
+# Register port
+set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set cfg_outputs [get_ports {cfg_ack cfg_rdata*}]
+set_input_delay {*}$cfg_outside -max 2000 $cfg_inputs
+set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
+set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
+set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
+
+# Scan ports, 40% of the period
+set_input_delay {*}$core_outside -max 400 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Resets
+# Both assert asynchronously into their two-stage synchronizers, so each pin is bounded
+# to one core period instead of a budget, and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# Register crossing
+# clk and cfg_clk are asynchronous. The request and acknowledge levels enter two-flop
+# synchronizers, and the command and read data are held while those levels settle, so
+# every path between the clocks is bounded to one core period and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

@@ -1,0 +1,58 @@
+# fdu_top scan shift mode, times in ps and loads in fF
+
+# Shift clocks
+create_clock -name clk -period 5000 [get_ports clk]
+create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 30 [get_clocks {clk cfg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk cfg_clk}]
+
+# Shift path selected in every scan flop, every clock gate open
+# Held at 1 to time the chains alone, as the tester drives scan_en during shift.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view alone, so their cells take 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+
+# Boundary
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# Every port, 40% of the period
+set core_inputs [get_ports {ring_in_* dens_valid dens_addr* dens_data* drain_ready scan_in*}]
+set core_outputs [get_ports {ring_out_* dens_ready drain_valid drain_last drain_data* scan_out*}]
+set_input_delay {*}$core_outside -max 2000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 2000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set cfg_outputs [get_ports {cfg_ack cfg_rdata*}]
+set_input_delay {*}$cfg_outside -max 2000 $cfg_inputs
+set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
+set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
+set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
+
+# Resets
+# Both assert asynchronously into their two-stage synchronizers, so each pin is bounded
+# to one core period instead of a budget, and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# Register crossing
+# Chains never mix the clocks, and the functional crossing paths keep the bound that they
+# have in the functional mode, with no hold check, because the clocks come from separate pins.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
