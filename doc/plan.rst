@@ -322,13 +322,24 @@ SRAM gets M5 straps in a macro grid.
 Sizes
 ~~~~~
 
-The tile was estimated at 28,000 cells, about 3,100 um2 at synthesis. Scan
-flops, the clock tree, repair and taps bring it to about 3,900 um2 placed, so
-the tile core is about 6,450 um2 at 60% utilization, about 80 x 80 um. Six
-tiles and five 10 um channels make a row about 530 um long, and the band is
-about 105 um tall, set by the 84 um block buffers standing upright. The die is
-therefore about 530 x 265 um. These sizes are set again from the first
-placement.
+The tile was estimated at 28,000 cells, about 3,100 um2 at synthesis, and the
+first synthesis gave 27,827 cells and 3,697 um2 at three lanes (two lanes give
+20,462, so ``LANES`` stays at 3). The swap to scan flops adds 0.073 um2 on
+each of 2,864 flops (209 um2), repair and taps added 4% at placement, and the
+clock tree and hold buffers are taken as 4% more, so the placed tile needs
+about 3,942 x 1.08 = 4,260 um2. At 60% utilization that is a core of 7,096
+um2, so the tile core is 84.24 x 84.24 um (312 rows), a little more than the
+first estimate of 80 x 80 um.
+
+Six tiles and five 10 um channels make a row of about 556 um once the tile
+size is final, and the band is about 104 um tall, set by the 84 um block
+buffers standing upright. The first top floorplan used 80 um tiles and a die
+of 532 x 266 um, which the final tile size widens accordingly.
+
+The top's own logic was estimated at 12,000 cells. Its first synthesis gave
+7,977 cells with the tile as a black box, and 8,595 after the stage split.
+Both are well under the locked planned size of 24,000, and the design is
+neither padded nor cut to reach the estimate.
 
 Clocks, resets, scan and power
 ------------------------------
