@@ -79,7 +79,8 @@
   "model": "model/fdu_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fdu_tile"
   ],
   "platform": "asap7",
   "flow": {

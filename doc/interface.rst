@@ -159,10 +159,18 @@ Resets
 
 ``rst_n`` must stay low for at least 8 ``clk`` cycles and ``cfg_rst_n`` for at
 least 4 ``cfg_clk`` cycles, with the clocks running. After ``rst_n`` rises,
-``dens_ready`` rises and the drain and copy logic start working within 6
-``clk`` cycles. After ``cfg_rst_n`` rises, the port acts on a new request
-within 4 ``cfg_clk`` cycles. A transfer offered in the first cycle after a
-reset ends waits until the port is ready, and then completes normally.
+``dens_ready`` rises at exactly the fourth rising edge of ``clk``, and the copy
+and drain logic work from the same edge. After ``cfg_rst_n`` rises, a request
+raised in the first ``cfg_clk`` cycle is taken at the fourth rising edge of
+``cfg_clk`` and acknowledged at the seventh. A transfer offered in the first
+cycle after a reset ends waits until the port is ready, and then completes
+normally.
+
+After both resets every control output is known: ``ring_out_valid``,
+``ring_out_first``, ``ring_out_last`` (once the ring has flushed),
+``dens_ready``, ``drain_valid``, ``drain_last`` and ``cfg_ack``. The scan
+outputs carry the last flop of their chain, which is test data and is defined
+only once a shift has filled it.
 
 Tile ports
 ----------
@@ -199,6 +207,9 @@ Lane n of a tile takes an update when ``upd_valid[n]`` is high and
 at edge 7, and a flag that the update sets is high after edge 8 at the
 latest. ``upd_clear`` sampled at edge 1 clears the 25 accumulators and both
 flags at edge 2. It must not come within eight cycles of a valid update.
+The tile's ``rst_n`` is synchronous: every register with a reset is cleared at
+the first rising edge that samples it low, and the top's reset pipeline holds
+it low for as long as ``rst_n`` is low at the top, at least 8 cycles.
 ``acc_rd_data`` shows the entry's sum from the same edge that samples
 ``acc_rd_en`` and ``acc_rd_entry``, and holds its value while ``acc_rd_en`` is
 low. ``acc_rd_en`` must

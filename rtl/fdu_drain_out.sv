@@ -105,13 +105,17 @@ module fdu_drain_out
   assign next_data = stored ? entry_data_q[read_ptr_q] : sum_data;
   assign next_last = stored ? entry_last_q[read_ptr_q] : sum_last;
 
+  // drain_last is a control output, so it has a reset and is not gated with the data
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_valid <= 1'b0;
+      drain_last <= 1'b0;
     end else if (load) begin
       drain_valid <= 1'b1;
+      drain_last <= next_last;
     end else if (take) begin
       drain_valid <= 1'b0;
+      drain_last <= 1'b0;
     end
   end
 
@@ -124,7 +128,6 @@ module fdu_drain_out
 
   always_ff @(posedge out_clk) begin
     drain_data <= {{(64 - ACC_WIDTH){next_data[ACC_WIDTH-1]}}, next_data};
-    drain_last <= next_last;
   end
 
   // Returned to the centre one cycle late

@@ -7,6 +7,7 @@ module fdu_tile_tb;
   localparam logic [7:0] LINE_END = 8'h00;
   localparam logic [7:0] LINE_CYCLE = 8'h01;
   localparam logic [7:0] LINE_IDLE = 8'h02;
+  localparam logic [7:0] LINE_RANDOM = 8'h03;
   localparam int WATCHDOG_CYCLES = 100000;
 
   real period_ns = 1.0;
@@ -52,22 +53,30 @@ module fdu_tile_tb;
   );
 
   // Runs:
-  //   +test=random_t0, random_t7, random_t11   random updates with 20% for other owners, then hot entries
+  //   +test=random_t0, random_t7, random_t11   random updates with 20% for other owners, then hot entries,
+  //                                            then 12,000 cycles of full-range products and 2,000 with
+  //                                            zeros, denormals, infinities and NaNs mixed in
   //   +test=corners_t4, corners_t11            rounding ties, denormals, NaN, infinities, addend, merge and
   //                                            accumulator saturation, exponent range, same-cycle updates,
-  //                                            flag timing after edge 8 and sums read at edge 8
+  //                                            flag timing after edge 8, sums read at edge 8, zeros
+  //                                            against the largest finite partners
   //   +test=clear_reset_t6                     upd_clear and rst_n in the middle of traffic, flags after both
   //   +test=workload_t2, workload_t9           the top's workload updates as issued, filtered by tile_id
   // Every line checks that acc_rd_data holds while acc_rd_en stays low.
   // A line holds the value 31:0, lane factors from 32, owners from 128, entries from 140, scales from 155,
   // valids 169:167, clear 170, read enable 171 and entry 176:172, reset 177, flag check 180:178,
-  // read check 181 with its sum 237:182, tile_id 241:238 and the opcode 255:248.
+  // read check 181 with its sum 237:182, tile_id 241:238 and the opcode 255:248. A random line
+  // expands into cycles 15:0 updates drawn from the xorshift seed 47:16, with special operands
+  // when bit 48 is set, in the same way as random_cycle in tests/gen_cases.py.
   logic [255:0] lines [0:16383];
   string test_name;
   int errors = 0;
   int cycle = 0;
   int line_number = 0;
   int idle_left = 0;
+  int random_left = 0;
+  logic [31:0] random_state;
+  logic random_specials;
   logic done = 1'b0;
   logic [1:0] read_history = '0;
   logic hold_known = 1'b0;
@@ -113,7 +122,9 @@ module fdu_tile_tb;
     logic [255:0] line;
     cycle++;
     if (!done) begin
-      if (idle_left > 0) begin
+      if (random_left > 0) begin
+        line = random_line();
+      end else if (idle_left > 0) begin
         line = '0;
         line[255:248] = LINE_CYCLE;
         line[241:238] = tile_id;
@@ -125,6 +136,12 @@ module fdu_tile_tb;
           idle_left = int'(line[15:0]) - 1;
           line[255:248] = LINE_CYCLE;
           line[15:0] = '0;
+        end else if (line[255:248] == LINE_RANDOM) begin
+          tile_id = line[241:238];
+          random_left = int'(line[15:0]);
+          random_state = line[47:16];
+          random_specials = line[48];
+          line = random_line();
         end
       end
 
@@ -140,6 +157,52 @@ module fdu_tile_tb;
       end
     end
   end
+
+  // Random updates
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic logic [31:0] random_operand(input logic [31:0] r, input logic specials);
+    logic [7:0] pick;
+    pick = r[30:23];
+    if (specials && pick < 8'd6) begin
+      case (pick)
+        8'd0: return {r[31], 31'd0};
+        8'd1: return {r[31], 8'd0, r[22:0]};
+        8'd2: return {r[31], 8'hff, 23'd0};
+        8'd3: return {r[31], 8'hff, r[22:1], 1'b1};
+        8'd4: return {r[31], 8'hfe, r[22:0]};
+        default: return {r[31], 8'h01, r[22:0]};
+      endcase
+    end
+    return {r[31], 8'd113 + pick % 8'd18, r[22:0]};
+  endfunction
+
+  function automatic logic [255:0] random_line();
+    logic [255:0] line;
+    logic [31:0] r;
+    line = '0;
+    for (int n = 0; n < LANES; n++) begin
+      random_state = xorshift(random_state);
+      r = random_state;
+      line[167 + n] = r[2:0] != 3'd0;
+      line[128 + 4 * n +: 4] = r[5:3] != 3'd0 ? tile_id : tile_id + 4'd1 + 4'(r[8:6]);
+      line[140 + 5 * n +: 5] = 5'((r >> 9) % 25);
+      line[155 + 4 * n +: 4] = {r[24], 3'((r >> 25) % 7) - 3'd3};
+      random_state = xorshift(random_state);
+      line[32 + 32 * n +: 32] = random_operand(random_state, random_specials);
+    end
+    random_state = xorshift(random_state);
+    line[31:0] = random_operand(random_state, random_specials);
+    line[241:238] = tile_id;
+    line[255:248] = LINE_CYCLE;
+    random_left--;
+    return line;
+  endfunction
 
   task automatic check(input logic [255:0] line);
     logic [ACC_WIDTH-1:0] expected;

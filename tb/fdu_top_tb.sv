@@ -33,6 +33,12 @@ module fdu_top_tb;
   localparam int TRIGGER_DRAIN = 3;
   localparam int TRIGGER_REQUEST = 4;
 
+  // Release timing at the ports. dens_ready rises at this clk edge after rst_n
+  // rises, and a request raised in the first cycle after cfg_rst_n rises is taken
+  // at this cfg_clk edge after the release.
+  localparam int DENS_READY_EDGE = 4;
+  localparam int CFG_TAKE_EDGE = 4;
+
   localparam int WATCHDOG_CYCLES = 400000;
   localparam int ACCESS_TIMEOUT = 600;
   localparam int DRAIN_TIMEOUT = 40000;
@@ -112,8 +118,8 @@ module fdu_top_tb;
   // Ring entries hold data 127:0, group 135:128, last, first, valid, figure mark 139 and idle cycles 159:144.
   logic [127:0] program_words [0:4095];
   logic [159:0] ring_words [0:16383];
-  logic [71:0] dens_words [0:8191];
-  logic [67:0] sum_words [0:8191];
+  logic [71:0] dens_words [0:16383];
+  logic [67:0] sum_words [0:16383];
   string test_name;
 
   // Failures
@@ -149,8 +155,33 @@ module fdu_top_tb;
   int replay_events = 0;
   realtime cfg_reset_time;
   int cfg_posedges = 0;
+  realtime cfg_posedge_time = 0.0;
 
-  always @(posedge cfg_clk) cfg_posedges++;
+  always @(posedge cfg_clk) begin
+    cfg_posedges++;
+    cfg_posedge_time = $realtime;
+  end
+
+  // Release edges, counted from the edge of each clock that follows the release
+  int clk_posedges = 0;
+  int core_release_edge = -1;
+  int cfg_release_edge = -1;
+  logic cfg_release_clean = 1'b0;
+  int ack_latency_min = 1000;
+  int ack_latency_max = 0;
+  int cfg_take_checks = 0;
+  int reg_raise_edge;
+  int reg_end_edge = 0;
+  logic reg_after_cfg_reset = 1'b0;
+
+  always @(posedge clk) clk_posedges++;
+  always @(posedge rst_n) core_release_edge = clk_posedges;
+
+  // A release that falls on a cfg_clk edge races the synchronizer, so its edge count is not checked
+  always @(posedge cfg_rst_n) begin
+    cfg_release_edge = cfg_posedges;
+    cfg_release_clean = $realtime - cfg_posedge_time > 0.05 * period_ns && core_high_cycles > 50;
+  end
 
   // Ring engine state
   int ring_seq = 0;
@@ -218,6 +249,9 @@ module fdu_top_tb;
   endtask
 
   task automatic finish_run();
+    if (cfg_take_checks > 0)
+      $display("cfg_rst_n release: %0d accesses taken at edge %0d, acknowledge %0d to %0d edges after the take",
+               cfg_take_checks, CFG_TAKE_EDGE, ack_latency_min - 1, ack_latency_max - 1);
     $display("FIGURE ring_latency_cycles %0d", ring_latency_max);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
@@ -297,8 +331,14 @@ module fdu_top_tb;
       if (dens_ready) fail("dens_ready high while rst_n is low");
       if (drain_valid) fail("drain_valid high while rst_n is low");
     end
-    // A core reset leaves the unit idle, so the density port opens within six cycles of the release
-    if (core_high_cycles == 6 && !dens_ready) fail("dens_ready still low six cycles after rst_n rose");
+    // A core reset leaves the unit idle, so the density port opens at a fixed edge after the release
+    if (rst_n && core_release_edge >= 0) begin
+      int edges;
+      edges = clk_posedges - core_release_edge;
+      if (edges >= 1 && edges <= DENS_READY_EDGE && dens_ready != (edges == DENS_READY_EDGE))
+        fail($sformatf("dens_ready %b after clk edge %0d from the rst_n release, expected to rise at edge %0d",
+                       dens_ready, edges, DENS_READY_EDGE));
+    end
   endtask
 
   // Resets
@@ -516,11 +556,14 @@ module fdu_top_tb;
             || ((reg_flags & AFTER_CFG_RESET) && cfg_release_count != reg_release_mark)) begin
           reg_state = 2;
           raise_request();
+          reg_after_cfg_reset = (reg_flags & AFTER_CFG_RESET) != 0 && cfg_release_clean
+                                && cfg_posedges - cfg_release_edge <= 1;
         end
       end
       2: begin
         reg_timer++;
         if (cfg_ack) begin
+          check_take_edge();
           reg_rdata = cfg_rdata;
           reg_ack_time = $realtime;
           if (reg_write && cfg_rdata != 0)
@@ -539,6 +582,7 @@ module fdu_top_tb;
         reg_timer++;
         if (!cfg_ack || reg_timer > 2 * ACCESS_TIMEOUT) begin
           if (cfg_ack) fail("cfg_ack stayed high after cfg_req fell");
+          reg_end_edge = cfg_posedges;
           reg_state = 0;
           reg_done_seq = reg_seq;
         end
@@ -553,6 +597,34 @@ module fdu_top_tb;
     cfg_wdata = reg_write ? reg_data : 32'($urandom);
     cfg_req = 1'b1;
     reg_timer = 0;
+    reg_raise_edge = cfg_posedges;
+    reg_after_cfg_reset = 1'b0;
+  endtask
+
+  // An access into an idle port is acknowledged a fixed number of cfg_clk edges
+  // after it is taken, which we measure on the accesses far from any reset. A
+  // request raised in the first cycle after cfg_rst_n then shows the edge at
+  // which the port took it.
+  task automatic check_take_edge();
+    int latency;
+    if (reg_after_cfg_reset) begin
+      if (ack_latency_min > ack_latency_max) begin
+        fail("no access away from the resets has given the acknowledge latency yet");
+        return;
+      end
+      latency = cfg_posedges - cfg_release_edge;
+      cfg_take_checks++;
+      if (latency < CFG_TAKE_EDGE - 1 + ack_latency_min || latency > CFG_TAKE_EDGE - 1 + ack_latency_max)
+        fail($sformatf("cfg_ack at cfg_clk edge %0d after the cfg_rst_n release, expected %0d to %0d %s %0d",
+                       latency, CFG_TAKE_EDGE - 1 + ack_latency_min, CFG_TAKE_EDGE - 1 + ack_latency_max,
+                       "for a request taken at edge", CFG_TAKE_EDGE));
+    end else if (core_high_cycles > 50 && cfg_rst_n && cfg_release_edge >= 0
+                 && reg_raise_edge - cfg_release_edge > 8 && reg_raise_edge - reg_end_edge >= 8
+                 && (reg_flags & (AFTER_CORE_RESET | AFTER_CFG_RESET)) == 0) begin
+      latency = cfg_posedges - reg_raise_edge;
+      if (latency < ack_latency_min) ack_latency_min = latency;
+      if (latency > ack_latency_max) ack_latency_max = latency;
+    end
   endtask
 
   // Sequencer helpers, all on the rising edge of clk away from the engines
@@ -633,10 +705,14 @@ module fdu_top_tb;
   //                         the same-sign case, and a merge that stays in range
   //                     11  accumulator saturation and recovery from the rail
   //                     12  same-cycle and back-to-back updates to one entry, lane 0 for tile 3 then tile 5
+  //                     100-104 NaN values, NaN factors, infinity times zero, infinity times a number and
+  //                         zeros against the largest finite partners, each on every lane of every tile
+  //                     110-121 one NaN on tile n and one overflow on tile n + 5, alone in their task
   //   +test=errors      20-31 every row of the error table, BLOCKS = 0, DENS_COUNT stopping at 255
   //   +test=overlap     40-44 density gaps and drain back-pressure, GROUP and BLOCKS written during a task,
   //                         density word during a task, early block during the drain, start during a
   //                         stalled drain
+  //                     130-141 two blocks waiting in the issue queue after a start, twelve start phases
   //   +test=reset_core  50-56 rst_n during a block, a density transfer, the drain, a register read and a
   //                         start crossing the port, each followed by an access in the first cycle after it;
   //                         the ring forwarding while rst_n pulses under a passing block
@@ -646,7 +722,8 @@ module fdu_top_tb;
   //   +test=reset_min   80-82 minimum-length resets alone and together from random starts in a task
   //   +test=random_a    90-92 random tasks, records, drops, strays, discards and back-pressure
   //   +test=random_b    90-92 the same with another seed
-  // Every run checks the ring on every cycle, the drain handshake and the reset levels of the outputs.
+  // Every run checks the ring on every cycle, the drain handshake, the reset levels of the outputs and
+  // the release edges of both resets.
   function automatic string case_title(input int number);
     case (number)
       1: return "sustained workload, sixteen full blocks";
@@ -661,6 +738,13 @@ module fdu_top_tb;
       10: return "merge within range";
       11: return "accumulator saturation and recovery";
       12: return "same-cycle and back-to-back updates, lane 0 from tile 3 to tile 5";
+      100: return "NaN values on every tile and lane";
+      101: return "NaN factors on every tile and lane";
+      102: return "infinity times zero on every tile and lane";
+      103: return "infinity times a number on every tile and lane";
+      104: return "zeros against the largest finite partners";
+      110, 111, 112, 113, 114, 115, 116, 117, 118, 119, 120, 121:
+        return $sformatf("NaN on tile %0d alone, overflow on tile %0d alone", number - 110, (number - 105) % 12);
       20: return "start with too few density words";
       21: return "density address out of range, DENS_COUNT stops at 255";
       22: return "stray flit, start while running, block beyond the count";
@@ -692,6 +776,8 @@ module fdu_top_tb;
       70: return "cfg_rst_n at every step of a register write";
       80, 81, 82: return "minimum-length resets from random starts";
       90, 91, 92: return "random task";
+      130, 131, 132, 133, 134, 135, 136, 137, 138, 139, 140, 141:
+        return $sformatf("two blocks queued after a start, train offset %0d", number - 130);
       default: return "";
     endcase
   endfunction

@@ -49,6 +49,7 @@ TRIGGER_REQUEST = 4
 TILE_END = 0x00
 TILE_CYCLE = 0x01
 TILE_IDLE = 0x02
+TILE_RANDOM = 0x03
 
 # Register access time in the model, about twelve cfg_clk cycles
 ACCESS_CYCLES = 48
@@ -514,6 +515,7 @@ def run_arith(s, rng):
     assert any(b[0] == a[0] + 1 and a[2][0].owner == 3 and b[2][0].owner == 5 for a, b in zip(log, log[1:]))
 
     s.read_all()
+    run_special(s, rng)
 
 
 def run_errors(s, rng):
@@ -735,6 +737,7 @@ def run_overlap(s, rng):
     s.read(fm.REG_FLAGS, expect=0)
     s.read(fm.REG_RECORDS, expect=94)
     s.read_all()
+    run_queue(s, rng)
 
 
 def run_reset_core(s, rng):
@@ -940,6 +943,219 @@ def run_random(s, rng):
         s.read_all()
 
 
+# Special operands over the tiles and lanes
+
+def lane_updates(record, lanes):
+    """(tile, lane, density element) of each update of a valid record, in issue order."""
+    updates = fm.record_updates(record)
+    placed = []
+    for slot in fm.issue_slots(lanes):
+        for lane, number in enumerate(slot):
+            target, element, _, _ = updates[number]
+            tile, _ = fm.owner_entry(*fm.triangle_pair(target))
+            placed.append((tile, lane, element))
+    return placed
+
+
+def covering(rng, lanes, make, hits, limit=5000):
+    """Records from make() until hits() has named every tile and lane at least once."""
+    wanted = {(tile, lane) for tile in range(fm.TILES) for lane in range(lanes)}
+    records = []
+    for _ in range(limit):
+        record = make()
+        if record is None:
+            continue
+        new = hits(record) & wanted
+        if new:
+            wanted -= new
+            records.append(record)
+        if not wanted:
+            return records
+    raise SystemExit("special operands leave tiles and lanes uncovered: %s" % sorted(wanted))
+
+
+def nan_bits(rng):
+    return fp_bits(rng.getrandbits(1), 255, rng.randrange(1, 1 << 23))
+
+
+def infinity_bits(rng):
+    return fp_bits(rng.getrandbits(1), 255, 0)
+
+
+def zero_bits(rng):
+    return fp_bits(rng.getrandbits(1), 0, rng.choice((0, rng.randrange(1, 1 << 23))))
+
+
+def large_bits(rng):
+    return fp_bits(rng.getrandbits(1), rng.randrange(247, 255), rng.getrandbits(23))
+
+
+def is_nan(bits):
+    return (bits >> 23) & 0xFF == 255 and bits & 0x7FFFFF != 0
+
+
+def is_infinity(bits):
+    return (bits >> 23) & 0xFF == 255 and bits & 0x7FFFFF == 0
+
+
+def is_zero(bits):
+    return (bits >> 23) & 0xFF == 0
+
+
+def special_task(s, rng, group, density, records, expect_flags):
+    rng.shuffle(records)
+    s.load_density(density)
+    s.start()
+    s.ring(block(group, records, idle_after=4))
+    s.drain()
+    s.read(fm.REG_FLAGS, expect=expect_flags)
+    s.read(fm.REG_RECORDS, expect=len(records))
+
+
+def run_special(s, rng):
+    group = 0x3D
+    lanes = s.lanes
+    nan_flag = 1 << fm.FLAG_NAN
+    ovf_flag = 1 << fm.FLAG_OVERFLOW
+    s.task(group, 1)
+
+    def record_with(value, code=None):
+        i, j, k, l = (rng.randrange(fm.BASIS) for _ in range(4))
+        return fm.make_record(value, i, j, k, l, rng.randrange(4) if code is None else code)
+
+    # NaN values against finite non-zero factors
+    s.case(100)
+    density = random_density(rng)
+    finite = [not is_zero(d) for d in density]
+    records = covering(rng, lanes, lambda: record_with(nan_bits(rng)),
+                       lambda r: {(t, n) for t, n, e in lane_updates(r, lanes) if finite[e]})
+    records += [random_record(rng) for _ in range(40)]
+    special_task(s, rng, group, density, records, nan_flag)
+
+    # NaN factors against finite values
+    s.case(101)
+    density = random_density(rng)
+    for element in rng.sample(range(fm.ELEMENTS), 16):
+        density[element] = nan_bits(rng)
+    records = covering(rng, lanes, lambda: record_with(random_value(rng)),
+                       lambda r: {(t, n) for t, n, e in lane_updates(r, lanes) if is_nan(density[e])})
+    records += [random_record(rng) for _ in range(40)]
+    special_task(s, rng, group, density, records, nan_flag)
+
+    # Infinity times zero or a denormal, both ways round
+    s.case(102)
+    density = [zero_bits(rng) for _ in range(fm.ELEMENTS)]
+    for element in rng.sample(range(fm.ELEMENTS), 16):
+        density[element] = infinity_bits(rng)
+
+    def infinite_value():
+        record = record_with(infinity_bits(rng))
+        if any(is_infinity(density[e]) for _, _, e in lane_updates(record, lanes)):
+            return None
+        return record
+
+    records = covering(rng, lanes, infinite_value, lambda r: {(t, n) for t, n, _ in lane_updates(r, lanes)})
+    records += covering(rng, lanes, lambda: record_with(zero_bits(rng)),
+                        lambda r: {(t, n) for t, n, e in lane_updates(r, lanes) if is_infinity(density[e])})
+    while len(records) < 100:
+        record = random_record(rng)
+        if not any(is_infinity(density[e]) for _, _, e in lane_updates(record, lanes)):
+            records.append(record)
+    special_task(s, rng, group, density, records, nan_flag)
+
+    # Infinity times a finite number saturates
+    s.case(103)
+    density = random_density(rng, 0.0)
+    for element in rng.sample(range(fm.ELEMENTS), 10):
+        density[element] = infinity_bits(rng)
+    records = covering(rng, lanes, lambda: record_with(infinity_bits(rng)),
+                       lambda r: {(t, n) for t, n, _ in lane_updates(r, lanes)})
+    records += covering(rng, lanes, lambda: record_with(random_value(rng)),
+                        lambda r: {(t, n) for t, n, e in lane_updates(r, lanes) if is_infinity(density[e])})
+    records += [random_record(rng) for _ in range(20)]
+    special_task(s, rng, group, density, records, ovf_flag)
+
+    # Zero and denormal operands against the largest finite partners, where any
+    # stray significand bit of a zero would reach the sum
+    s.case(104)
+    density = [large_bits(rng) if rng.random() < 0.3 else zero_bits(rng) for _ in range(fm.ELEMENTS)]
+    large = [not is_zero(d) for d in density]
+
+    def large_value():
+        record = record_with(large_bits(rng), code=3)
+        if any(large[e] for _, _, e in lane_updates(record, lanes)):
+            return None
+        return record
+
+    records = covering(rng, lanes, lambda: record_with(zero_bits(rng), code=3),
+                       lambda r: {(t, n) for t, n, e in lane_updates(r, lanes) if large[e]})
+    records += covering(rng, lanes, large_value, lambda r: {(t, n) for t, n, _ in lane_updates(r, lanes)})
+    special_task(s, rng, group, density, records, 0)
+
+    # One NaN on one tile and one overflow on another, so that each tile's flag
+    # path alone must carry the flag to FLAGS
+    for tile in range(fm.TILES):
+        s.case(110 + tile)
+        nan_place = (tile, tile % lanes)
+        ovf_place = ((tile + 5) % fm.TILES, (tile + 1) % lanes)
+        density = random_density(rng, 0.0)
+        while True:
+            nan_record = record_with(random_value(rng))
+            ovf_record = record_with(f32(2.0 ** 10))
+            nan_updates = lane_updates(nan_record, lanes)
+            ovf_updates = lane_updates(ovf_record, lanes)
+            nan_elements = [e for t, n, e in nan_updates if (t, n) == nan_place]
+            ovf_elements = [e for t, n, e in ovf_updates if (t, n) == ovf_place]
+            if not nan_elements or not ovf_elements or nan_elements[0] == ovf_elements[0]:
+                continue
+            nan_element, ovf_element = nan_elements[0], ovf_elements[0]
+            uses = [e for _, _, e in nan_updates + ovf_updates]
+            if uses.count(nan_element) == 1 and uses.count(ovf_element) == 1:
+                break
+        density[nan_element] = nan_bits(rng)
+        density[ovf_element] = fp_bits(0, 247, rng.getrandbits(23))
+        fillers = []
+        while len(fillers) < 12:
+            record = random_record(rng)
+            if all(e not in (nan_element, ovf_element) for _, _, e in lane_updates(record, lanes)):
+                fillers.append(record)
+        special_task(s, rng, group, density, [nan_record, ovf_record] + fillers, nan_flag | ovf_flag)
+
+    s.read_all()
+
+
+# Issue queue
+
+def run_queue(s, rng):
+    """Two blocks that complete before issue opens after a start.
+
+    We cannot see from the ports in which cycle the start acts, so the blocks come
+    as a train of one-flit and five-flit blocks that runs while the start crosses
+    the register port. The two blocks counted are one of each in either order,
+    which gives the same sums. Twelve offsets between the write and the train move
+    the start along the train, so that in some tasks both blocks wait in the issue
+    queue and the five-flit one issues from its second slot.
+    """
+    group = 0x6B
+    density = random_density(rng)
+    short = [random_record(rng) for _ in range(2)]
+    longer = [random_record(rng) for _ in range(10)]
+    s.task(group, 2)
+    for offset in range(12):
+        s.case(130 + offset)
+        s.load_density(density)
+        s.write(fm.REG_CTRL, 1, flags=BACKGROUND)
+        train = [idle_flit(offset)]
+        for _ in range(24):
+            train += block(group, short) + block(group, longer)
+        s.ring(train + [idle_flit(20)])
+        s.drain()
+        s.read(fm.REG_FLAGS, expect=1 << fm.FLAG_STRAY)
+        s.read(fm.REG_RECORDS, expect=12)
+        s.read(fm.REG_BLOCKS_SEEN, expect=2)
+    s.read_all()
+
+
 RUNS = {
     "workload": run_workload,
     "arith": run_arith,
@@ -1034,6 +1250,14 @@ class TileScenario:
         if any(lane.valid for lane in lanes):
             self.since_update = 0
 
+    def random_updates(self, cycles, seed, specials=False):
+        self.lines.append(TILE_RANDOM << 248 | self.tile_id << 238 | int(specials) << 48 | seed << 16 | cycles)
+        state = seed
+        for _ in range(cycles):
+            state, value, lanes = random_cycle(state, self.tile_id, self.lanes, specials)
+            self.tile.cycle(value, lanes)
+        self.since_update = 0
+
     def read_all(self):
         self.quiet(7)
         pending = None
@@ -1076,6 +1300,205 @@ class TileScenario:
         self.lines.append(TILE_END << 248)
 
 
+# Random segments that the tile bench expands itself. Both sides draw from the
+# same xorshift stream, so only the seed is in the program.
+
+def xorshift(state):
+    state ^= (state << 13) & 0xFFFFFFFF
+    state ^= state >> 17
+    state ^= (state << 5) & 0xFFFFFFFF
+    return state
+
+
+def random_operand(r, specials):
+    """Full-range significands with exponents 113 to 130, so that every product bit reaches the sum."""
+    sign = r >> 31
+    pick = (r >> 23) & 0xFF
+    fraction = r & 0x7FFFFF
+    if specials and pick < 6:
+        # zero, denormal, infinity, NaN, then the largest and smallest exponents
+        if pick in (0, 2):
+            fraction = 0
+        elif pick == 3:
+            fraction |= 1
+        return fp_bits(sign, (0, 0, 255, 255, 254, 1)[pick], fraction)
+    return fp_bits(sign, 113 + pick % 18, fraction)
+
+
+def random_cycle(state, tile_id, lanes, specials):
+    updates = []
+    for _ in range(lanes):
+        state = xorshift(state)
+        r = state
+        owner = tile_id if (r >> 3) & 7 else (tile_id + 1 + ((r >> 6) & 7)) & 15
+        scale = fm.scale_code(bool((r >> 24) & 1), ((r >> 25) % 7) - 3)
+        state = xorshift(state)
+        updates.append(fm.TileUpdate(r & 7 != 0, owner, (r >> 9) % 25, scale, random_operand(state, specials)))
+    state = xorshift(state)
+    return state, random_operand(state, specials), updates
+
+
+# Product adder cases. Random operands seldom give the long propagate runs that
+# the upper prefix levels of the lane's 48-bit adder need, so we keep operand
+# pairs that, in a bit-level copy of the Booth rows, the compressor tree and the
+# Kogge-Stone adder, make a stuck generate or propagate node change the product.
+
+WORD48 = (1 << 48) - 1
+
+
+def booth_rows(multiplier, multiplicand):
+    padded = multiplier << 1
+    digits = []
+    for digit in range(13):
+        high, middle, low = ((padded >> (2 * digit + shift)) & 1 for shift in (2, 1, 0))
+        one = middle ^ low
+        two = (high and not middle and not low) or (not high and middle and low)
+        magnitude = (multiplicand if one else 0) | (multiplicand << 1 if two else 0)
+        digits.append((high, magnitude ^ ((1 << 25) - 1 if high else 0)))
+    rows = [digits[0][1] | digits[0][0] << 25 | digits[0][0] << 26 | (1 - digits[0][0]) << 27]
+    for digit in range(1, 12):
+        row = digits[digit - 1][0] << (2 * digit - 2) | digits[digit][1] << (2 * digit)
+        row |= (1 - digits[digit][0]) << (2 * digit + 25) | 1 << (2 * digit + 26)
+        rows.append(row & WORD48)
+    rows.append(digits[11][0] << 22 | (digits[12][1] & 0xFFFFFF) << 24)
+    return rows
+
+
+def adder_inputs(multiplier, multiplicand):
+    rows = booth_rows(multiplier, multiplicand)
+    while len(rows) > 2:
+        reduced = []
+        for group in range(len(rows) // 3):
+            a, b, c = rows[3 * group:3 * group + 3]
+            reduced += [a ^ b ^ c, ((a & b | a & c | b & c) << 1) & WORD48]
+        rows = reduced + rows[3 * (len(rows) // 3):]
+    return rows
+
+
+def prefix_sum(a, b, fault=None):
+    """Kogge-Stone sum of a and b with one node of one prefix level stuck.
+
+    A fault names the level, the bit and which uses of the node see the stuck
+    value. Synthesis may factor the generate and propagate terms apart, so the
+    branches are faulted one at a time too, and a chain fault reaches only the
+    shifted operand of the next level.
+    """
+    kind, fault_level, fault_bit = fault or (None, -1, 0)
+    mask = 1 << fault_bit
+    generate, propagate = a & b, a ^ b
+    half = propagate
+    chain = None
+    for level in range(6):
+        distance = 1 << level
+        low = (1 << distance) - 1
+        own_generate = shifted_generate = generate
+        for_generate = own_propagate = shifted_propagate = propagate
+        if chain is not None:
+            shifted_propagate, chain = chain, None
+        if level == fault_level:
+            if kind == "generate_high":
+                own_generate |= mask
+                shifted_generate |= mask
+            elif kind == "generate_low":
+                own_generate &= ~mask
+                shifted_generate &= ~mask
+            elif kind == "propagate_high":
+                for_generate |= mask
+                own_propagate |= mask
+                shifted_propagate |= mask
+            elif kind == "propagate_low":
+                for_generate &= ~mask
+                own_propagate &= ~mask
+                shifted_propagate &= ~mask
+            elif kind == "propagate_high_generate":
+                for_generate |= mask
+            elif kind == "propagate_high_shifted":
+                shifted_propagate |= mask
+            elif kind == "propagate_high_chain":
+                chain = (own_propagate | mask) & ((shifted_propagate << distance) | low) & WORD48
+        generate = (own_generate | (for_generate & (shifted_generate << distance))) & WORD48
+        propagate = own_propagate & ((shifted_propagate << distance) | low) & WORD48
+    return (half ^ (generate << 1)) & WORD48
+
+
+def prefix_levels(a, b):
+    generate, propagate = a & b, a ^ b
+    levels = [(generate, propagate)]
+    for level in range(6):
+        distance = 1 << level
+        generate = (generate | (propagate & (generate << distance))) & WORD48
+        propagate = propagate & ((propagate << distance) | ((1 << distance) - 1)) & WORD48
+        levels.append((generate, propagate))
+    return levels
+
+
+def active_bits(levels, kind, level):
+    """Bits whose stuck node differs from its value, with the branch not masked at once."""
+    generate, propagate = levels[level]
+    distance = 1 << level
+    if kind == "generate_high":
+        return ~generate & WORD48
+    if kind == "generate_low":
+        return generate
+    if kind == "propagate_low":
+        return propagate
+    if kind == "propagate_high_generate":
+        return ~propagate & ~generate & (generate << distance) & WORD48
+    if kind == "propagate_high_shifted":
+        return ~propagate & (propagate >> distance)
+    if kind == "propagate_high_chain":
+        if level == 5:
+            return 0
+        return ~propagate & (propagate << distance) & (levels[level + 1][1] >> (2 * distance)) & WORD48
+    return ~propagate & WORD48
+
+
+PREFIX_FAULTS = ("generate_high", "generate_low", "propagate_high", "propagate_low", "propagate_high_generate",
+                 "propagate_high_shifted", "propagate_high_chain")
+HARD_PRODUCTS = []
+
+
+def longest_run(bits):
+    run = 0
+    while bits:
+        bits &= bits << 1
+        run += 1
+    return run
+
+
+def hard_products(random_pairs=5000):
+    """Operand pairs that together show every stuck prefix node that some pair can show.
+
+    Random pairs find most, and significands made of one run of ones, which give
+    long propagate runs, find the rest.
+    """
+    if HARD_PRODUCTS:
+        return HARD_PRODUCTS
+    left = {(kind, level): WORD48 for kind in PREFIX_FAULTS for level in range(6)}
+    rng = random.Random(48)
+    runs = [1 << 23 | ((1 << length) - 1) << start for start in range(23) for length in range(1, 24 - start)]
+    runs = (runs + [1 << 23 | 1 << bit for bit in range(23)])[::2]
+    pairs = [(1 << 23 | rng.getrandbits(23), 1 << 23 | rng.getrandbits(23)) for _ in range(random_pairs)]
+    pairs += [(multiplier, multiplicand) for multiplier in runs for multiplicand in runs]
+    for n, (multiplier, multiplicand) in enumerate(pairs):
+        a, b = adder_inputs(multiplier, multiplicand)
+        if n >= 2000 and longest_run(a ^ b) < 8:
+            continue
+        good = prefix_sum(a, b)
+        assert good == (multiplier * multiplicand) & WORD48
+        levels = prefix_levels(a, b)
+        found = False
+        for (kind, level), bits in left.items():
+            candidates = bits & active_bits(levels, kind, level)
+            for bit in range(48):
+                if (candidates >> bit) & 1 and prefix_sum(a, b, (kind, level, bit)) != good:
+                    left[(kind, level)] &= ~(1 << bit)
+                    found = True
+        if found:
+            HARD_PRODUCTS.append((multiplier, multiplicand))
+    return HARD_PRODUCTS
+
+
 def own_lane(t, entry, factor, negative=False, exponent=0, owner=None):
     return fm.TileUpdate(True, t.tile_id if owner is None else owner, entry,
                          fm.scale_code(negative, exponent), factor)
@@ -1101,6 +1524,20 @@ def tile_run_random(t, rng):
     t.read_all()
     tile_random(t, rng, 300, hot=[0, 1, t.tile_id, 24])
     t.read_all()
+
+    # Long runs of full-range products for the multipliers and adders, cleared
+    # before the sums drift onto a rail
+    for _ in range(6):
+        t.clear()
+        t.random_updates(2000, rng.getrandbits(32) | 1)
+        t.read_all()
+
+    # Zeros, denormals, infinities, NaNs and the largest exponents mixed in, in
+    # short runs so that each starts with clear flags and sums
+    for _ in range(8):
+        t.clear()
+        t.random_updates(250, rng.getrandbits(32) | 1, specials=True)
+        t.read_all()
 
 
 def on_lane(t, lane, update, filler=None):
@@ -1137,6 +1574,50 @@ def tile_run_corners(t, rng):
         t.update(f32(1.25), on_lane(t, lane, own_lane(t, 5 + lane, f32(0.75))))
     t.read_all()
 
+    # Zero and denormal operands against the largest finite partners on every lane,
+    # where a stray significand bit of the zero would reach the sum
+    for lane in range(t.lanes):
+        t.update(fp_bits(0, 0, 0), on_lane(t, lane, own_lane(t, 8, fp_bits(0, 254, 0x123456), exponent=3)))
+        t.update(fp_bits(1, 0, 0x7FFFFF), on_lane(t, lane, own_lane(t, 9, fp_bits(1, 253, 0x7FFFFF), exponent=2)))
+        t.update(fp_bits(0, 254, 0x2AAAAA), on_lane(t, lane, own_lane(t, 10, fp_bits(0, 0, 0), exponent=3)))
+        t.update(fp_bits(1, 250, 0x7FFFFF), on_lane(t, lane, own_lane(t, 11, fp_bits(0, 0, 0x400000), True, 1)))
+    t.read_all()
+
+    # Operand pairs for the upper levels of the product adder, on every lane
+    t.clear()
+    for n, (multiplier, multiplicand) in enumerate(hard_products()):
+        factor = fp_bits(0, 133, multiplicand & 0x7FFFFF)
+        t.update(fp_bits(n & 1, 127, multiplier & 0x7FFFFF),
+                 [own_lane(t, (n + 7 * lane) % fm.ENTRIES, factor, lane == 1) for lane in range(t.lanes)])
+    t.read_all()
+
+    # Walking carries through each lane's accumulator adder. An entry is built up
+    # to 2^k - 1 LSB from runs of at most 24 ones, then takes one more LSB, so
+    # that the carry runs from bit 0 to bit k and stops there.
+    one_lsb = f32(lsb)
+    for lane in range(t.lanes):
+        for k in range(1, 56):
+            entry = (k - 1) % fm.ENTRIES
+            if entry == 0:
+                t.clear()
+            for low in range(0, k, 24):
+                run = min(24, k - low)
+                piece = f32(((1 << run) - 1) * 2.0 ** (low - 36))
+                t.update(piece, on_lane(t, (lane + low // 24) % t.lanes, own_lane(t, entry, one)))
+            t.update(one_lsb, on_lane(t, lane, own_lane(t, entry, one)))
+            if entry == fm.ENTRIES - 1 or k == 55:
+                t.read_all()
+
+    # Walking carries through the merge adders, from two lanes on one entry
+    for low, high in ((0, 1), (0, 2), (1, 2))[:3 if t.lanes == 3 else 1]:
+        t.clear()
+        for shift in range(0, 32):
+            lanes = [fm.TileUpdate() for _ in range(t.lanes)]
+            lanes[low] = own_lane(t, shift % fm.ENTRIES, f32(((1 << 24) - 1) * 2.0 ** (shift - 36)))
+            lanes[high] = own_lane(t, shift % fm.ENTRIES, f32(2.0 ** (shift - 36)))
+            t.update(one, lanes)
+        t.read_all()
+
     # Exponent range and signs
     for exponent in range(-3, 4):
         t.update(f32(0.75), [own_lane(t, 14 + exponent, f32(-1.25), exponent % 2 == 0, exponent)])
@@ -1169,6 +1650,20 @@ def tile_run_corners(t, rng):
         t.timed_update(f32(2.0 ** 19), on_lane(t, lane, own_lane(t, 10 + lane, one, True)))
         t.timed_update(f32(2.0 ** 19 - 2.0 ** -4), on_lane(t, lane, own_lane(t, 15 + lane, one)))
     t.read_all()
+
+    # Negative addends just beyond 2^55 in magnitude with low bits set saturate and
+    # flag, while bits 54:48 alone look like the in-range -2^55
+    near = []
+    for multiplier in range(0xC00000, 0xC00100):
+        multiplicand = -(-(1 << 47) // multiplier)
+        if 0 < multiplier * multiplicand - (1 << 47) < 1 << 40:
+            near.append((multiplier, multiplicand))
+    for lane in range(t.lanes):
+        multiplier, multiplicand = near[lane]
+        t.clear()
+        t.timed_update(fp_bits(0, 136, multiplier & 0x7FFFFF),
+                       on_lane(t, lane, own_lane(t, 9 + lane, fp_bits(1, 136, multiplicand & 0x7FFFFF))))
+        t.read_all()
 
     # Merge of same-sign addends, and of mixed signs
     big = f32(2.0 ** 18)

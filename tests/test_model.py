@@ -310,6 +310,64 @@ def test_cases_are_current():
                 assert [int(x, 16) for x in text.read().split("\n")[1:] if x] == (s.sum_words or [0])
 
 
+def check_tile_program(name, lanes, words):
+    t = gen_cases.build_tile(name, lanes)
+    assert words == t.lines, "tile_%s at %d lanes is stale" % (name, lanes)
+
+
+def tile_program(name, lanes):
+    path = os.path.join(gen_cases.CASES, "lanes%d" % lanes, "tile_%s.prog" % name)
+    with open(path) as text:
+        lines = text.read().split("\n")
+    assert lines[0] == gen_cases.HEADER
+    return [int(x, 16) for x in lines[1:] if x]
+
+
+def test_tile_cases_are_current():
+    for lanes in (3, 2):
+        for name in gen_cases.TILE_RUNS:
+            check_tile_program(name, lanes, tile_program(name, lanes))
+
+
+def test_tile_check_catches_a_changed_line():
+    words = tile_program("corners_t4", 3)
+    words[40] ^= 1 << 7
+    assert "stale" in expect_failure(check_tile_program, "corners_t4", 3, words)
+
+
+# Tile bench helpers
+
+def test_random_segments_reach_every_lane_and_owner():
+    state = 12345
+    lanes_valid = [0, 0, 0]
+    other_owner = 0
+    exponents = set()
+    for _ in range(4000):
+        state, value, lanes = gen_cases.random_cycle(state, 7, 3, False)
+        exponents.add((value >> 23) & 0xFF)
+        for n, lane in enumerate(lanes):
+            lanes_valid[n] += lane.valid
+            other_owner += lane.owner != 7
+            assert 0 <= lane.entry < fm.ENTRIES and lane.owner < 16
+    assert min(lanes_valid) > 3000 and 300 < other_owner < 2000
+    assert exponents == set(range(113, 131))
+
+
+def test_product_adder_copy():
+    rng = random.Random(9)
+    for _ in range(2000):
+        multiplier, multiplicand = 1 << 23 | rng.getrandbits(23), 1 << 23 | rng.getrandbits(23)
+        a, b = gen_cases.adder_inputs(multiplier, multiplicand)
+        assert gen_cases.prefix_sum(a, b) == multiplier * multiplicand
+
+
+def test_hard_products_show_deep_propagate_faults():
+    pairs = gen_cases.hard_products()
+    for fault in [("propagate_high_chain", 3, 25), ("propagate_high", 5, 40), ("propagate_high_shifted", 4, 25)]:
+        assert any(gen_cases.prefix_sum(*gen_cases.adder_inputs(*pair), fault) != pair[0] * pair[1]
+                   for pair in pairs), fault
+
+
 if __name__ == "__main__":
     tests = [(name, item) for name, item in sorted(globals().items()) if name.startswith("test_")]
     failed = 0
