@@ -27,28 +27,29 @@ First review
      - The issuing buffer is read in every issue cycle and the record and slot
        travel with the data, so every update has the same latency (10 cycles).
      - RTL assertions in the top and the tile, and ``scripts/latency.py`` on
-       the workload
+       the workload (every update exactly 10 cycles)
    * - R2
      - A gated lane valid held 1 while lane 0 carried an update for tile 3 and
        then tile 5, so tile 3 added the update again in later cycles.
      - high
      - Valid, clear and flag registers are loaded every cycle and only payload
        is gated.
-     - bench run with back-to-back updates on one lane to different tiles
+     - ``test=arith`` case 12 (lane 0 to tile 3, then tile 5)
    * - R3
      - A synchronous clear behind a clock gate acted only when the enable was
        high, so sums, flags and the write pointer survived a start or reset.
      - high
      - Every gated register's reset and clear are part of its gate's enable,
        and payload registers that count only under their valid have no reset.
-     - two tasks back to back with NaN and overflow in the first, resets in
-       mid-block, gate-level runs from random starts
+     - ``test=arith`` cases 4 and 5, ``test=reset_core`` case 50,
+       ``test=reset_min`` cases 80 to 82; gate-level runs from random starts
+       come with the full sign-off run
    * - R4
      - Record (5,5|2,2) with v = 2^18 and D(5,2) = 1 sends three updates of
        -2^18 to F(5,2) in one cycle, and the 56-bit merge wrapped to +2^18.
      - high
      - Merge and accumulate carry 58 bits and saturate to 56 at the write.
-     - arithmetic corner run, against the model
+     - ``test=arith`` cases 8 and 9, against the model
    * - R5
      - Wire-only and SRAM-only stages left 300 to 450 ps more slack than the
        accumulate loop, a spread far above 150 ps.
@@ -56,22 +57,22 @@ First review
      - No stage is only wire or only an SRAM access. The density select
        registers into the column registers, which drive the tile inputs, and
        the tile's first stage does real work.
-     - per-stage slack table at placement and on the routed flat design
+     - ``scripts/stage_slack.tcl`` on the placed tile and top, and later on
+       the routed flat design
    * - R6
      - With a block count of 3 and three blocks 256 cycles apart, the third was
        dropped and the task never ended.
      - high
      - A block is counted at its first flit whether copied or dropped, and the
        task ends when the count is reached and every copied block has issued.
-     - error-case run with a back-to-back overrun
+     - ``test=errors`` case 24
    * - R7
      - The next task's first block, or a start during a stalled drain, was
        copied or cleared into sums not yet drained.
      - medium
      - Blocks count only while a task runs, start is ignored while a task or
        drain runs, and ``dens_ready`` is low during a task.
-     - two-task run with an early block, a start during a stalled drain and a
-       density word during a task
+     - ``test=overlap`` cases 42 and 43, ``test=errors`` case 30
    * - R8
      - Index 28 mapped to tile 11 and updated F(12,5), indices 24 to 27
        vanished without a flag, and a 257-flit block wrapped.
@@ -79,24 +80,26 @@ First review
      - Every index and the code are checked after the read, and a bad record
        is discarded and flagged. A block past 256 flits is discarded and
        flagged.
-     - error-case run with every bad index class and code and a 257-flit block
+     - ``test=errors`` cases 25 and 27
    * - R9
      - A register-port reset while the host held a request replayed a start.
      - medium
      - After a reset the port acts only on a request that rises after the
        reset ends. One already high is acknowledged without action and flagged.
-     - ``cfg_rst_n`` in each cycle of a register transfer on both clock phases
+     - ``test=cfg_sweep`` case 70 (``cfg_rst_n`` at every 1 ns step of a
+       write), ``test=reset_cfg`` cases 60 and 61
    * - R10
      - No port shows an issue, so the record rate could not be measured.
      - medium
      - The rate runs from the cycle after the first block's last flit to the
        first ``drain_valid``, over at least sixteen full blocks.
-     - workload run, ``FIGURE records_per_kcycle``
+     - ``test=workload``, ``FIGURE records_per_kcycle`` (499)
    * - R11
      - A 74 x 74 um tile places at 66 to 75%, not 60%.
      - medium
      - The tile core is sized from the placed estimate.
-     - floorplan check of placed utilization
+     - ``scripts/check_floorplan.py`` on the placed tile (utilization
+       within 5 points of 60%)
    * - R12
      - Five SRAMs side by side draw 19 mW from about 80 x 84 um, and their M4
        supply straps met no top layer.
@@ -104,7 +107,8 @@ First review
      - The block buffers stand either side of the density copies, each SRAM
        has M5 straps and a bump of each rail over it, and the top's drop is
        checked at the floorplan.
-     - the top's IR estimate at the floorplan and the sign-off drop run
+     - ``make top-ir`` at the floorplan (0.60% VDD, 0.74% VSS against 2%),
+       and the sign-off drop run
    * - R13
      - The planned sizes of 56,000 and 24,000 cells were read as the
        synthesized limit.
@@ -132,20 +136,21 @@ Second review
      - high
      - An update whose target row equals its column adds one to its exponent,
        and the code gives the number of distinct permutations.
-     - model test against a direct full-matrix sum, and the diagonal bench case
+     - ``tests/test_model.py`` against a direct full-matrix sum (and a model
+       without the correction, which must fail), ``test=arith`` case 2
    * - S2
      - A core reset cleared the ring valid bits and removed flits of a block
        passing to the next unit, which then issued a short block.
      - high
      - The four ring registers have no reset. Only the copy logic is reset.
-     - bench run with ``rst_n`` pulsed during a passing block
+     - ``test=reset_core`` case 51
    * - S3
      - A start could overtake density words still in the network, and the
        task ran on old densities without a flag.
      - high
      - Start is refused and flagged until 150 words have been taken since the
        previous start or reset, and the count is readable.
-     - bench case with a start before the last density words
+     - ``test=errors`` case 20
    * - S4
      - A core reset while a start crossed the register port replayed the
        start, and the unit waited for blocks that never came.
@@ -153,16 +158,17 @@ Second review
      - The replay rule covers both resets. A request pending across the
        crossing when either reset ends is acknowledged without action and
        flagged.
-     - bench case with ``rst_n`` during a start's crossing
+     - ``test=reset_core`` case 54
    * - S5
      - The top's drop estimate counted only the SRAMs, not the twelve tiles.
      - medium
      - Every top drop run counts each tile's power over its supply pins.
-     - the top's IR estimate at the floorplan
+     - ``make top-ir`` with 8 mW per tile over its supply pins
    * - S6
      - The tile's input budget left out its own insertion delay, giving lane
        stage 1 time that does not exist at the top.
      - medium
      - Tile port budgets count from the mean clock arrival at the tile's
        registers, which follows the tree at every corner.
-     - the tile SDC and flat timing at sign-off
+     - ``constraints/fdu_tile/func.sdc`` (``at_mean_arrival``), and flat
+       timing at sign-off (not run yet)
