@@ -249,22 +249,29 @@ Edge  Level  Register at the end of the stage      Work in the stage
 1     top    ordered pairs, checks, slot           buffer access, record select, index checks, pair order
 2     top    density addresses, target register    triangle index, owner and entry, density word address
 3     top    six column registers                  density access, element select, drive across half the band
-4     tile   lane stage 1                          owner compare, operand classes, exponent sum, Booth recoding
-5     tile   lane stage 2                          partial product tree to carry-save
-6     tile   lane stage 3                          48-bit add, shift amount
-7     tile   lane stage 4                          alignment shift and sticky
-8     tile   lane stage 5                          nearest-even increment, sign, addend saturation
+4     tile   lane stage 1                          owner compare, operand classes, exponent sum
+5     tile   lane stage 2                          Booth recoding, partial products reduced to four rows, shift amount
+6     tile   lane stage 3                          last two carry-save levels, 48-bit add, first alignment step
+7     tile   lane stage 4                          remaining alignment steps and sticky, rounding flags per byte
+8     tile   lane stage 5                          nearest-even increment by bytes, sign, addend saturation
 9     tile   merge                                 same-cycle updates to one entry summed at 58 bits, entry decode
-10    tile   accumulator                           entry select, 58-bit add, saturation to 56 bits, write
+10    tile   accumulator                           entry select or bypass, 58-bit add with its saturated
+                                                   alternative, result register; the entry takes it one edge later
 ====  =====  ====================================  ===========================================================
 
 The first cut had nine edges, with the triangle index and the density address
 in the same stage as the buffer access. That stage missed by 40 ps at SS before
 any wire, because the block buffer alone takes about 230 ps from its clock, so
-the triangle index and owner moved into a stage of their own.
+the triangle index and owner moved into a stage of their own. The tile's
+stages were first drawn with Booth recoding in stage 1 and the whole
+partial-product tree in stage 2, and were then moved from the placed slack
+table, which took their spread from 464 to 219 ps (``scripts/stage_slack.tcl``).
 
-The accumulate is a one-cycle loop, so updates to one element in consecutive
-cycles need no hazard logic. The merge stage compares the lanes' entries: the
+The accumulate is a one-cycle loop. Its result register is written into the
+entry one edge later, which takes the 25-way write out of the loop, so a lane
+whose entry still sits in the result register takes it through a bypass that
+is decided a stage earlier. Each step still saturates to 56 bits exactly as
+the reference model does. The merge stage compares the lanes' entries: the
 lowest lane of each set of equal entries carries the sum, and the others go
 invalid. The stage boundaries were set from the first synthesis and are moved
 in the RTL, never by retiming.

@@ -1,10 +1,17 @@
 // The tile's 25 accumulators of 56 bits and their read register
 //
-// Each lane picks its entry's sum with its one-hot read select, adds its 58-bit
-// merged addend and saturates the result to the 56-bit range. The merge has
-// left at most one lane per entry, so each entry takes the result of the lane
-// whose write select names it. An entry's clock gate opens on a write, a clear or a reset,
-// and the latter two load zero.
+// Each lane selects its entry, adds its 58-bit merged sum and registers the
+// result, which reaches the entry one edge later, so the wide write to the
+// entries stays out of the one-cycle loop. A lane whose entry still has a
+// result in that register takes the register instead, which is decided one
+// stage early from the merge's entries. An entry holds the exact 58-bit sum of
+// its last update and every reader saturates it to 56 bits, so the loop decides
+// no overflow. When the value read stands for a limit, the limit plus the
+// merged sum, formed beside the adder, takes the adder's place.
+//
+// The entry select comes in two copies, each for half of the bits. A clear or
+// a reset loads zero into the entries and drops the registered results, and
+// the overflow flag is taken from the registered results.
 module fdu_accumulator
   import fdu_pkg::*;
 (
@@ -12,9 +19,12 @@ module fdu_accumulator
   input  logic                             rst_n,
   input  logic                             scan_en,
   input  logic                             clear,
+  input  logic [LANES-1:0]                 next_valid,
+  input  logic [LANES-1:0][4:0]            next_entry,
   input  logic [LANES-1:0]                 sum_valid,
-  input  logic [LANES-1:0][ENTRIES-1:0]    sum_select,
   input  logic [LANES-1:0][ENTRIES-1:0]    write_select,
+  input  logic [LANES-1:0][ENTRIES-1:0]    read_select_low,
+  input  logic [LANES-1:0][ENTRIES-1:0]    read_select_high,
   input  logic [LANES-1:0][SUM_WIDTH-1:0]  sum,
   input  logic                             read_enable,
   input  logic [4:0]                       read_entry,
@@ -22,51 +32,143 @@ module fdu_accumulator
   output logic                             saturated
 );
 
-  logic [ENTRIES-1:0][ACC_WIDTH-1:0] total;
-  logic [LANES-1:0][ACC_WIDTH-1:0] result;
-  logic [LANES-1:0] lane_saturated;
+  // A 58-bit sum beyond the 56-bit range, and the limit that it saturates to
+  function automatic logic beyond(input logic [SUM_WIDTH-1:0] value);
+    return (value[SUM_WIDTH-1:ACC_WIDTH-1] != '0) & (value[SUM_WIDTH-1:ACC_WIDTH-1] != '1);
+  endfunction
+
+  function automatic logic [ACC_WIDTH-1:0] saturate(input logic [SUM_WIDTH-1:0] value);
+    if (beyond(value)) begin
+      return {value[SUM_WIDTH-1], {(ACC_WIDTH-1){~value[SUM_WIDTH-1]}}};
+    end
+    return value[ACC_WIDTH-1:0];
+  endfunction
+
+  logic [ENTRIES-1:0][SUM_WIDTH-1:0] total;
+  logic [LANES-1:0][4:0] result_entry;
+  logic [LANES-1:0][SUM_WIDTH-1:0] result;
+  logic [LANES-1:0][LANES-1:0] pending;
+  logic [LANES-1:0] written_valid;
+  logic [LANES-1:0][4:0] written_entry;
+  logic [LANES-1:0][SUM_WIDTH-1:0] written_value;
   logic wipe;
+
+  localparam int HALF = SUM_WIDTH / 2;
 
   assign wipe = clear | ~rst_n;
 
-  // Per-lane select, add and saturate
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [ACC_WIDTH-1:0] current;
-    logic [SUM_WIDTH-1:0] updated;
+  // Lanes whose next entry is the one that a lane writes now, registered
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) begin
+        pending[lane][other] <= next_valid[lane] & write_select[other][next_entry[lane]] & ~wipe;
+      end
+    end
+  end
 
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [SUM_WIDTH-1:0] stored;
+    logic [SUM_WIDTH-1:0] current;
+    logic [SUM_WIDTH-1:0] updated;
+    logic [SUM_WIDTH-1:0] sum_less_one;
+    logic [SUM_WIDTH-1:0] limited;
+
+    // Entry select, or the result on its way to the entry
     always_comb begin
-      current = '0;
+      stored = '0;
+      result_entry[lane] = '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        current = current | ({ACC_WIDTH{sum_select[lane][entry]}} & total[entry]);
+        stored[HALF-1:0] = stored[HALF-1:0] | ({HALF{read_select_low[lane][entry]}} & total[entry][HALF-1:0]);
+        stored[SUM_WIDTH-1:HALF] = stored[SUM_WIDTH-1:HALF] | ({(SUM_WIDTH-HALF){read_select_high[lane][entry]}} & total[entry][SUM_WIDTH-1:HALF]);
+        if (write_select[lane][entry]) begin
+          result_entry[lane] = entry[4:0];
+        end
+      end
+
+      current = pending[lane] == '0 ? stored : '0;
+      for (int other = 0; other < LANES; other++) begin
+        current = current | ({SUM_WIDTH{pending[lane][other]}} & written_value[other]);
       end
     end
 
+    // Add to the entry as it is held
     fdu_prefix_adder #(.WIDTH(SUM_WIDTH)) u_adder (
-      .a        ({{(SUM_WIDTH-ACC_WIDTH){current[ACC_WIDTH-1]}}, current}),
+      .a        (current),
       .b        (sum[lane]),
       .carry_in (1'b0),
       .sum      (updated)
     );
 
-    assign lane_saturated[lane] = (updated[SUM_WIDTH-1:ACC_WIDTH-1] != '0) & (updated[SUM_WIDTH-1:ACC_WIDTH-1] != '1);
-    assign result[lane] = lane_saturated[lane] ? {updated[SUM_WIDTH-1], {(ACC_WIDTH-1){~updated[SUM_WIDTH-1]}}} : updated[ACC_WIDTH-1:0];
+    // Limit plus merged sum: 2^55 - 1 + s = (s - 1) + 2^55, and -2^55 + s
+    always_comb begin
+      logic borrow;
+      borrow = 1'b1;
+      for (int bit_index = 0; bit_index < SUM_WIDTH; bit_index++) begin
+        sum_less_one[bit_index] = sum[lane][bit_index] ^ borrow;
+        borrow = borrow & ~sum[lane][bit_index];
+      end
+    end
+
+    assign limited = current[SUM_WIDTH-1]
+      ? {sum[lane][SUM_WIDTH-1:ACC_WIDTH-1] - 3'd1, sum[lane][ACC_WIDTH-2:0]}
+      : {sum_less_one[SUM_WIDTH-1:ACC_WIDTH-1] + 3'd1, sum_less_one[ACC_WIDTH-2:0]};
+
+    assign result[lane] = beyond(current) ? limited : updated;
   end
 
-  assign saturated = |(sum_valid & lane_saturated);
+  // Results on their way to the entries
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_valid <= '0;
+    end else begin
+      written_valid <= sum_valid & {LANES{~clear}};
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_written
+    logic written_clk;
+    logic [4:0] entry_payload;
+    logic [SUM_WIDTH-1:0] value_payload;
+
+    fdu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sum_valid[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (written_clk)
+    );
+
+    always_ff @(posedge written_clk) begin
+      entry_payload <= result_entry[lane];
+      value_payload <= result[lane];
+    end
+
+    assign written_entry[lane] = entry_payload;
+    assign written_value[lane] = value_payload;
+  end
+
+  // Overflow flag from the registered results
+  always_comb begin
+    saturated = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      saturated = saturated | (written_valid[lane] & beyond(written_value[lane]));
+    end
+  end
 
   // Entry write
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic write;
-    logic [ACC_WIDTH-1:0] write_data;
+    logic [SUM_WIDTH-1:0] write_data;
     logic entry_clk;
-    logic [ACC_WIDTH-1:0] entry_total;
+    logic [SUM_WIDTH-1:0] entry_total;
 
     always_comb begin
       write = wipe;
       write_data = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        write = write | write_select[lane][entry];
-        write_data = write_data | ({ACC_WIDTH{write_select[lane][entry]}} & result[lane]);
+        if (written_valid[lane] && written_entry[lane] == entry[4:0]) begin
+          write = 1'b1;
+          write_data = write_data | written_value[lane];
+        end
       end
       if (wipe) begin
         write_data = '0;
@@ -87,15 +189,21 @@ module fdu_accumulator
     assign total[entry] = entry_total;
   end
 
-  // Read register, reset so that the output is defined from the start
-  logic [ACC_WIDTH-1:0] read_select;
+  // Read register, reset so that the output is defined from the start. A
+  // read on the edge that writes its entry takes the registered result.
+  logic [SUM_WIDTH-1:0] read_word;
   logic read_clk;
 
   always_comb begin
-    read_select = '0;
+    read_word = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (read_entry == entry[4:0]) begin
-        read_select = total[entry];
+        read_word = total[entry];
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (written_valid[lane] && written_entry[lane] == read_entry) begin
+        read_word = written_value[lane];
       end
     end
   end
@@ -111,7 +219,7 @@ module fdu_accumulator
     if (!rst_n) begin
       read_data <= '0;
     end else begin
-      read_data <= read_select;
+      read_data <= saturate(read_word);
     end
   end
 

@@ -4,10 +4,13 @@
 // stage, to keep the compare out of this stage. The lowest lane of each set of
 // equal entries adds the addends of the higher lanes in the set at 58 bits,
 // through a 3:2 compressor and a prefix adder, and the higher lanes go
-// invalid. The surviving lanes leave with a one-hot entry that is zero when
-// the lane is idle, so it doubles as the write request of the accumulator. The
-// one-hot entry is kept twice, once for the accumulator read and once for its
-// write, to halve the load on the loop.
+// invalid. The surviving lanes leave with a one-hot write select that is zero
+// when the lane is idle, and the carriers also go out unregistered for the
+// accumulator to compare entries one stage early. The accumulator's entry read
+// has two more copies of the one-hot entry, each for half of the sum bits, to
+// cut the load at the start of the loop. They are not qualified by the
+// carrier, and the low copy is clocked every cycle while the high one loads
+// with the sum, so that synthesis keeps the three registers apart.
 module fdu_merge
   import fdu_pkg::*;
 (
@@ -20,16 +23,17 @@ module fdu_merge
   input  logic [LANES-1:0][4:0]              addend_entry,
   input  logic [LANES-1:0]                   nan_event,
   input  logic [LANES-1:0]                   overflow_event,
+  output logic [LANES-1:0]                   carrier,
   output logic [LANES-1:0]                   sum_valid,
-  output logic [LANES-1:0][ENTRIES-1:0]      sum_select,
   output logic [LANES-1:0][ENTRIES-1:0]      write_select,
+  output logic [LANES-1:0][ENTRIES-1:0]      read_select_low,
+  output logic [LANES-1:0][ENTRIES-1:0]      read_select_high,
   output logic [LANES-1:0][SUM_WIDTH-1:0]    sum,
   output logic                               nan_seen,
   output logic                               overflow_seen
 );
 
   logic [LANES-1:0][LANES-1:0] same_entry;
-  logic [LANES-1:0] carrier;
   logic [LANES-1:0][LANES-1:0][SUM_WIDTH-1:0] operand;
 
   // Entry comparison, one cycle early, the diagonal being the addend valid
@@ -97,11 +101,15 @@ module fdu_merge
     );
   end
 
-  // Valids, one-hot entries and events
+  // Valids, entry selects and events
   always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        read_select_low[lane][entry] <= addend_entry[lane] == entry[4:0];
+      end
+    end
     if (!rst_n) begin
       sum_valid <= '0;
-      sum_select <= '0;
       write_select <= '0;
       nan_seen <= 1'b0;
       overflow_seen <= 1'b0;
@@ -109,7 +117,6 @@ module fdu_merge
       sum_valid <= carrier;
       for (int lane = 0; lane < LANES; lane++) begin
         for (int entry = 0; entry < ENTRIES; entry++) begin
-          sum_select[lane][entry] <= carrier[lane] & (addend_entry[lane] == entry[4:0]);
           write_select[lane][entry] <= carrier[lane] & (addend_entry[lane] == entry[4:0]);
         end
       end
@@ -118,10 +125,11 @@ module fdu_merge
     end
   end
 
-  // Sum payload
+  // Sum and high read select payload
   for (genvar lane = 0; lane < LANES; lane++) begin : g_payload
     logic sum_clk;
     logic [SUM_WIDTH-1:0] sum_payload;
+    logic [ENTRIES-1:0] select_payload;
 
     fdu_clock_gate u_gate (
       .clk         (clk),
@@ -132,9 +140,13 @@ module fdu_merge
 
     always_ff @(posedge sum_clk) begin
       sum_payload <= lane_sum[lane];
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        select_payload[entry] <= addend_entry[lane] == entry[4:0];
+      end
     end
 
     assign sum[lane] = sum_payload;
+    assign read_select_high[lane] = select_payload;
   end
 
 endmodule

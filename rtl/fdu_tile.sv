@@ -60,29 +60,33 @@ module fdu_tile
   end
 
   // Merge
+  logic [LANES-1:0]                carrier;
   logic [LANES-1:0]                sum_valid;
-  logic [LANES-1:0][ENTRIES-1:0]   sum_select;
   logic [LANES-1:0][ENTRIES-1:0]   write_select;
+  logic [LANES-1:0][ENTRIES-1:0]   read_select_low;
+  logic [LANES-1:0][ENTRIES-1:0]   read_select_high;
   logic [LANES-1:0][SUM_WIDTH-1:0] sum;
   logic                            merge_nan;
   logic                            merge_overflow;
 
   fdu_merge u_merge (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .next_valid     (result_next),
-    .next_entry     (entry_next),
-    .addend         (addend),
-    .addend_entry   (addend_entry),
-    .nan_event      (nan_event),
-    .overflow_event (overflow_event),
-    .sum_valid      (sum_valid),
-    .sum_select     (sum_select),
-    .write_select   (write_select),
-    .sum            (sum),
-    .nan_seen       (merge_nan),
-    .overflow_seen  (merge_overflow)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .next_valid       (result_next),
+    .next_entry       (entry_next),
+    .addend           (addend),
+    .addend_entry     (addend_entry),
+    .nan_event        (nan_event),
+    .overflow_event   (overflow_event),
+    .carrier          (carrier),
+    .sum_valid        (sum_valid),
+    .write_select     (write_select),
+    .read_select_low  (read_select_low),
+    .read_select_high (read_select_high),
+    .sum              (sum),
+    .nan_seen         (merge_nan),
+    .overflow_seen    (merge_overflow)
   );
 
   // Clear
@@ -100,21 +104,25 @@ module fdu_tile
   logic saturated;
 
   fdu_accumulator u_accumulator (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .clear       (clear),
-    .sum_valid   (sum_valid),
-    .sum_select  (sum_select),
-    .write_select (write_select),
-    .sum         (sum),
-    .read_enable (acc_rd_en),
-    .read_entry  (acc_rd_entry),
-    .read_data   (acc_rd_data),
-    .saturated   (saturated)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .clear            (clear),
+    .next_valid       (carrier),
+    .next_entry       (addend_entry),
+    .sum_valid        (sum_valid),
+    .write_select     (write_select),
+    .read_select_low  (read_select_low),
+    .read_select_high (read_select_high),
+    .sum              (sum),
+    .read_enable      (acc_rd_en),
+    .read_entry       (acc_rd_entry),
+    .read_data        (acc_rd_data),
+    .saturated        (saturated)
   );
 
-  // Sticky flags, one cycle behind the accumulator write
+  // Sticky flags, one cycle behind the accumulator write, whose overflow comes
+  // from its registered results
   logic nan_pending;
   logic overflow_pending;
 
@@ -131,9 +139,9 @@ module fdu_tile
       flag_ovf <= 1'b0;
     end else begin
       nan_pending <= merge_nan;
-      overflow_pending <= merge_overflow | saturated;
+      overflow_pending <= merge_overflow;
       flag_nan <= flag_nan | nan_pending;
-      flag_ovf <= flag_ovf | overflow_pending;
+      flag_ovf <= flag_ovf | overflow_pending | saturated;
     end
   end
 
