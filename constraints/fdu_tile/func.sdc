@@ -5,6 +5,11 @@ create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Functional operation has scan_en low. Holding it here keeps its shift-to-capture
+# edge, which a 3,400-flop enable tree cannot make in 400 ps, out of the 1 ns
+# mode; the shift mode times the chains and the enable at 5 ns.
+set_case_analysis 0 [get_ports scan_en]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
