@@ -8,7 +8,7 @@ NUM_CORES = 8
 DESIGN_JSON = designs/fdu_tile.json
 RTL_FILES ?= $(shell python3 scripts/design_files.py $(DESIGN_JSON))
 RTL_DEFINES = -D SYNTHESIS
-SDC_FILES = constraints/fdu_tile/func.sdc
+SDC_FILES = constraints/fdu_tile/flow.sdc
 
 # Synthesis
 # LVT comes first, so flops and clock buffers are LVT. SLVT is held to a third of the
