@@ -6,23 +6,26 @@ SHELL = /bin/bash
 BLOCK_MAKE = $(MAKE) --no-print-directory -f flow/lib/block.mk
 TILE_BUILD = build/flow_tile
 
-.PHONY: all ci test tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-final \
-  tile-bench tile-early tile-check top-bench
+.PHONY: all ci ci-steps test tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final \
+  tile-gds tile-views tile-bench tile-early tile-check tile-signoff top-bench
 
 all: tile-place
 
 # Tile stages
-tile: tile-place
+tile: tile-views
 
-tile-synth tile-floorplan tile-place tile-cts tile-route tile-final:
+tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-gds tile-views:
 	$(BLOCK_MAKE) BLOCK=fdu_tile $(patsubst tile-%,%,$@)
 
 # Tile checks
 tile-bench:
-	signoff run signoff/fdu_tile.toml --only lock,design,bench --out $(TILE_BUILD)/bench
+	signoff run signoff/fdu_tile.toml --only lock,design,bench,coverage,mutants --out $(TILE_BUILD)/bench
 
 tile-early: tile-place
 	signoff run signoff/fdu_tile.toml --early $(TILE_BUILD)/placed.odb --out $(TILE_BUILD)/early
+
+tile-signoff: tile-gds
+	signoff run signoff/fdu_tile.toml --out build/tileback/signoff
 
 tile-check: tile-place
 	python3 scripts/check_floorplan.py --config flow/fdu_tile/config.mk --odb $(TILE_BUILD)/placed.odb \
@@ -30,12 +33,19 @@ tile-check: tile-place
 
 # Top
 top-bench:
-	signoff run signoff/fdu_top.toml --only lock,design,bench --out build/flow_top/bench
+	signoff run signoff/fdu_top.toml --only lock,design,bench,coverage,mutants --out build/flow_top/bench
 
 include flow/fdu_top/top.mk
 
 # What CI runs; top.mk adds top-early, the early run on the top's synthesized netlist
-ci: tile-bench top-bench tile-early tile-check top-early
+CI_STEPS = tile-bench top-bench tile-early tile-check top-early
+
+ci: $(CI_STEPS)
 	@echo "ci: all steps passed"
 
+ci-steps:
+	@echo $(CI_STEPS)
+
 test: ci
+
+include flow/checks.mk

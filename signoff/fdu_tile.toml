@@ -53,3 +53,8 @@ output_pct = [-0.4, 40.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Power on the top's workload as the tile sees it, in functional mode at the typical corner
+[power]
+mode = "func"
+workload = "test=workload_t2"

@@ -6,19 +6,26 @@ NUM_CORES = 8
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 # Sources
-# The tile is a macro here, so its RTL stays out of the top's synthesis.
+# The tile is a macro here, so its RTL stays out of the top's synthesis, all but the files
+# that both levels use.
 DESIGN_JSON = design.json
-RTL_FILES ?= $(filter-out rtl/fdu_tile.sv,$(shell python3 scripts/design_files.py $(DESIGN_JSON)))
+TILE_DESIGN_JSON = designs/fdu_tile.json
+SHARED_RTL_FILES = rtl/fdu_pkg.sv rtl/fdu_clock_gate.sv
+TILE_RTL_FILES = $(filter-out $(SHARED_RTL_FILES),$(shell python3 scripts/design_files.py $(TILE_DESIGN_JSON)))
+RTL_FILES ?= $(filter-out $(TILE_RTL_FILES),$(shell python3 scripts/design_files.py $(DESIGN_JSON)))
 RTL_DEFINES = -D SYNTHESIS
 SDC_FILES = constraints/fdu_top/func.sdc
 
 # Macros
 # The tile's views come from its own flow (make views). Until they exist, TILE_VIEWS can
-# point at a folder with fdu_tile.lef and fdu_tile_{ss,tt,ff}.lib of the same ports.
+# point at the views of the placed tile (make top-tile-views-placed).
 TILE_MASTER = fdu_tile
 DENSITY_MASTER = fakeram_256x64
 BUFFER_MASTER = fakeram_256x128
 TILE_VIEWS ?= build/flow_tile/views
+TILE_VIEWS_PLACED = build/flow_top/tile_views_placed
+TILE_BUILD_DIR = build/flow_tile
+TILE_SDC_FILES = constraints/fdu_tile/func.sdc
 MACRO_LEFS = $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram_256x128.lef $(TILE_VIEWS)/fdu_tile.lef
 SRAM_LIBS = $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(PLATFORM)/lib/NLDM/fakeram_256x128.lib
 MACRO_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/fdu_tile_ss.lib
@@ -40,9 +47,13 @@ TIELO_CELL = TIELOx1_ASAP7_75t_L L
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 
 # Floorplan
-# Six tiles and five 10 um channels set the width, and the 2:1 die sets the band, which
-# must hold an upright block buffer (84 um) with its halo and a row of cells each side.
+# Six tile cores of 84.24 um and five 10 um channels make a row of 555.44 um. The tile's
+# outline is 86.40 um with its own 1.08 um margin, so outlines stand 7.84 um apart, and the
+# die is 555.44 + 2 x 1.08 + 2 x 1.08 = 559.76 um wide. The 2:1 die then leaves a band of
+# 105.03 um (389 rows), which must hold an upright block buffer (84 um) with its halo and
+# a row of cells each side.
 TILE_CHANNEL_UM = 10
+TILE_MARGIN_UM = 1.08
 CORE_MARGIN_UM = 1.08
 BAND_MIN_UM = 100
 MACRO_HALO_UM = 2
@@ -78,6 +89,33 @@ BUFFER_POWER_MW = 5.0
 TILE_POWER_MW = 8.0
 
 # Placement
+# The column region holds the registers that drive the tiles, and the clock gate of their
+# payload.
 PLACE_DENSITY = 0.6
 SLVT_MAX_PERCENT = 32
+COLUMN_REGION_HEIGHT_UM = 30
+COLUMN_REGION_CELLS = tile_rst_n_q|valid_q|value_q|factor_q|owner_q|entry_q|scale_q|clear_q|read_en_q|read_entry_q|u_payload_gate
+SCAN_ENABLE_BUFFER = BUFx16f_ASAP7_75t_L
+SCAN_ENABLE_TREE_BUFFER = BUFx12f_ASAP7_75t_L
+
+# Clock tree, estimated on its own layer
 CLOCK_WIRE_LAYER = M5
+CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+CTS_BALANCE_PS = 10
+HOLD_MARGIN_PS = 10
+
+# Routing and fill
+CLOCK_MIN_ROUTING_LAYER = M4
+FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+ROUTED_IMAGE_WIDTH = 1000
+
+# Scan
+# Chains 0 to 23 run through the tiles and are joined in the RTL. The top's own flops make
+# chains 24 to 26 on clk and 27 on cfg_clk, given as clock, first chain and count.
+SCAN_FLOP_PATTERN = ^SDFH
+SCAN_TOP_CHAINS = clk 24 3 cfg_clk 27 1
+SCAN_MAX_LENGTH = 1600
+SCAN_SYNC_FIRST_STAGE = ^u_\w+_sync\.meta\y

@@ -9,10 +9,11 @@ set_dont_use_cells
 # Die from the tile's own size
 # Six tiles and five channels set the width, and the die is held at 2:1, so the band
 # between the rows takes what height is left. It must hold a block buffer upright.
+# Channels are counted between tile cores, so the outlines stand closer by the tile's margin.
 set tile_master [[ord::get_db] findMaster $::env(TILE_MASTER)]
 set tile_width [um [$tile_master getWidth]]
 set tile_height [um [$tile_master getHeight]]
-set channel $::env(TILE_CHANNEL_UM)
+set channel [expr {$::env(TILE_CHANNEL_UM) - 2 * $::env(TILE_MARGIN_UM)}]
 set margin $::env(CORE_MARGIN_UM)
 set row_height 0.270
 set site_width 0.054
@@ -26,8 +27,8 @@ if {$band < $::env(BAND_MIN_UM)} {
   set band [expr {$core_height - 2 * $tile_height}]
 }
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "Die %.3f x %.3f um, tile %.3f x %.3f um, band %.3f um" \
-  $die_width $die_height $tile_width $tile_height $band]
+puts [format "Die %.3f x %.3f um, tile %.3f x %.3f um, channel %.3f um between outlines, band %.3f um" \
+  $die_width $die_height $tile_width $tile_height $channel $band]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
@@ -43,5 +44,14 @@ tapcell -distance $::env(TAP_DISTANCE) \
 
 source [file join [file dirname [info script]] pdn.tcl]
 source [file join [file dirname [info script]] pins.tcl]
+
+# Synthesis buffers, which repair puts back where placement needs them. This also frees
+# the top's own scan outputs, whose tie cells reach them through a buffer.
+remove_buffers
+
+# Scan flops
+source $::env(FLOW_LIB)/scan.tcl
+source [file join [file dirname [info script]] scan_swap.tcl]
+global_connect
 
 save_stage floorplan

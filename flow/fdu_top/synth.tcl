@@ -42,6 +42,12 @@ foreach lib $::env(MACRO_LIBS) {
 read_slang --ignore-assertions --top $::env(DESIGN) {*}$::env(RTL_DEFINES) {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(DESIGN)
 
+# The column registers are clones with keep on their outputs, which stops them from being
+# swept but not from being merged: opt_merge joined the six columns' clear, valid, read and
+# reset registers into one that drove all twelve tiles. A keep on the cells stops that.
+yosys proc
+setattr -set keep 1 w:* a:keep %i %ci1 t:* %i
+
 # Generic synthesis
 synth -top $::env(DESIGN) -flatten -run :fine
 opt -purge

@@ -3,13 +3,17 @@
 # The root Makefile includes this file for the top-* targets, which run the stages in a
 # make of their own, so that the top's settings never mix with another block's.
 
-TOP_TARGETS = top-synth top-floorplan top-ir top-sources top-place top-ir-placed top-image top-early
+TOP_TARGETS = top-tile-views-placed top-synth top-floorplan top-ir top-sources top-place top-ir-placed \
+  top-cts top-route top-final top-gds top-image top-routed-image top-early top-signoff
 
 ifndef TOP_FLOW
 
+# The early run takes the placed tile's views, which CI can build, in place of the tile's own.
+top-early: TOP_MAKE_ARGS = TILE_VIEWS=build/flow_top/tile_views_placed
+
 .PHONY: $(TOP_TARGETS)
 $(TOP_TARGETS):
-	$(MAKE) --no-print-directory -f flow/fdu_top/top.mk TOP_FLOW=1 $@
+	$(MAKE) --no-print-directory -f flow/fdu_top/top.mk TOP_FLOW=1 $(TOP_MAKE_ARGS) $@
 
 else
 
@@ -39,22 +43,45 @@ endef
 top-synth: $(B)/synth/$(DESIGN).v
 top-floorplan: $(B)/floorplan.odb
 top-place: $(B)/placed.odb
+top-cts: $(B)/cts.odb
+top-route: $(B)/routed.odb
+top-final: $(B)/final.odb
+top-gds: $(B)/final.gds
 top-ir: $(B)/ir_floorplan/VDD.voltage.csv $(B)/ir_floorplan/VSS.voltage.csv
 top-ir-placed: $(B)/ir_placed/VDD.voltage.csv $(B)/ir_placed/VSS.voltage.csv
 top-image: $(B)/fdu_top_placed.png
+top-routed-image: runs/fdu_top_routed.png
+
+# Views of the placed tile
+# They stand in for the tile's own hand-off views until those exist, and serve CI, which
+# places the tile but does not route it.
+TILE_VIEWS_PLACED_FILES = $(foreach corner,ss tt ff,$(TILE_VIEWS_PLACED)/$(TILE_MASTER)_$(corner).lib) \
+  $(TILE_VIEWS_PLACED)/$(TILE_MASTER).lef
+top-tile-views-placed: $(TILE_VIEWS_PLACED_FILES)
+
+$(TILE_BUILD_DIR)/placed.odb:
+	$(MAKE) --no-print-directory -f $(FLOW_LIB)/block.mk BLOCK=$(TILE_MASTER) place
+
+$(TILE_VIEWS_PLACED)/$(TILE_MASTER)_%.lib: $(TILE_BUILD_DIR)/placed.odb $(TOP_DIR)/tile_views.tcl $(TILE_SDC_FILES)
+	$(call run,env VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) $(TOP_DIR)/tile_views.tcl,tile_views_$*)
+
+$(TILE_VIEWS_PLACED)/$(TILE_MASTER).lef: $(TILE_VIEWS_PLACED)/$(TILE_MASTER)_ss.lib
+	@test -f $@
 
 # Synthesis, with the tiles and SRAMs as macros
-$(B)/synth/$(DESIGN).v: $(RTL_FILES) $(TOP_DIR)/synth.tcl $(FLOW_LIB)/platform.tcl $(MACRO_LIBS)
+# The tile's Liberty gives only the cell's ports here, so a new view of the same ports does
+# not redo synthesis.
+$(B)/synth/$(DESIGN).v: $(RTL_FILES) $(TOP_DIR)/synth.tcl $(FLOW_LIB)/platform.tcl | $(MACRO_LIBS)
 	@mkdir -p $(B)/synth
 	$(call run,env TMPDIR=/tmp STAGE_DIR=$(B)/synth yosys -c $(TOP_DIR)/synth.tcl,synth)
 	@grep -E "cells$$|Chip area" $(B)/synth/stat.rpt | tail -2
 
-# Die, macros, taps, power grid and pins
+# Die, macros, taps, power grid, pins and scan flops
 NETLIST = $(B)/synth/$(DESIGN).v
 $(B)/floorplan.odb: $(NETLIST) $(COMMON_TCL) $(MACRO_LEFS) $(TOP_DIR)/floorplan.tcl $(TOP_DIR)/macros.tcl \
-    $(TOP_DIR)/pdn.tcl $(TOP_DIR)/pins.tcl
+    $(TOP_DIR)/pdn.tcl $(TOP_DIR)/pins.tcl $(TOP_DIR)/scan_swap.tcl $(FLOW_LIB)/scan.tcl
 	$(call run,$(OPENROAD) $(TOP_DIR)/floorplan.tcl,floorplan)
-	@grep -E "^Die " $(LOGS)/floorplan.log
+	@grep -E "^Die |^scan:" $(LOGS)/floorplan.log
 
 # Static drop, one net a run
 IR_FILES = $(TOP_DIR)/ir_estimate.tcl $(TOP_DIR)/bumps.tcl $(SDC_FILES)
@@ -71,17 +98,53 @@ $(B)/ir_placed/%.voltage.csv: $(B)/placed.odb $(IR_FILES)
 top-sources: $(B)/floorplan.odb $(TOP_DIR)/sources.tcl $(TOP_DIR)/bumps.tcl
 	$(call run,env SIGNOFF_CONFIG=signoff/fdu_top.toml $(OPENROAD) $(TOP_DIR)/sources.tcl,sources)
 
-# Global and detailed placement, repair
-$(B)/placed.odb: $(B)/floorplan.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/place.tcl
+# Global placement, scan stitch, detailed placement, repair
+$(B)/placed.odb: $(B)/floorplan.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/place.tcl $(TOP_DIR)/scan_stitch.tcl \
+    $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/fanout_tree.tcl
 	$(call run,$(OPENROAD) $(TOP_DIR)/place.tcl,place)
 	@cat $(B)/reports/place.figures | tr '\n' ' '; echo
-	@grep -E "^Standard cells" $(LOGS)/place.log
+	@grep -E "^Standard cells|^scan:" $(LOGS)/place.log
 
+# Clock tree, then repair at both corners against the built tree
+$(B)/cts.odb: $(B)/placed.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/cts.tcl $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
+	$(call run,$(OPENROAD) $(TOP_DIR)/cts.tcl,cts)
+	@cat $(B)/reports/cts.figures | tr '\n' ' '; echo
+
+# Global route, repair, detailed route
+$(B)/routed.odb: $(B)/cts.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/route.tcl $(FLOW_LIB)/parasitics.tcl
+	$(call run,$(OPENROAD) $(TOP_DIR)/route.tcl,route)
+	@cat $(B)/reports/route.figures | tr '\n' ' '; echo
+
+# Fill, netlist, DEF and extracted figures
+$(B)/final.odb: $(B)/routed.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/final.tcl $(FLOW_LIB)/parasitics.tcl
+	$(call run,$(OPENROAD) $(TOP_DIR)/final.tcl,final)
+	@cat $(B)/reports/final.figures | tr '\n' ' '; echo
+
+# GDS with the tile's layout merged; the SRAMs have no layout in the kit
+$(B)/final.gds: $(B)/final.odb $(TOP_DIR)/gds.py $(TILE_VIEWS)/$(TILE_MASTER).gds
+	$(call run,$(PYTHON_EXE) $(TOP_DIR)/gds.py $(B)/final.def $(TILE_VIEWS)/$(TILE_MASTER).gds $@.partial,gds)
+	@mv -f $@.partial $@
+	@tail -1 $(LOGS)/gds.log
+
+# Pictures
 $(B)/fdu_top_placed.png: $(B)/placed.odb $(TOP_DIR)/image.tcl
-	$(call run,env QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(NUM_CORES) $(TOP_DIR)/image.tcl,image)
+	$(call run,env IMAGE_STAGE=placed IMAGE_WIDTH=1600 IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -threads $(NUM_CORES) $(TOP_DIR)/image.tcl,image)
 
-# Constraints and taps before routing
-top-early: $(B)/placed.odb
-	signoff run signoff/fdu_top.toml --early $(B)/placed.odb --out $(B)/early
+# The routed picture is committed, so it is held under 200 kB.
+runs/fdu_top_routed.png: $(B)/final.odb $(TOP_DIR)/image.tcl
+	$(call run,env IMAGE_STAGE=final IMAGE_WIDTH=$(ROUTED_IMAGE_WIDTH) IMAGE_FILE=$(B)/fdu_top_routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(NUM_CORES) $(TOP_DIR)/image.tcl,routed_image)
+	@size=$$(stat -c %s $(B)/fdu_top_routed.png); echo "$(DESIGN): routed picture $$size bytes"; \
+	  test $$size -lt 200000 || { echo "$(DESIGN): routed picture over 200 kB"; exit 1; }
+	cp $(B)/fdu_top_routed.png $@
+
+# Constraints of the top on its synthesized netlist, with the placed tile's views
+top-early: $(NETLIST) $(TILE_VIEWS_PLACED_FILES)
+	signoff run signoff/fdu_top.toml --early $(NETLIST) -D tile_views=$(TILE_VIEWS) --out $(B)/early
+
+# Full sign-off, once the tile's own full run exists
+top-signoff: $(B)/final.gds
+	signoff run signoff/fdu_top.toml --out $(B)/signoff
 
 endif

@@ -39,13 +39,15 @@ endef
 COMMON_TCL = $(FLOW_LIB)/platform.tcl $(FLOW_LIB)/open.tcl
 PLATFORM_SETTINGS = FLOW_HOME VT_LIST DONT_USE_CELLS
 
-.PHONY: synth floorplan place cts route final FORCE
+.PHONY: synth floorplan place cts route eco final gds views FORCE
 synth: $(B)/synth/$(DESIGN).v
 floorplan: $(B)/floorplan.odb
 place: $(B)/placed.odb
 cts: $(B)/cts.odb
 route: $(B)/routed.odb
+eco: $(B)/$(FINAL_SOURCE).odb
 final: $(B)/final.odb
+gds: $(B)/final.gds
 
 # Synthesis
 SYNTH_SETTINGS = $(PLATFORM_SETTINGS) DESIGN RTL_DEFINES SYNTH_VT SYNTH_ARGS \
@@ -87,7 +89,7 @@ $(B)/placed.odb: $(B)/place.digest
 	@cat $(B)/reports/place.figures | tr '\n' ' '; echo
 
 # Clock tree and repair
-CTS_FILES = $(B)/placed.odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/cts.tcl $(CTS_TCL)
+CTS_FILES = $(B)/placed.odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/fanout_tree.tcl $(CTS_TCL)
 CTS_SETTINGS = $(PLATFORM_SETTINGS) CTS_BUFFERS CLOCK_WIRE_LAYER HOLD_MARGIN_PS
 
 $(B)/cts.digest: $(B)/placed.odb FORCE
@@ -98,8 +100,8 @@ $(B)/cts.odb: $(B)/cts.digest
 	@cat $(B)/reports/cts.figures | tr '\n' ' '; echo
 
 # Routing
-ROUTE_FILES = $(B)/cts.odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/route.tcl
-ROUTE_SETTINGS = $(PLATFORM_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+ROUTE_FILES = $(B)/cts.odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/route.tcl $(FLOW_LIB)/parasitics.tcl
+ROUTE_SETTINGS = $(PLATFORM_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN_PS
 
 $(B)/route.digest: $(B)/cts.odb FORCE
 	$(call digest,$(ROUTE_FILES),$(ROUTE_SETTINGS))
@@ -108,14 +110,64 @@ $(B)/routed.odb: $(B)/route.digest
 	$(call run,$(OPENROAD) $(FLOW_LIB)/route.tcl,route)
 	@cat $(B)/reports/route.figures | tr '\n' ' '; echo
 
-# Fill, netlist and GDS
-FINAL_FILES = $(B)/routed.odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/final.tcl
-FINAL_SETTINGS = $(PLATFORM_SETTINGS)
+# Repair of the last violations on the routed database, where the block has an ECO script
+ECO_TCL ?= $(wildcard $(BLOCK_DIR)/eco.tcl)
+ifneq ($(ECO_TCL),)
+FINAL_SOURCE = eco
+ECO_FILES = $(B)/routed.odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/parasitics.tcl $(ECO_TCL)
+ECO_SETTINGS = $(PLATFORM_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN_PS
 
-$(B)/final.digest: $(B)/routed.odb FORCE
+$(B)/eco.digest: $(B)/routed.odb FORCE
+	$(call digest,$(ECO_FILES),$(ECO_SETTINGS))
+
+$(B)/eco.odb: $(B)/eco.digest
+	$(call run,$(OPENROAD) $(ECO_TCL),eco)
+	@cat $(B)/reports/eco.figures | tr '\n' ' '; echo
+else
+FINAL_SOURCE = routed
+endif
+
+# Fill, netlist, DEF and extracted figures
+FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+FINAL_FILES = $(B)/$(FINAL_SOURCE).odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/parasitics.tcl
+FINAL_SETTINGS = $(PLATFORM_SETTINGS) FINAL_SOURCE FILL_CELLS TAP_CELL
+
+$(B)/final.digest: $(B)/$(FINAL_SOURCE).odb FORCE
 	$(call digest,$(FINAL_FILES),$(FINAL_SETTINGS))
 
 $(B)/final.odb: $(B)/final.digest
 	$(call run,$(OPENROAD) $(FLOW_LIB)/final.tcl,final)
+	@cat $(B)/reports/final.figures | tr '\n' ' '; echo
+
+# GDS, streamed from the final DEF
+$(B)/final.gds: $(B)/final.odb $(FLOW_LIB)/gds.py
+	$(call run,$(PYTHON_EXE) $(FLOW_LIB)/gds.py $(DESIGN) $(B)/final.def $@.partial,gds)
+	@mv -f $@.partial $@
+
+# Hand-off views: abstract, Liberty at each corner, netlist, parasitics and GDS
+VIEWS = $(B)/views
+VIEW_CORNERS = SS TT FF
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(shell echo $(corner) | tr A-Z a-z).lib)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(B)/final.odb $(FLOW_LIB)/views.tcl $(FLOW_LIB)/platform.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS)
+	$(call run,env VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) $(FLOW_LIB)/views.tcl,views_$*)
+
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_ss.lib
+	@test -f $@
+
+$(VIEWS)/$(DESIGN).v: $(B)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(B)/final.v $@
+
+$(VIEWS)/$(DESIGN).spef: $(B)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(B)/final.spef $@
+
+$(VIEWS)/$(DESIGN).gds: $(B)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(VIEW_LIBS) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds
 
 FORCE:

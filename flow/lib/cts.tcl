@@ -3,9 +3,8 @@ source $::env(FLOW_LIB)/open.tcl
 
 load_stage placed
 
-# Clock tree
+# Clock tree, estimated on its own layer
 source $::env(CTS_TCL)
-set_propagated_clock [all_clocks]
 
 # Port budgets follow the tree's mean arrival, so the SDC is read again once it exists
 set ::clock_tree_built 1
@@ -14,6 +13,7 @@ set_propagated_clock [all_clocks]
 
 # Repair at both corners
 estimate_parasitics -placement
+report_stage cts_tree
 repair_timing -setup -max_utilization 75
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 75
 detailed_placement
@@ -21,6 +21,9 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-report_clock_skew > $report_dir/cts.skew.rpt
+foreach corner {slow fast} {
+  report_clock_skew -scenes $corner > $report_dir/cts.skew_$corner.rpt
+  report_clock_latency -scenes $corner > $report_dir/cts.latency_$corner.rpt
+}
 report_stage cts
 save_stage cts
