@@ -1689,6 +1689,41 @@ def tile_run_corners(t, rng):
     t.update(f32(2.0 ** 17), [own_lane(t, 23, one, True, 1) for _ in range(t.lanes)])
     t.read_all()
 
+    # Limit plus a merged sum whose lowest set bit walks from 0 to 56, on every
+    # lane and both rails. Two lanes push an entry past a rail to +-1.5 * 2^55,
+    # the lane under test adds +-2^k LSB, and 1.5 * 2^54 brings the entry back
+    # into range, so a borrow that runs past bit k of the limited sum shows in
+    # the read. Bit 56 takes -2^55 from the next lane as well and crosses to
+    # the other rail.
+    rail = f32(1.5 * 2.0 ** 17)
+    cases = []
+    for lane in range(t.lanes):
+        for negative in (False, True):
+            for k in range(57):
+                for sign in (False, True):
+                    if k == 55 and not sign or k == 56 and (not sign or lane == t.lanes - 1):
+                        continue
+                    cases.append((lane, negative, k, sign))
+    for first in range(0, len(cases), fm.ENTRIES):
+        t.clear()
+        batch = list(enumerate(cases[first:first + fm.ENTRIES]))
+        for entry, (lane, negative, k, sign) in batch:
+            partner = (lane + 1) % t.lanes
+            t.update(rail, [own_lane(t, entry, one, negative, 1) if n in (lane, partner) else fm.TileUpdate()
+                            for n in range(t.lanes)])
+        for entry, (lane, negative, k, sign) in batch:
+            addend = own_lane(t, entry, one, sign)
+            if k == 56:
+                lanes = on_lane(t, lane, addend)
+                lanes[lane + 1] = addend
+                t.update(f32(2.0 ** 19), lanes)
+            else:
+                t.update(f32(2.0 ** (k - 36)), on_lane(t, lane, addend))
+        for entry, (lane, negative, k, sign) in batch:
+            t.update(rail, on_lane(t, lane, own_lane(t, entry, one, t.tile.acc[entry] > 0, 1)))
+            assert fm.ACC_MIN < t.tile.acc[entry] < fm.ACC_MAX, "limited sum case %d left on a rail" % entry
+        t.read_all()
+
     # Back-to-back and same-cycle updates to one entry, with another owner on lane 1
     t.clear()
     for n in range(30):
