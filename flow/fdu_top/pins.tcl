@@ -13,8 +13,10 @@ proc edge_span {edge low high} {
 }
 
 # Core clock at the south centre, in the channel between the middle tiles
+# The pin is fixed, since place_pins moves a placed pin with the others: with -placed_status
+# it went to the west edge.
 place_pin -pin_name clk -layer M7 -location [list $centre_x 0.0] -pin_size {0.064 0.5} \
-  -force_to_die_boundary -placed_status
+  -force_to_die_boundary
 
 set_io_pin_constraint -region [edge_span left $band_bottom $band_top] \
   -pin_names [get_ports ring_in_*]
