@@ -16,7 +16,17 @@ t-r2     tile      placement   90af1a3\*     +0.0   0        +15.2   4.0       -
 t-r3     tile      placement   90af1a3\*     -1.7   -12.1    +15.2   2.4       --   4,024   1.9%
 t-r4     tile      placement   eb20761       -4.7   -76.1    +15.1   8.7       --   4,049   1.2%
 t-r5     tile      clock tree  eb20761       -6.4   -193.5   +8.7    --        --   4,223   3.4%   first tree, before tuning
+t-sb0    tile      placement   90af1a3\*\*   -49.8  -50,499  --      --        --   4,047   --     ``tile-stage-balance.rst``
+t-sb1    tile      placement   ec2ffbc       +16.0  0        +15     --        --   4,443   0.5%   ``tile-stage-balance.rst``
+t-ci     tile      placement   cd20056       -16.6  -3,026   +15.2   --        --   4,443   0.5%   CI run; all misses on scan_en
+t-cts2   tile      clock tree  cd20056       +0.1   0        +10.0   --        --   4,698   0.4%
+t-gr2    tile      global rte  cd20056       -31.0  -60.8    +9.9    --        --   4,731   0.5%   detailed route did not finish
+p-fp     top       floorplan   d91957c       --     --       --      --        --   --      --     ``top-floorplan-ir.rst``
+p-r1     top       placement   d91957c       -287   -17,429  -15.2   --        --   2,106   1.6%   stand-in tile views
+p-r2     top       placement   fa517bf       -146.1 -1,241   -3.5    --        --   2,255   0.2%   placed-tile views; misses on scan_en
 =======  ========  ==========  ============  =====  =======  ======  ========  ===  ======  =====  ==========================
+
+\*\* The tile RTL of 90af1a3 with the flow and port budgets of d91957c.
 
 \* The tile RTL of that commit with the flow settings that were later
 committed in eb20761. Runs t-r1 to t-r3 were made while the flow was being
