@@ -6,7 +6,7 @@ SHELL = /bin/bash
 BLOCK_MAKE = $(MAKE) --no-print-directory -f flow/lib/block.mk
 TILE_BUILD = build/flow_tile
 
-.PHONY: all ci ci-steps test tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final \
+.PHONY: all ci ci-steps test signoff tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final \
   tile-gds tile-views tile-bench tile-early tile-check tile-signoff top-bench
 
 all: tile-place
@@ -24,8 +24,8 @@ tile-bench:
 tile-early: tile-place
 	signoff run signoff/fdu_tile.toml --early $(TILE_BUILD)/placed.odb --out $(TILE_BUILD)/early
 
-tile-signoff: tile-gds
-	signoff run signoff/fdu_tile.toml --out build/tileback/signoff
+tile-signoff: tile-gds tile-views
+	signoff run signoff/fdu_tile.toml --out build/signoff/fdu_tile
 
 tile-check: tile-place
 	python3 scripts/check_floorplan.py --config flow/fdu_tile/config.mk --odb $(TILE_BUILD)/placed.odb \
@@ -49,3 +49,9 @@ ci-steps:
 test: ci
 
 include flow/checks.mk
+-include flow/flat.mk
+
+# Every level from the committed files to GDS, the sign-off command at each level, then the
+# project's own scripts. A failing step stops the run, so its log names the next work.
+signoff: tile-signoff top-signoff checks flat-timing flat-stages clone-list
+	@echo "signoff: every level and script ran; the verdicts are in build/signoff/*/"

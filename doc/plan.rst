@@ -331,17 +331,20 @@ Sizes
 
 The tile was estimated at 28,000 cells, about 3,100 um2 at synthesis, and the
 first synthesis gave 27,827 cells and 3,697 um2 at three lanes (two lanes give
-20,462, so ``LANES`` stays at 3). The swap to scan flops adds 0.073 um2 on
-each of 2,864 flops (209 um2), repair and taps added 4% at placement, and the
-clock tree and hold buffers are taken as 4% more, so the placed tile needs
-about 3,942 x 1.08 = 4,260 um2. At 60% utilization that is a core of 7,096
-um2, so the tile core is 84.24 x 84.24 um (312 rows), a little more than the
-first estimate of 80 x 80 um.
+20,462, so ``LANES`` stays at 3). The first core, 84.24 x 84.24 um, was sized
+from that synthesis. The stage balance then grew the tile to 32,609 cells, and
+at global route it held 4,731 um2 of cells, 67% of that core, where the
+detailed router did not converge on M2 to M5. The core was therefore set again
+from the routed figures: 4,731 um2 and 1.5% more for the hold buffers that
+routing adds, at 60%, is 8,003 um2, so the tile core is 89.64 x 89.64 um (332
+rows). The placed tile then fills 55.8% of it and 59.5% after global route.
 
-Six tiles and five 10 um channels make a row of about 556 um once the tile
-size is final, and the band is about 104 um tall, set by the 84 um block
-buffers standing upright. The first top floorplan used 80 um tiles and a die
-of 532 x 266 um, which the final tile size widens accordingly.
+Six tile outlines of 91.80 um (the core and a 1.08 um margin) stand at a
+column pitch of 99.684 um, a whole number of sites and M3 tracks, so the
+channels between outlines are 7.884 um and the die is 592.38 x 296.19 um. The
+band between the rows is 110.43 um tall, set by the 84 um block buffers
+standing upright. The first top floorplan used 80 um tiles and a die of 532 x
+266 um.
 
 The top's own logic was estimated at 12,000 cells. Its first synthesis gave
 7,977 cells with the tile as a black box, and 8,595 after the stage split.

@@ -51,11 +51,27 @@ set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
 set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
-# Scan ports, 40% of the period
-set_input_delay {*}$core_outside -max 400 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Scan ports, 40% of the period of each chain's clock
+# Chain 27 shifts on cfg_clk and the others on clk. Functional operation has scan_en low, and
+# holding it here keeps its shift-to-capture edge, which reaches 3,400 flops and the twelve
+# tiles, out of the 1 ns mode; the shift mode times the chains and the enable at 5 ns.
+set_case_analysis 0 [get_ports scan_en]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 27} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_inputs [get_ports [concat scan_en $core_scan_in]]
+set core_scan_outputs [get_ports $core_scan_out]
+set_input_delay {*}$core_outside -max 400 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 400 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$cfg_outside -max 1600 [get_ports {scan_in[27]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[27]}]
+set_output_delay {*}$cfg_outside -max 1600 [get_ports {scan_out[27]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[27]}]
 
 # Resets
 # Both assert asynchronously into their two-stage synchronizers, so each pin is bounded

@@ -29,15 +29,22 @@ set core_outside [at_mean_arrival clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
 # Every port, 40% of the period
-set core_inputs [get_ports {ring_in_* dens_valid dens_addr* dens_data* drain_ready scan_in*}]
-set core_outputs [get_ports {ring_out_* dens_ready drain_valid drain_last drain_data* scan_out*}]
+# Chain 27 shifts on cfg_clk, so its ports count from that clock.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 27} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_inputs [get_ports [concat {ring_in_* dens_valid dens_addr* dens_data* drain_ready} $core_scan_in]]
+set core_outputs [get_ports [concat {ring_out_* dens_ready drain_valid drain_last drain_data*} $core_scan_out]]
 set_input_delay {*}$core_outside -max 2000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 2000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
-set cfg_outputs [get_ports {cfg_ack cfg_rdata*}]
+set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata* scan_in[27]}]
+set cfg_outputs [get_ports {cfg_ack cfg_rdata* scan_out[27]}]
 set_input_delay {*}$cfg_outside -max 2000 $cfg_inputs
 set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
 set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs

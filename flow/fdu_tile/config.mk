@@ -27,12 +27,13 @@ TIELO_CELL = TIELOx1_ASAP7_75t_L L
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASR*
 
 # Floorplan
-# The core is square, 84.24 um (312 rows), for 60% utilization once placed, with the
-# tree and hold buffers in. Synthesis gives 3,733 um2 of cells, and the SDFH swap adds
-# 0.073 um2 on each of 2,864 flops (209 um2). Repair and taps added 4% at placement, and
-# the tree and hold buffers are taken as 4% more: 3,942 x 1.08 / 0.60 = 7,096 um2.
-CORE_WIDTH = 84.24
-CORE_HEIGHT = 84.24
+# The core is square, 89.64 um (332 rows), for 60% utilization in the routed tile. The
+# first core of 84.24 um was sized from the first synthesis (3,942 um2 with scan flops).
+# After the stage balance the tile had 4,731 um2 at global route, 67% of that core, and its
+# detailed route stopped at 9,493 violations after three passes (runs/tile-route-density).
+# Hold buffers after routing are taken as 1.5% more: 4,731 x 1.015 / 0.60 = 8,003 um2.
+CORE_WIDTH = 89.64
+CORE_HEIGHT = 89.64
 CORE_MARGIN = 1.08
 SIGNAL_PIN_LAYER = M3
 SIGNAL_PIN_EDGE = south
@@ -59,7 +60,7 @@ SCAN_SWAP_TCL = flow/fdu_tile/scan_swap.tcl
 SCAN_STITCH_TCL = flow/fdu_tile/scan_stitch.tcl
 
 # Placement
-PLACE_DENSITY = 0.66
+PLACE_DENSITY = 0.60
 SLVT_MAX_PERCENT = 32
 PLACE_REPAIR_TIMING = 1
 
@@ -68,3 +69,9 @@ CLOCK_WIRE_LAYER = M5
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 HOLD_MARGIN_PS = 10
 CTS_TCL = flow/fdu_tile/cts.tcl
+
+# Hand-off views
+# They are timed with the functional constraints and scan_en released, so that the top's
+# shift mode has the scan arcs through the tile.
+VIEW_SDC_FILES = constraints/fdu_tile/func.sdc
+VIEW_RELEASED_PORTS = scan_en

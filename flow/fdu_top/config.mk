@@ -2,7 +2,7 @@
 
 DESIGN = fdu_top
 BUILD_DIR = build/flow_top
-NUM_CORES = 8
+NUM_CORES = 6
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 # Sources
@@ -14,7 +14,7 @@ SHARED_RTL_FILES = rtl/fdu_pkg.sv rtl/fdu_clock_gate.sv
 TILE_RTL_FILES = $(filter-out $(SHARED_RTL_FILES),$(shell python3 scripts/design_files.py $(TILE_DESIGN_JSON)))
 RTL_FILES ?= $(filter-out $(TILE_RTL_FILES),$(shell python3 scripts/design_files.py $(DESIGN_JSON)))
 RTL_DEFINES = -D SYNTHESIS
-SDC_FILES = constraints/fdu_top/func.sdc
+SDC_FILES = constraints/fdu_top/flow.sdc
 
 # Macros
 # The tile's views come from its own flow (make views). Until they exist, TILE_VIEWS can
@@ -47,11 +47,12 @@ TIELO_CELL = TIELOx1_ASAP7_75t_L L
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 
 # Floorplan
-# Six tile cores of 84.24 um and five 10 um channels make a row of 555.44 um. The tile's
-# outline is 86.40 um with its own 1.08 um margin, so outlines stand 7.84 um apart, and the
-# die is 555.44 + 2 x 1.08 + 2 x 1.08 = 559.76 um wide. The 2:1 die then leaves a band of
-# 105.03 um (389 rows), which must hold an upright block buffer (84 um) with its halo and
-# a row of cells each side.
+# Six tile cores of 89.64 um and five 10 um channels make a row of about 588 um. The
+# column pitch of 99.64 um is rounded up to 99.684 um, a whole number of sites and M3 tracks,
+# and the tile's outline is 91.80 um with its own 1.08 um margin, so outlines stand 7.884 um
+# apart and the die is 5 x 99.684 + 91.80 + 2 x 1.08 = 592.38 um wide. The 2:1 die then
+# leaves a band of 110.43 um (409 rows), which must hold an upright block buffer (84 um)
+# with its halo and a row of cells each side.
 TILE_CHANNEL_UM = 10
 TILE_MARGIN_UM = 1.08
 CORE_MARGIN_UM = 1.08
@@ -102,13 +103,22 @@ SCAN_ENABLE_TREE_BUFFER = BUFx12f_ASAP7_75t_L
 CLOCK_WIRE_LAYER = M5
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+CTS_GATE_CLUSTER_SIZE = 4
+CTS_GATE_CLUSTER_UM = 60
+CTS_PORT_BUFFER = BUFx16f_ASAP7_75t_L
+CTS_TILE_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 CTS_BALANCE_PS = 10
+SRAM_LEAF_RADIUS_UM = 80
 HOLD_MARGIN_PS = 10
+# Every scan link between the gated and ungated trees needs hold buffers at FF, which came
+# to about 6,000 in a band of 57,000 um2 that is 4% filled: the stock limit of 20% of the
+# instances stopped repair (RSZ-0060).
+HOLD_BUFFER_PERCENT = 40
 
 # Routing and fill
-CLOCK_MIN_ROUTING_LAYER = M4
+# The tiles' clock pins are on M3 under the tile's M4 obstruction, so clocks may use M2 up.
+CLOCK_MIN_ROUTING_LAYER = M2
 FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 ROUTED_IMAGE_WIDTH = 1000
 

@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Macro clock pins off the tree
 # The builder puts the tiles, the SRAMs and the clock gates on one macro tree and levels
 # the registers to it with delay buffers, which gave 575 to 831 ps of insertion. The tiles
-# get a trunk of their own below, and the SRAMs hang on the register tree afterwards.
+# and SRAMs are taken off and hung on the register tree once it is built.
 set sram_clocks {}
 foreach inst [concat [srams $::env(DENSITY_MASTER)] [srams $::env(BUFFER_MASTER)]] {
   set iterm [$inst findITerm clk]
@@ -22,14 +22,13 @@ foreach inst [tiles] {
   $iterm disconnect
 }
 
-# Register tree, with the clock gates as its own sinks
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable
+# Register tree
+# The builder treats the clock gates as macros, so their clusters are kept small: with four
+# gates across up to 173 um a leaf, their clock slew reached 120 ps.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
+  -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_UM)
 set clock_net [[$block findBTerm clk] getNet]
 
-# Tile trunk
-# From the band below the clock pin to a buffer at each quarter of the band, which feeds
-# a buffer in each of its three columns. Each column buffer stands in the middle of the
-# band and drives the clock pins of the column's two tiles.
 proc add_clock_buffer {name master x y input_net} {
   global block
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -42,95 +41,122 @@ proc add_clock_buffer {name master x y input_net} {
   return $net
 }
 
-set columns [dict create]
-foreach iterm $tile_clocks {
-  regexp {(\d+)$} [[$iterm getInst] getName] -> index
-  dict lappend columns [expr {[scan $index %d] % 6}] $iterm
-}
-set column_x [dict create]
-dict for {column pins} $columns {
-  lassign [[lindex $pins 0] getAvgXY] found x y
-  dict set column_x $column $x
-}
-set band_bottom [expr {($::env(CORE_MARGIN_UM) + [um [[[ord::get_db] findMaster $::env(TILE_MASTER)] getHeight]]) * $dbu}]
-set band_middle [expr {[[$block getDieArea] yMax] / 2.0}]
-set centre_x [expr {([dict get $column_x 0] + [dict get $column_x 5]) / 2.0}]
-set trunk_net [add_clock_buffer clk_tile_trunk $::env(CTS_TRUNK_BUFFER) $centre_x [expr {$band_bottom + $dbu}] $clock_net]
-foreach {side quarter} {west 1 east 4} {
-  set side_net [add_clock_buffer clk_tile_$side $::env(CTS_TRUNK_BUFFER) [dict get $column_x $quarter] $band_middle \
-    $trunk_net]
-  foreach column [expr {$side eq "west" ? {0 1 2} : {3 4 5}}] {
-    set column_net [add_clock_buffer clk_tile_column$column $::env(CTS_TRUNK_BUFFER) [dict get $column_x $column] \
-      $band_middle $side_net]
-    foreach iterm [dict get $columns $column] {
-      $iterm connect $column_net
-    }
+# Delays the given inputs, all on one net, by one more buffer beside the first of them
+proc add_delay {iterms} {
+  global delays
+  set net [[lindex $iterms 0] getNet]
+  lassign [[[lindex $iterms 0] getInst] getLocation] x y
+  set delayed [add_clock_buffer clk_delay_$delays $::env(CTS_DELAY_BUFFER) $x $y $net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $delayed
   }
+  incr delays
 }
+set delays 0
+
+# Root buffer where the clock enters the band
+# The port drives this buffer alone, over the channel between the middle tiles, so its slew
+# does not depend on the wire to the tree. Placed in the channel, it was legalized to the
+# west edge of the band.
+set band_bottom [expr {($::env(CORE_MARGIN_UM) + [um [[[ord::get_db] findMaster $::env(TILE_MASTER)] getHeight]]) * $dbu}]
+lassign [[lindex [$clock_net getBTerms] 0] getFirstPinLocation] found pin_x pin_y
+set tree_roots {}
+foreach iterm [$clock_net getITerms] {
+  lappend tree_roots $iterm
+  $iterm disconnect
+}
+set root_net [add_clock_buffer clk_root $::env(CTS_PORT_BUFFER) $pin_x [expr {$band_bottom + $dbu}] $clock_net]
+foreach iterm $tree_roots {
+  $iterm connect $root_net
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAMs on the nearest leaf of the register tree
+# SRAMs on a leaf of the register tree
+# Each SRAM takes the leaf, within SRAM_LEAF_RADIUS_UM of its clock pin, whose registers
+# clock nearest to the mean of all registers. The nearest leaf of the ungated tree alone
+# clocked the block buffers 145 ps after the flops that write them (hold -98 ps at FF).
 proc register_leaves {clock_net} {
-  set leaves {}
+  set leaves [dict create]
   set nets [list $clock_net]
   while {[llength $nets]} {
     set next {}
     foreach net $nets {
-      set drives_register 0
+      set sinks {}
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
           continue
         }
-        set master [[$iterm getInst] getMaster]
-        if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-          set drives_register 1
-        } elseif {[regexp {^(BUF|CKINV|INV)} [$master getName]] && [[$iterm getMTerm] getName] eq "A"
-                  && ![string match clk_tile_* [[$iterm getInst] getName]]} {
-          set output [[[$iterm getInst] findITerm Y] getNet]
-          if {$output ne "NULL"} {
-            lappend next $output
-          }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "CLK"} {
+          lappend sinks [$inst getName]/CLK
+        } elseif {[regexp {^(BUF|CKINV|INV)} $master] && $pin eq "A"} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+          lappend next [[$inst findITerm GCLK] getNet]
         }
       }
-      if {$drives_register} {
-        lappend leaves $net
+      if {[llength $sinks]} {
+        dict set leaves $net $sinks
       }
     }
-    set nets $next
+    set nets [lsearch -all -inline -not $next NULL]
   }
   return $leaves
 }
 
-set leaves [register_leaves $clock_net]
+proc mean_arrival_ps {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set leaves [register_leaves $root_net]
+set leaf_arrival [dict create]
+set all_sinks {}
+dict for {net sinks} $leaves {
+  dict set leaf_arrival $net [mean_arrival_ps $sinks]
+  lappend all_sinks {*}$sinks
+}
+set register_mean [mean_arrival_ps $all_sinks]
+set radius [expr {$::env(SRAM_LEAF_RADIUS_UM) * $dbu}]
 foreach iterm $sram_clocks {
   lassign [$iterm getAvgXY] found x y
   set best ""
-  set best_distance 1e18
-  foreach net $leaves {
+  set best_gap 1e18
+  dict for {net arrival} $leaf_arrival {
     foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        lassign [[$other getInst] getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
+      if {![$other isOutputSignal]} {
+        continue
+      }
+      lassign [[$other getInst] getLocation] leaf_x leaf_y
+      set gap [expr {abs($arrival - $register_mean)}]
+      if {abs($leaf_x - $x) + abs($leaf_y - $y) <= $radius && $gap < $best_gap} {
+        set best $net
+        set best_gap $gap
+        set best_distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       }
     }
   }
   if {$best eq ""} {
-    error "cts: no register leaf for [[$iterm getInst] getName]"
+    error "cts: no register leaf within $::env(SRAM_LEAF_RADIUS_UM) um of [[$iterm getInst] getName]"
   }
   $iterm connect $best
-  puts [format "cts: %s clocked from %s, %.1f um away" [[$iterm getInst] getName] [$best getName] [um $best_distance]]
+  puts [format "cts: %s clocked from %s, %.1f um away, its registers at %.1f ps against a mean of %.1f ps" \
+    [[$iterm getInst] getName] [$best getName] [um $best_distance] [dict get $leaf_arrival $best] $register_mean]
 }
 estimate_parasitics -placement
 
-# Tiles balanced against the registers
-# A tile's flops clock at its pin's arrival plus the insertion delay of its Liberty, taken
-# midway between the earliest and the latest of its flops. Whichever side is early gets
-# delay buffers at its root until the two means are within half a buffer, at the slow corner.
+# Gated and ungated registers
+# The builder leaves the registers behind clock gates later than the ungated ones, so the
+# early side gets one more buffer at its root, at the slow corner, until the two means are
+# within CTS_BALANCE_PS or a buffer turns the gap round.
 proc tile_insertion_ps {liberty} {
   set channel [open $liberty]
   set text [read $channel]
@@ -146,65 +172,167 @@ proc tile_insertion_ps {liberty} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
-proc mean_arrival_ps {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
 
-set insertion [tile_insertion_ps [lsearch -inline $::env(MACRO_LIBS_SLOW) *$::env(TILE_MASTER)*]]
-set register_pins {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  if {[regexp $::env(SCAN_FLOP_PATTERN) [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend register_pins [get_full_name $pin]
-  }
-}
-set tile_pins {}
-foreach iterm $tile_clocks {
-  lappend tile_pins [[$iterm getInst] getName]/clk
-}
-
-proc tile_lead_ps {} {
-  global register_pins tile_pins insertion
-  set register_mean [mean_arrival_ps $register_pins]
-  set tile_mean [expr {[mean_arrival_ps $tile_pins] + $insertion}]
-  puts [format "cts: %d registers at %.1f ps, tile flops at %.1f ps (insertion %.1f)" \
-    [llength $register_pins] $register_mean $tile_mean $insertion]
-  return [expr {$register_mean - $tile_mean}]
-}
-
-set added 0
-set lead [tile_lead_ps]
-while {abs($lead) >= $::env(CTS_BALANCE_PS)} {
-  if {$added >= 20} {
-    error [format "cts: tiles and registers still %.1f ps apart after %d delay buffers" $lead $added]
-  }
-  if {$lead > 0} {
-    set root [$block findInst clk_tile_trunk]
-  } else {
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_tile_trunk"} {
-        set root [$iterm getInst]
+# The input on the root net whose branch reaches the given pin
+proc root_input {iterm} {
+  global root_net
+  while 1 {
+    set net [$iterm getNet]
+    if {[$net getName] eq [$root_net getName]} {
+      return $iterm
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
       }
     }
-  }
-  lassign [$root getLocation] x y
-  set input [$root findITerm A]
-  set input_net [$input getNet]
-  $input disconnect
-  $input connect [add_clock_buffer clk_delay_$added $::env(CTS_DELAY_BUFFER) $x $y $input_net]
-  incr added
-  estimate_parasitics -placement
-  set last $lead
-  set lead [tile_lead_ps]
-  # A buffer longer than the gap turns it round, and the loop stops there.
-  if {$lead * $last < 0} {
-    break
+    if {$driver eq ""} {
+      error "cts: [[$iterm getInst] getName] is not below the clock root"
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm CLK]
+    }
   }
 }
-puts "cts: $added delay buffers to balance the tiles"
+
+proc balance {name early_pins late_pins early_inputs late_inputs {late_offset 0.0}} {
+  set count 0
+  while 1 {
+    set early [mean_arrival_ps $early_pins]
+    set late [expr {[mean_arrival_ps $late_pins] + $late_offset}]
+    set gap [expr {$late - $early}]
+    puts [format "cts: %s, %.1f ps against %.1f ps" $name $early $late]
+    if {abs($gap) < $::env(CTS_BALANCE_PS) || ($count > 0 && $gap * $last < 0)
+        || ($gap < 0 && ![llength $late_inputs])} {
+      break
+    }
+    if {$count >= 20} {
+      error [format "cts: %s still %.1f ps apart after %d buffers" $name $gap $count]
+    }
+    add_delay [expr {$gap > 0 ? $early_inputs : $late_inputs}]
+    estimate_parasitics -placement
+    set last $gap
+    incr count
+  }
+  return $count
+}
+
+set gated_pins {}
+set ungated_pins {}
+set ungated_input ""
+foreach inst [$block getInsts] {
+  if {![regexp $::env(SCAN_FLOP_PATTERN) [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  set driver ""
+  set behind_gate 0
+  while {$clock ne "NULL" && ![llength [$clock getBTerms]]} {
+    set driver ""
+    foreach other [$clock getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set behind_gate 1
+    }
+    set input [$driver findITerm A]
+    set clock [[expr {$input eq "NULL" ? [$driver findITerm CLK] : $input}] getNet]
+  }
+  if {$clock eq "NULL" || [[lindex [$clock getBTerms] 0] getName] ne "clk"} {
+    continue
+  }
+  if {$behind_gate} {
+    lappend gated_pins [$inst getName]/CLK
+  } else {
+    lappend ungated_pins [$inst getName]/CLK
+    if {$ungated_input eq ""} {
+      set ungated_input [root_input [$inst findITerm CLK]]
+    }
+  }
+}
+set gated_inputs {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [[$ungated_input getInst] getName]} {
+    lappend gated_inputs $iterm
+  }
+}
+set register_delays [balance "[llength $ungated_pins] ungated against [llength $gated_pins] gated registers" \
+  $ungated_pins $gated_pins [list $ungated_input] $gated_inputs]
+
+# Tile trunk
+# From the band above the clock pin to a buffer at each quarter of the band, which feeds a
+# buffer in each of its three columns. Each column buffer stands in the middle of the band
+# and drives the clock pins of the column's two tiles. The tiles' flops are to clock at the
+# registers' mean, so a column whose pins see the clock earlier than that less the tile's
+# insertion delay gets delay buffers of its own, and if the tiles are late on the whole, the
+# registers' roots do.
+set columns [dict create]
+foreach iterm $tile_clocks {
+  regexp {(\d+)$} [[$iterm getInst] getName] -> index
+  dict lappend columns [expr {[scan $index %d] % 6}] $iterm
+}
+set column_x [dict create]
+dict for {column pins} $columns {
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  dict set column_x $column $x
+}
+set band_middle [expr {[[$block getDieArea] yMax] / 2.0}]
+set centre_x [expr {([dict get $column_x 0] + [dict get $column_x 5]) / 2.0}]
+set trunk_net [add_clock_buffer clk_tile_trunk $::env(CTS_PORT_BUFFER) $centre_x [expr {$band_bottom + $dbu}] $root_net]
+set column_inputs [dict create]
+foreach {side quarter} {west 1 east 4} {
+  set side_net [add_clock_buffer clk_tile_$side $::env(CTS_PORT_BUFFER) [dict get $column_x $quarter] $band_middle \
+    $trunk_net]
+  foreach column [expr {$side eq "west" ? {0 1 2} : {3 4 5}}] {
+    set column_net [add_clock_buffer clk_tile_column$column $::env(CTS_TILE_BUFFER) [dict get $column_x $column] \
+      $band_middle $side_net]
+    foreach iterm [dict get $columns $column] {
+      $iterm connect $column_net
+    }
+    dict set column_inputs $column [[$block findInst clk_tile_column$column] findITerm A]
+  }
+}
+estimate_parasitics -placement
+
+set insertion [tile_insertion_ps [lsearch -inline $::env(MACRO_LIBS_SLOW) *$::env(TILE_MASTER)*]]
+set register_pins [concat $ungated_pins $gated_pins]
+set tile_pins [lmap iterm $tile_clocks {string cat [[$iterm getInst] getName] /clk}]
+set register_inputs {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_tile_trunk"} {
+    lappend register_inputs $iterm
+  }
+}
+incr register_delays [balance "registers against tile flops less their insertion delay" \
+  $register_pins $tile_pins $register_inputs {} $insertion]
+
+set tile_delays 0
+set target [expr {[mean_arrival_ps $register_pins] - $insertion}]
+dict for {column input} $column_inputs {
+  set pins [lmap iterm [dict get $columns $column] {string cat [[$iterm getInst] getName] /clk}]
+  set count 0
+  while {[set lead [expr {$target - [mean_arrival_ps $pins]}]] >= $::env(CTS_BALANCE_PS)} {
+    if {$count >= 20} {
+      error [format "cts: column %d tiles still %.1f ps early after %d buffers" $column $lead $count]
+    }
+    add_delay [list $input]
+    set input [[$block findInst clk_delay_[expr {$delays - 1}]] findITerm A]
+    estimate_parasitics -placement
+    incr count
+  }
+  incr tile_delays $count
+  puts [format "cts: column %d tile pins at %.1f ps for %.1f ps, %d delay buffers" $column [mean_arrival_ps $pins] \
+    $target $count]
+}
+puts [format "cts: %d delay buffers for the registers, %d for the tiles; registers at %.1f ps, tile flops at %.1f ps" \
+  $register_delays $tile_delays [mean_arrival_ps $register_pins] [expr {[mean_arrival_ps $tile_pins] + $insertion}]]
 
 # Port budgets follow the tree's mean arrival, so the SDC is read again now that it exists
 set ::clock_tree_built 1
@@ -218,7 +346,7 @@ foreach corner {slow fast} {
 
 # Repair at both corners
 repair_timing -setup -setup_margin 0 -max_utilization 70
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 70
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 70 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
 global_connect

@@ -13,12 +13,17 @@ set_dont_use_cells
 set tile_master [[ord::get_db] findMaster $::env(TILE_MASTER)]
 set tile_width [um [$tile_master getWidth]]
 set tile_height [um [$tile_master getHeight]]
-set channel [expr {$::env(TILE_CHANNEL_UM) - 2 * $::env(TILE_MARGIN_UM)}]
+# The column pitch is rounded up to a whole number of sites and M3 tracks (0.108 um), so
+# that every tile's M3 pins stand on the top's tracks: at 94.24 um only the first column did.
 set margin $::env(CORE_MARGIN_UM)
 set row_height 0.270
 set site_width 0.054
+set column_grid 0.108
+set column_pitch [expr {$tile_width - 2 * $::env(TILE_MARGIN_UM) + $::env(TILE_CHANNEL_UM)}]
+set column_pitch [expr {ceil($column_pitch / $column_grid - 1e-6) * $column_grid}]
+set channel [expr {$column_pitch - $tile_width}]
 
-set die_width [expr {6 * $tile_width + 5 * $channel + 2 * $margin}]
+set die_width [expr {5 * $column_pitch + $tile_width + 2 * $margin}]
 set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
 set core_height [expr {ceil(($die_width / 2.0 - 2 * $margin) / $row_height - 1e-6) * $row_height}]
 set band [expr {$core_height - 2 * $tile_height}]

@@ -9,7 +9,7 @@ foreach inst [tiles] {
     error "tile instance [$inst getName] has no tile number"
   }
   set column [expr {$index % 6}]
-  set x [expr {$margin + $column * ($tile_width + $channel)}]
+  set x [expr {$margin + $column * $column_pitch}]
   if {$index < 6} {
     place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0 -exact
   } else {

@@ -29,8 +29,7 @@ estimate_parasitics -global_routing
 report_stage global_route_repaired
 
 # Detailed route
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $report_dir/route.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/route.drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $report_dir/route.antenna.rpt
 save_stage routed
 

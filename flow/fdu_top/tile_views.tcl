@@ -40,6 +40,10 @@ foreach sdc $::env(TILE_SDC_FILES) {
   read_sdc $copy
 }
 
+# The tile's functional mode holds scan_en low, which would leave the views without the scan
+# arcs, so it is released: the top's shift mode times the chains through the tiles with them.
+unset_case_analysis [get_ports scan_en]
+
 # Wires from placement
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement

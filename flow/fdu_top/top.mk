@@ -31,6 +31,15 @@ LOGS = $(B)/logs
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 COMMON_TCL = $(FLOW_LIB)/platform.tcl $(FLOW_LIB)/open.tcl $(TOP_DIR)/views.tcl $(TOP_DIR)/config.mk
 
+# digest FILES, SETTINGS
+# A stage is redone when the hashes of its files or its settings change, not their dates.
+define digest
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } > $@.new
+	@cmp -s $@.new $@ || mv -f $@.new $@
+	@rm -f $@.new
+endef
+
 # run TOOL-COMMAND, LOG
 define run
 	@mkdir -p $(LOGS)
@@ -62,6 +71,18 @@ top-tile-views-placed: $(TILE_VIEWS_PLACED_FILES)
 $(TILE_BUILD_DIR)/placed.odb:
 	$(MAKE) --no-print-directory -f $(FLOW_LIB)/block.mk BLOCK=$(TILE_MASTER) place
 
+# The tile's hand-off views, which its own make brings up to date first
+TILE_VIEW_FILES = $(foreach corner,ss tt ff,$(TILE_VIEWS)/$(TILE_MASTER)_$(corner).lib) \
+  $(foreach kind,lef gds v spef,$(TILE_VIEWS)/$(TILE_MASTER).$(kind))
+ifeq ($(TILE_VIEWS),$(TILE_BUILD_DIR)/views)
+$(TILE_VIEW_FILES): tile-views-current
+	@test -f $@
+
+.PHONY: tile-views-current
+tile-views-current:
+	$(MAKE) --no-print-directory -f $(FLOW_LIB)/block.mk BLOCK=$(TILE_MASTER) views
+endif
+
 $(TILE_VIEWS_PLACED)/$(TILE_MASTER)_%.lib: $(TILE_BUILD_DIR)/placed.odb $(TOP_DIR)/tile_views.tcl $(TILE_SDC_FILES)
 	$(call run,env VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) $(TOP_DIR)/tile_views.tcl,tile_views_$*)
 
@@ -71,15 +92,22 @@ $(TILE_VIEWS_PLACED)/$(TILE_MASTER).lef: $(TILE_VIEWS_PLACED)/$(TILE_MASTER)_ss.
 # Synthesis, with the tiles and SRAMs as macros
 # The tile's Liberty gives only the cell's ports here, so a new view of the same ports does
 # not redo synthesis.
-$(B)/synth/$(DESIGN).v: $(RTL_FILES) $(TOP_DIR)/synth.tcl $(FLOW_LIB)/platform.tcl | $(MACRO_LIBS)
+$(B)/synth.digest: FORCE | $(MACRO_LIBS)
+	$(call digest,$(RTL_FILES) $(TOP_DIR)/synth.tcl $(FLOW_LIB)/platform.tcl,RTL_DEFINES SYNTH_VT SYNTH_ARGS DONT_USE_CELLS)
+
+$(B)/synth/$(DESIGN).v: $(B)/synth.digest
 	@mkdir -p $(B)/synth
 	$(call run,env TMPDIR=/tmp STAGE_DIR=$(B)/synth yosys -c $(TOP_DIR)/synth.tcl,synth)
 	@grep -E "cells$$|Chip area" $(B)/synth/stat.rpt | tail -2
 
 # Die, macros, taps, power grid, pins and scan flops
 NETLIST = $(B)/synth/$(DESIGN).v
-$(B)/floorplan.odb: $(NETLIST) $(COMMON_TCL) $(MACRO_LEFS) $(TOP_DIR)/floorplan.tcl $(TOP_DIR)/macros.tcl \
-    $(TOP_DIR)/pdn.tcl $(TOP_DIR)/pins.tcl $(TOP_DIR)/scan_swap.tcl $(FLOW_LIB)/scan.tcl
+FLOORPLAN_FILES = $(NETLIST) $(COMMON_TCL) $(MACRO_LEFS) $(TOP_DIR)/floorplan.tcl $(TOP_DIR)/macros.tcl \
+  $(TOP_DIR)/pdn.tcl $(TOP_DIR)/pins.tcl $(TOP_DIR)/scan_swap.tcl $(FLOW_LIB)/scan.tcl
+$(B)/floorplan.digest: $(NETLIST) $(MACRO_LEFS) FORCE
+	$(call digest,$(FLOORPLAN_FILES))
+
+$(B)/floorplan.odb: $(B)/floorplan.digest
 	$(call run,$(OPENROAD) $(TOP_DIR)/floorplan.tcl,floorplan)
 	@grep -E "^Die |^scan:" $(LOGS)/floorplan.log
 
@@ -99,29 +127,48 @@ top-sources: $(B)/floorplan.odb $(TOP_DIR)/sources.tcl $(TOP_DIR)/bumps.tcl
 	$(call run,env SIGNOFF_CONFIG=signoff/fdu_top.toml $(OPENROAD) $(TOP_DIR)/sources.tcl,sources)
 
 # Global placement, scan stitch, detailed placement, repair
-$(B)/placed.odb: $(B)/floorplan.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/place.tcl $(TOP_DIR)/scan_stitch.tcl \
-    $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/fanout_tree.tcl
+PLACE_FILES = $(B)/floorplan.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/place.tcl $(TOP_DIR)/scan_stitch.tcl \
+  $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/fanout_tree.tcl $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
+$(B)/place.digest: $(B)/floorplan.odb FORCE
+	$(call digest,$(PLACE_FILES))
+
+$(B)/placed.odb: $(B)/place.digest
 	$(call run,$(OPENROAD) $(TOP_DIR)/place.tcl,place)
 	@cat $(B)/reports/place.figures | tr '\n' ' '; echo
 	@grep -E "^Standard cells|^scan:" $(LOGS)/place.log
 
 # Clock tree, then repair at both corners against the built tree
-$(B)/cts.odb: $(B)/placed.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/cts.tcl $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
+CTS_FILES = $(B)/placed.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/cts.tcl $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
+$(B)/cts.digest: $(B)/placed.odb FORCE
+	$(call digest,$(CTS_FILES))
+
+$(B)/cts.odb: $(B)/cts.digest
 	$(call run,$(OPENROAD) $(TOP_DIR)/cts.tcl,cts)
 	@cat $(B)/reports/cts.figures | tr '\n' ' '; echo
 
 # Global route, repair, detailed route
-$(B)/routed.odb: $(B)/cts.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/route.tcl $(FLOW_LIB)/parasitics.tcl
+ROUTE_FILES = $(B)/cts.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/route.tcl $(FLOW_LIB)/parasitics.tcl
+$(B)/route.digest: $(B)/cts.odb FORCE
+	$(call digest,$(ROUTE_FILES))
+
+$(B)/routed.odb: $(B)/route.digest
 	$(call run,$(OPENROAD) $(TOP_DIR)/route.tcl,route)
 	@cat $(B)/reports/route.figures | tr '\n' ' '; echo
 
 # Fill, netlist, DEF and extracted figures
-$(B)/final.odb: $(B)/routed.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/final.tcl $(FLOW_LIB)/parasitics.tcl
+FINAL_FILES = $(B)/routed.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/final.tcl $(FLOW_LIB)/parasitics.tcl
+$(B)/final.digest: $(B)/routed.odb FORCE
+	$(call digest,$(FINAL_FILES))
+
+$(B)/final.odb: $(B)/final.digest
 	$(call run,$(OPENROAD) $(TOP_DIR)/final.tcl,final)
 	@cat $(B)/reports/final.figures | tr '\n' ' '; echo
 
 # GDS with the tile's layout merged; the SRAMs have no layout in the kit
-$(B)/final.gds: $(B)/final.odb $(TOP_DIR)/gds.py $(TILE_VIEWS)/$(TILE_MASTER).gds
+$(B)/gds.digest: $(B)/final.odb $(TILE_VIEWS)/$(TILE_MASTER).gds FORCE
+	$(call digest,$(B)/final.odb $(TOP_DIR)/gds.py $(TILE_VIEWS)/$(TILE_MASTER).gds)
+
+$(B)/final.gds: $(B)/gds.digest
 	$(call run,$(PYTHON_EXE) $(TOP_DIR)/gds.py $(B)/final.def $(TILE_VIEWS)/$(TILE_MASTER).gds $@.partial,gds)
 	@mv -f $@.partial $@
 	@tail -1 $(LOGS)/gds.log
@@ -144,7 +191,9 @@ top-early: $(NETLIST) $(TILE_VIEWS_PLACED_FILES)
 	signoff run signoff/fdu_top.toml --early $(NETLIST) -D tile_views=$(TILE_VIEWS) --out $(B)/early
 
 # Full sign-off, once the tile's own full run exists
+FORCE:
+
 top-signoff: $(B)/final.gds
-	signoff run signoff/fdu_top.toml --out $(B)/signoff
+	signoff run signoff/fdu_top.toml --out build/signoff/fdu_top
 
 endif

@@ -149,7 +149,9 @@ VIEWS = $(B)/views
 VIEW_CORNERS = SS TT FF
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(shell echo $(corner) | tr A-Z a-z).lib)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(B)/final.odb $(FLOW_LIB)/views.tcl $(FLOW_LIB)/platform.tcl $(SDC_FILES)
+VIEW_SDC_FILES ?= $(SDC_FILES)
+VIEW_RELEASED_PORTS ?=
+$(VIEWS)/$(DESIGN)_%.lib: $(B)/final.odb $(FLOW_LIB)/views.tcl $(FLOW_LIB)/platform.tcl $(VIEW_SDC_FILES)
 	@mkdir -p $(VIEWS)
 	$(call run,env VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) $(FLOW_LIB)/views.tcl,views_$*)
 

@@ -24,7 +24,7 @@ read_db $::env(BUILD_DIR)/final.odb
 # top read the tile's hold 23 ps better than it is, so the views are timed without it.
 set ::clock_tree_built 1
 read_spef $::env(BUILD_DIR)/final.spef
-foreach sdc $::env(SDC_FILES) {
+foreach sdc $::env(VIEW_SDC_FILES) {
   set channel [open $sdc]
   set lines [split [read $channel] \n]
   close $channel
@@ -39,6 +39,11 @@ foreach sdc $::env(SDC_FILES) {
   read_sdc $copy
 }
 set_propagated_clock [all_clocks]
+
+# Ports that the functional mode holds, released so that the views keep their arcs
+foreach port $::env(VIEW_RELEASED_PORTS) {
+  unset_case_analysis [get_ports $port]
+}
 
 # A load set by the SDC after the SPEF is timed wrongly until the SPEF is read again
 read_spef $::env(BUILD_DIR)/final.spef
