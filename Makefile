@@ -6,7 +6,7 @@ SHELL = /bin/bash
 BLOCK_MAKE = $(MAKE) --no-print-directory -f flow/lib/block.mk
 TILE_BUILD = build/flow_tile
 
-.PHONY: all ci ci-steps test signoff tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final \
+.PHONY: all ci ci-steps test signoff signoff-steps tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final \
   tile-gds tile-views tile-bench tile-early tile-check tile-signoff top-bench
 
 all: tile-place
@@ -49,9 +49,12 @@ ci-steps:
 test: ci
 
 include flow/checks.mk
--include flow/flat.mk
+include flow/flat.mk
 
 # Every level from the committed files to GDS, the sign-off command at each level, then the
-# project's own scripts. A failing step stops the run, so its log names the next work.
-signoff: tile-signoff top-signoff checks flat-timing flat-stages clone-list
-	@echo "signoff: every level and script ran; the verdicts are in build/signoff/*/"
+# project's own scripts. The steps run on with -k after a failure, so that one run gives
+# every verdict, and the target fails if any step did.
+signoff:
+	$(MAKE) --no-print-directory -k signoff-steps
+
+signoff-steps: tile-signoff top-signoff checks flat-timing flat-stages clone-list

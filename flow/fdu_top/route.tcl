@@ -27,6 +27,7 @@ global_route -end_incremental -congestion_report_file $report_dir/route.congesti
 global_connect
 estimate_parasitics -global_routing
 report_stage global_route_repaired
+save_stage global_routed
 
 # Detailed route
 detailed_route -output_drc $report_dir/route.drc.rpt -droute_end_iter 64 -verbose 1
