@@ -7,24 +7,31 @@ Overflow at placement is the placer's own estimate in percent. Area is the
 standard-cell area in um2 without fill. A dash is a figure that the stage does
 not give. Commits name the tree that the run was made from.
 
-=======  ========  ==========  ============  =====  =======  ======  ========  ===  ======  =====  ==========================
-Run      Level     Stage       Commit        WNS    TNS      Hold    Overflow  DRC  Area    SLVT   Record
-=======  ========  ==========  ============  =====  =======  ======  ========  ===  ======  =====  ==========================
-t-syn2   tile      synthesis   eb20761       --     --       --      --        --   2,734   --     ``tile-lanes.rst`` (LANES 2)
-t-r1     tile      placement   90af1a3\*     -56.5  -33,143  +15.3   21.1      --   4,045   5.8%   ``tile-place-adders.rst``
-t-r2     tile      placement   90af1a3\*     +0.0   0        +15.2   4.0       --   4,050   2.1%   ``tile-place-adders.rst``
-t-r3     tile      placement   90af1a3\*     -1.7   -12.1    +15.2   2.4       --   4,024   1.9%
-t-r4     tile      placement   eb20761       -4.7   -76.1    +15.1   8.7       --   4,049   1.2%
-t-r5     tile      clock tree  eb20761       -6.4   -193.5   +8.7    --        --   4,223   3.4%   first tree, before tuning
-t-sb0    tile      placement   90af1a3\*\*   -49.8  -50,499  --      --        --   4,047   --     ``tile-stage-balance.rst``
-t-sb1    tile      placement   ec2ffbc       +16.0  0        +15     --        --   4,443   0.5%   ``tile-stage-balance.rst``
-t-ci     tile      placement   cd20056       -16.6  -3,026   +15.2   --        --   4,443   0.5%   CI run; all misses on scan_en
-t-cts2   tile      clock tree  cd20056       +0.1   0        +10.0   --        --   4,698   0.4%
-t-gr2    tile      global rte  cd20056       -31.0  -60.8    +9.9    --        --   4,731   0.5%   detailed route did not finish
-p-fp     top       floorplan   d91957c       --     --       --      --        --   --      --     ``top-floorplan-ir.rst``
-p-r1     top       placement   d91957c       -287   -17,429  -15.2   --        --   2,106   1.6%   stand-in tile views
-p-r2     top       placement   fa517bf       -146.1 -1,241   -3.5    --        --   2,255   0.2%   placed-tile views; misses on scan_en
-=======  ========  ==========  ============  =====  =======  ======  ========  ===  ======  =====  ==========================
+======  =====  ==========  ===========  ======  =======  =====  ========  =========  =====  ====  =============================================
+Run     Level  Stage       Commit       WNS     TNS      Hold   Overflow  DRC        Area   SLVT  Record
+======  =====  ==========  ===========  ======  =======  =====  ========  =========  =====  ====  =============================================
+t-syn2  tile   synthesis   eb20761      --      --       --     --        --         2,734  --    ``tile-lanes.rst`` (LANES 2)
+t-r1    tile   placement   90af1a3\*    -56.5   -33,143  +15.3  21.1      --         4,045  5.8%  ``tile-place-adders.rst``
+t-r2    tile   placement   90af1a3\*    +0.0    0        +15.2  4.0       --         4,050  2.1%  ``tile-place-adders.rst``
+t-r3    tile   placement   90af1a3\*    -1.7    -12.1    +15.2  2.4       --         4,024  1.9%
+t-r4    tile   placement   eb20761      -4.7    -76.1    +15.1  8.7       --         4,049  1.2%
+t-r5    tile   clock tree  eb20761      -6.4    -193.5   +8.7   --        --         4,223  3.4%  first tree, before tuning
+t-sb0   tile   placement   90af1a3\*\*  -49.8   -50,499  --     --        --         4,047  --    ``tile-stage-balance.rst``
+t-sb1   tile   placement   ec2ffbc      +16.0   0        +15    --        --         4,443  0.5%  ``tile-stage-balance.rst``
+t-ci    tile   placement   cd20056      -16.6   -3,026   +15.2  --        --         4,443  0.5%  CI run; all misses on scan_en
+t-cts2  tile   clock tree  cd20056      +0.1    0        +10.0  --        --         4,698  0.4%
+t-gr2   tile   global rte  cd20056      -31.0   -60.8    +9.9   --        --         4,731  0.5%  detailed route did not finish
+p-fp    top    floorplan   d91957c      --      --       --     --        --         --     --    ``top-floorplan-ir.rst``
+p-r1    top    placement   d91957c      -287    -17,429  -15.2  --        --         2,106  1.6%  stand-in tile views
+p-r2    top    placement   fa517bf      -146.1  -1,241   -3.5   --        --         2,255  0.2%  placed-tile views; misses on scan_en
+t-rt3   tile   placement   f587275      +0.2    0        +15.1  --        --         4,430  0.0%  ``tile-route-density.rst``, 89.64 um core
+t-rt3   tile   clock tree  f587275      +4.4    0        +10.0  --        --         4,698  0.3%  --
+t-rt3   tile   global rte  f587275      +0.7    0        +5.4   0         --         4,729  0.4%  after repair
+t-rt3   tile   det. route  f587275      --      --       --     --        63 to 567  --     --    stopped after pass 20 (79 left)
+t-rt3c  tile   final       db9a67c (r)  -64.4   -1,473   +3.0   0         1,051      4,729  0.4%  five passes only; routed picture
+p-r2b   top    clock tree  f587275 (r)  -295    -16,893  -113   --        --         3,025  2.0%  placed-tile views; ``top-trial-route.rst``
+p-r3    top    global rte  f587275 (r)  -106.4  -4,226   -35.7  0         --         3,210  1.7%  clock-tree tile views; detailed route stopped
+======  =====  ==========  ===========  ======  =======  =====  ========  =========  =====  ====  =============================================
 
 \*\* The tile RTL of 90af1a3 with the flow and port budgets of d91957c.
 
@@ -32,3 +39,9 @@ p-r2     top       placement   fa517bf       -146.1 -1,241   -3.5    --        -
 committed in eb20761. Runs t-r1 to t-r3 were made while the flow was being
 written and differ from eb20761 only in the synthesis settings named in their
 record.
+
+(r) Made from the tree of that commit with a run-time change named in the
+record: the tile's last route with the pass limit at five and the error on
+violations left out, and the top on tile views written from the tile's
+clock-tree database. The tile's final stage of t-rt3c also had the fill list
+of the L, R and SL fillers, committed after it.

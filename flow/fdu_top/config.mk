@@ -119,7 +119,7 @@ HOLD_BUFFER_PERCENT = 40
 # Routing and fill
 # The tiles' clock pins are on M3 under the tile's M4 obstruction, so clocks may use M2 up.
 CLOCK_MIN_ROUTING_LAYER = M2
-FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+FILL_CELLS = $(foreach flavour,L R SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
 ROUTED_IMAGE_WIDTH = 1000
 
 # Scan

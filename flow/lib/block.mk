@@ -128,7 +128,8 @@ FINAL_SOURCE = routed
 endif
 
 # Fill, netlist, DEF and extracted figures
-FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Each threshold flavour in the block needs fill of its own implant.
+FILL_CELLS ?= $(foreach flavour,L R SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
 FINAL_FILES = $(B)/$(FINAL_SOURCE).odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/parasitics.tcl
 FINAL_SETTINGS = $(PLATFORM_SETTINGS) FINAL_SOURCE FILL_CELLS TAP_CELL
 
