@@ -11,10 +11,12 @@ kit is ASAP7 and the core clock is 1.0 GHz at SS.
 
 ![Placed top: twelve tiles in two rows, the SRAMs and logic in the band](runs/fdu_top_placed.png)
 
-The design is not signed off. Both levels are placed on their designed
-floorplans with the full RTL, and the tile's clock tree is built. Neither
-level has been routed to a GDS yet, so no whole `signoff run` has been made.
-The open items are listed in `signoff/pending` and under Open below.
+The design is not signed off. The tile is placed, clocked and routed on its
+own floorplan, but its detailed route was stopped after five passes with
+violations left, so its database, GDS and views are a dirty first pass. The
+top is clocked and globally routed on views of the tile's clock tree and has
+no detailed route yet. The open items are listed in `signoff/pending` and
+under Open below.
 
 ## Documents
 
@@ -39,31 +41,46 @@ The open items are listed in `signoff/pending` and under Open below.
 | Mutants, tile | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 536da3a, `signoff run --only mutants` |
 | Mutants, top | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | cd20056, CI |
 | Coverage, lines and branches | 90% | tile 100%, 100%; top 100%, 100% (2 unreachable points excluded) | cd20056, CI |
-| Tile setup WNS at placement, functional mode | about -50 ps or better | +16.0 ps (-16.6 ps on scan_en with the enable released) | ec2ffbc, t-sb1; cd20056, t-ci |
+| Tile placed utilization | 60% +/- 5 at placement | 55.8% (59.5% after global-route repair) | f587275, t-rt3 |
+| Tile setup WNS at placement, functional mode | about -50 ps or better | +0.2 ps, TNS 0 | f587275, t-rt3 |
+| Tile clock tree | built, timing repaired | setup +4.4 ps, hold +10.0 ps | f587275, t-rt3 |
+| Tile after global-route repair | timing nearly met, no overflow | setup +0.7 ps, hold +5.4 ps, overflow 0 | f587275, t-rt3 |
+| Tile detailed route | no violation | does not converge: 63 to 567 from pass 12 to 20, stopped; five-pass route 1,051 | f587275, t-rt3; db9a67c, t-rt3c |
+| Tile final, extracted (flow) | setup and hold at least 0 | setup -64.4 ps (TNS -1,473), hold +3.0 ps | db9a67c, t-rt3c |
+| Tile final utilization, SLVT | 60%, SLVT at most 32% | 59.5%, 0.4% | db9a67c, t-rt3c |
+| Tile clock insertion and skew at SS | none set | 192.6 to 275.4 ps at the flops, 82.8 ps between them | db9a67c, t-rt3c |
 | Tile stage spread at placement | at most 150 ps | 219.4 ps (loop +74.3 ps) | ec2ffbc, t-sb1 |
-| Tile placed utilization | 60% | 63.3% | cd20056, t-ci |
-| Tile SLVT share | at most 32% | 0.5% | cd20056, t-ci |
-| Tile clock tree | built, timing repaired | setup +0.1 ps, hold +10.0 ps at placement-level extraction | cd20056, t-cts2 |
-| Top setup WNS at placement | about -50 ps or better | -146.1 ps, all on scan_en into the tiles; +4.6 ps on the worst reported functional path | fa517bf, p-r2 |
-| Top SLVT share | at most 32% | 0.2% | fa517bf, p-r2 |
-| Top static drop at the floorplan | at most 2% per rail (tile 1%) | 0.60% VDD, 0.74% VSS with 8 mW per tile | d91957c, p-fp |
+| Tile scan flush on the final netlist | every chain | 4 of 4 chains, longest 860 flops: PASS | db9a67c, t-rt3c |
+| Tile four-state after reset | no unknown control output | flag_nan, flag_ovf known: PASS | db9a67c, t-rt3c |
+| Tile sign-off run | SIGNOFF PASS | TILE_VERDICT | db9a67c, t-rt3c |
+| Top setup WNS at placement | about -50 ps or better | +2.3 ps (clock-tree views of the tile) | f587275, p-r3 |
+| Top after global-route repair | timing nearly met, no overflow | setup -106.4 ps, hold -35.7 ps, overflow 0 | f587275, p-r3 |
+| Top clock tree against the tile | tile flops at the registers' mean | registers 615.7 ps, tile flops 614.2 ps at SS | f587275, p-r3 |
+| Top SLVT share | at most 32% | 1.7% after global-route repair | f587275, p-r3 |
+| Top static drop at the floorplan | at most 2% per rail (tile 1%) | 0.60% VDD, 0.74% VSS with 8 mW per tile (80 um tiles) | d91957c, p-fp |
 
 Figures not in the table have not been measured yet.
 
 ## Open
 
-- Neither level is routed. The tile's detailed routing of t-gr2 was still
-  converging (24,288 violations after the first pass, 10,215 after the
-  second) when the work stopped, at 67% utilization.
+- The tile's detailed route does not converge on M2 to M5 at 59.5%
+  utilization. After the core grew to 89.64 um it came down to 63 violations
+  by its 15th pass and then moved between 63 and 567, mostly on M2. The files
+  that the tile's sign-off run read come from a route stopped after five
+  passes, so its routing, DRC and LVS fail on those markers, and its slew and
+  setup misses (-59 ps at SS on the accumulator read path) are from that route
+  without an ECO.
+- The top has no detailed route. On views of the tile's clock tree it reaches
+  -106.4 ps setup and -35.7 ps hold after global-route repair, on the density
+  write gate's enable, the broadcast from the decode registers to the column
+  registers, and the hold of the tile inputs at FF (`runs/top-trial-route.rst`).
+- Flat timing, the flat per-stage table and the clone list are written
+  (`flow/flat.mk`) and fail on their bad-input cases (`make flat-selftest`),
+  but have not run on routed levels. The top's scan flush and four-state check
+  have not run on a routed top netlist.
 - The tile's stage spread is 219 ps against 150 ps. The accumulate loop limits
   it.
-- The top's functional SDC still releases `scan_en`, so its placement misses on
-  the scan enable into the tiles. The tile already holds it low in its
-  functional mode and times it in the shift mode.
-- Flat timing across the levels, the per-stage table of the flat design, the
-  clone list, the routed scan flush and the full sign-off runs are not made yet.
-- `scripts/four_state.py` passes on the tile's flags; the top's netlist check
-  ran before `drain_last` got its reset and has not been repeated.
+- `make signoff` has not been run from a clean checkout.
 
 ## Tools
 
