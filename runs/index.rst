@@ -45,3 +45,6 @@ record: the tile's last route with the pass limit at five and the error on
 violations left out, and the top on tile views written from the tile's
 clock-tree database. The tile's final stage of t-rt3c also had the fill list
 of the L, R and SL fillers, committed after it.
+
+The whole sign-off run of the tile on t-rt3c is recorded in
+``tile-signoff-first.rst``, and its figures are in ``signoff.csv``.

@@ -52,7 +52,7 @@ under Open below.
 | Tile stage spread at placement | at most 150 ps | 219.4 ps (loop +74.3 ps) | ec2ffbc, t-sb1 |
 | Tile scan flush on the final netlist | every chain | 4 of 4 chains, longest 860 flops: PASS | db9a67c, t-rt3c |
 | Tile four-state after reset | no unknown control output | flag_nan, flag_ovf known: PASS | db9a67c, t-rt3c |
-| Tile sign-off run | SIGNOFF PASS | TILE_VERDICT | db9a67c, t-rt3c |
+| Tile sign-off run | SIGNOFF PASS | FAIL: 21 checks pass; routing, DRC, LVS, slack (-59.3 ps), electrical (102 slew pins) fail; drop 0.089%, power 2.385 mW | db9a67c, t-rt3c |
 | Top setup WNS at placement | about -50 ps or better | +2.3 ps (clock-tree views of the tile) | f587275, p-r3 |
 | Top after global-route repair | timing nearly met, no overflow | setup -106.4 ps, hold -35.7 ps, overflow 0 | f587275, p-r3 |
 | Top clock tree against the tile | tile flops at the registers' mean | registers 615.7 ps, tile flops 614.2 ps at SS | f587275, p-r3 |
@@ -81,6 +81,8 @@ Figures not in the table have not been measured yet.
 - The tile's stage spread is 219 ps against 150 ps. The accumulate loop limits
   it.
 - `make signoff` has not been run from a clean checkout.
+- RTL freeze is not declared. The top's misses on the density write gate's
+  enable and on the column broadcast may call for RTL changes.
 
 ## Tools
 
