@@ -6,7 +6,7 @@ SHELL = /bin/bash
 BLOCK_MAKE = $(MAKE) --no-print-directory -f flow/lib/block.mk
 TILE_BUILD = build/flow_tile
 
-.PHONY: all ci ci-steps test signoff signoff-steps tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final \
+.PHONY: all ci ci-steps test signoff signoff-steps tile tile-synth tile-floorplan tile-place tile-cts tile-groute tile-route tile-eco tile-final \
   tile-gds tile-views tile-bench tile-early tile-check tile-signoff top-bench
 
 all: tile-place
@@ -14,7 +14,7 @@ all: tile-place
 # Tile stages
 tile: tile-views
 
-tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-gds tile-views:
+tile-synth tile-floorplan tile-place tile-cts tile-groute tile-route tile-eco tile-final tile-gds tile-views:
 	$(BLOCK_MAKE) BLOCK=fdu_tile $(patsubst tile-%,%,$@)
 
 # Tile checks

@@ -167,9 +167,11 @@ module fdu_control
     end
   end
 
+  // The address and data registers load on every word taken: the macro reads them only
+  // with dens_write_en, so the gate's enable leaves the address compare out of its path
   fdu_clock_gate u_dens_gate (
     .clk         (clk),
-    .enable      (dens_take && dens_in_range),
+    .enable      (dens_take),
     .test_enable (scan_en),
     .gated_clk   (dens_data_clk)
   );
@@ -188,10 +190,16 @@ module fdu_control
   logic running_d;
   logic draining_d;
 
+  // dens_count_next >= DENS_WORDS, split into terms of the count register and the one
+  // port term, so that the density port's budget covers the address compare alone
+  logic dens_enough;
+
+  assign dens_enough = (dens_count_q >= 8'(DENS_WORDS)) ||
+                       ((dens_count_q == 8'(DENS_WORDS - 1)) && dens_take && dens_in_range);
   assign idle = !running_q && !draining_q;
-  assign start_accept = start_request && idle && (dens_count_next >= 8'(DENS_WORDS));
+  assign start_accept = start_request && idle && dens_enough;
   assign start_busy = start_request && !idle;
-  assign start_density = start_request && idle && (dens_count_next < 8'(DENS_WORDS));
+  assign start_density = start_request && idle && !dens_enough;
 
   assign task_end = running_q && (blocks_left_q == 16'd0) && !copy_busy && issue_idle &&
                     (quiet_q == QUIET_WAIT) && (clear_wait_q == 4'd0);

@@ -2,7 +2,8 @@
 
 DESIGN = fdu_tile
 BUILD_DIR = build/flow_tile
-NUM_CORES = 8
+# Two tile runs fit the machine side by side at 7 threads each; results repeat at a fixed count
+NUM_CORES = 7
 
 # Sources
 DESIGN_JSON = designs/fdu_tile.json
@@ -63,12 +64,23 @@ SCAN_STITCH_TCL = flow/fdu_tile/scan_stitch.tcl
 PLACE_DENSITY = 0.60
 SLVT_MAX_PERCENT = 32
 PLACE_REPAIR_TIMING = 1
+# Padding in sites on each side of every cell: GPL_PAD_SITES for the global placer,
+# CELL_PAD_SITES for every legalization after it. Without padding the routed tile kept
+# 60 to 80 violations on M2 and M3 after 20 detailed-route passes, end-of-line keep-outs
+# and spacing between abutted cells' pins (runs/tile-route-density.rst).
+GPL_PAD_SITES = 2
+CELL_PAD_SITES = 1
 
 # Clock tree
 CLOCK_WIRE_LAYER = M5
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 HOLD_MARGIN_PS = 10
 CTS_TCL = flow/fdu_tile/cts.tcl
+
+# Routing
+# Tracks held back per layer in global route (M2 carries the rails and pin access)
+GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.15
+DR_END_ITER = 64
 
 # Hand-off views
 # They are timed with the functional constraints and scan_en released, so that the top's

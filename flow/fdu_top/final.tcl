@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] views.tcl]
 source $::env(FLOW_LIB)/parasitics.tcl
 
 set ::clock_tree_built 1
-load_top_stage routed
+load_top_stage eco
 set_propagated_clock [all_clocks]
 
 # Fill

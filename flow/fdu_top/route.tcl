@@ -1,4 +1,5 @@
-# fdu_top routing: global route, repair on its parasitics, detailed route, antenna check
+# fdu_top global routing; saves global_routed.odb,
+# from which detail_route.tcl starts
 source [file join [file dirname [info script]] views.tcl]
 source $::env(FLOW_LIB)/parasitics.tcl
 
@@ -7,41 +8,22 @@ set ::clock_tree_built 1
 load_top_stage cts
 set_propagated_clock [all_clocks]
 
-# Signals up to M7, clocks on the upper layers that the tree was estimated with
+# Signals and clocks up to M7
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Global route
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $report_dir/route.congestion.rpt -verbose
+# Resistance-aware layer assignment: without it the clock nets took M2 and M3 (90% of
+# their guides) and global-route setup read -245.7 ps against -23.4 ps with it, on the same
+# clock-tree database (runs/top-trial-route.rst)
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/route.congestion.rpt -verbose \
+  -resistance_aware
 estimate_parasitics -global_routing
 report_stage global_route
 
-# Repair on global-route parasitics
-repair_design
-repair_timing -setup -setup_margin 0 -max_utilization 70
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 70
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route.congestion_repair.rpt
-global_connect
-estimate_parasitics -global_routing
-report_stage global_route_repaired
+# No repair in this session: after the resistance-aware route, repair_design stopped in its
+# first iteration on GRT-0183 (heap underflow during 3D maze routing), twice, before it had
+# changed any net. Timing is repaired by the ECO stage on the routed database instead.
 save_stage global_routed
 
-# Detailed route
-detailed_route -output_drc $report_dir/route.drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $report_dir/route.antenna.rpt
-save_stage routed
-
-# Figures on extracted parasitics; the database is written first, as extraction drops the router's patches
-extract_and_annotate $stage_dir/routed.spef
-report_stage route
-
-set channel [open $report_dir/route.drc.rpt]
-set violations [regexp -all {violation type} [read $channel]]
-close $channel
-if {$violations} {
-  file rename -force $stage_dir/routed.odb $stage_dir/routed_with_violations.odb
-  error "detailed route left $violations violations"
-}

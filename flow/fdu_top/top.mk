@@ -4,7 +4,7 @@
 # make of their own, so that the top's settings never mix with another block's.
 
 TOP_TARGETS = top-tile-views-placed top-synth top-floorplan top-ir top-sources top-place top-ir-placed \
-  top-cts top-route top-final top-gds top-image top-routed-image top-early top-signoff
+  top-cts top-groute top-route top-eco top-final top-gds top-image top-routed-image top-early top-signoff
 
 ifndef TOP_FLOW
 
@@ -53,7 +53,9 @@ top-synth: $(B)/synth/$(DESIGN).v
 top-floorplan: $(B)/floorplan.odb
 top-place: $(B)/placed.odb
 top-cts: $(B)/cts.odb
+top-groute: $(B)/global_routed.odb
 top-route: $(B)/routed.odb
+top-eco: $(B)/eco.odb
 top-final: $(B)/final.odb
 top-gds: $(B)/final.gds
 top-ir: $(B)/ir_floorplan/VDD.voltage.csv $(B)/ir_floorplan/VSS.voltage.csv
@@ -146,18 +148,37 @@ $(B)/cts.odb: $(B)/cts.digest
 	$(call run,$(OPENROAD) $(TOP_DIR)/cts.tcl,cts)
 	@cat $(B)/reports/cts.figures | tr '\n' ' '; echo
 
-# Global route, repair, detailed route
-ROUTE_FILES = $(B)/cts.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/route.tcl $(FLOW_LIB)/parasitics.tcl
-$(B)/route.digest: $(B)/cts.odb FORCE
+# Global route and repair
+GROUTE_FILES = $(B)/cts.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/route.tcl $(FLOW_LIB)/parasitics.tcl
+$(B)/groute.digest: $(B)/cts.odb FORCE
+	$(call digest,$(GROUTE_FILES))
+
+$(B)/global_routed.odb: $(B)/groute.digest
+	$(call run,$(OPENROAD) $(TOP_DIR)/route.tcl,groute)
+	@cat $(B)/reports/global_route_repaired.figures | tr '\n' ' '; echo
+
+# Detailed route
+ROUTE_FILES = $(B)/global_routed.odb $(COMMON_TCL) $(TOP_DIR)/detail_route.tcl $(FLOW_LIB)/parasitics.tcl
+$(B)/route.digest: $(B)/global_routed.odb FORCE
 	$(call digest,$(ROUTE_FILES))
 
 $(B)/routed.odb: $(B)/route.digest
-	$(call run,$(OPENROAD) $(TOP_DIR)/route.tcl,route)
+	$(call run,$(OPENROAD) $(TOP_DIR)/detail_route.tcl,route)
 	@cat $(B)/reports/route.figures | tr '\n' ' '; echo
 
+# Repair of the last violations on the routed database
+ECO_FILES = $(B)/routed.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/eco.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/parasitics.tcl \
+  $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
+$(B)/eco.digest: $(B)/routed.odb FORCE
+	$(call digest,$(ECO_FILES))
+
+$(B)/eco.odb: $(B)/eco.digest
+	$(call run,$(OPENROAD) $(TOP_DIR)/eco.tcl,eco)
+	@cat $(B)/reports/eco.figures | tr '\n' ' '; echo
+
 # Fill, netlist, DEF and extracted figures
-FINAL_FILES = $(B)/routed.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/final.tcl $(FLOW_LIB)/parasitics.tcl
-$(B)/final.digest: $(B)/routed.odb FORCE
+FINAL_FILES = $(B)/eco.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/final.tcl $(FLOW_LIB)/parasitics.tcl
+$(B)/final.digest: $(B)/eco.odb FORCE
 	$(call digest,$(FINAL_FILES))
 
 $(B)/final.odb: $(B)/final.digest

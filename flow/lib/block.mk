@@ -39,11 +39,12 @@ endef
 COMMON_TCL = $(FLOW_LIB)/platform.tcl $(FLOW_LIB)/open.tcl
 PLATFORM_SETTINGS = FLOW_HOME VT_LIST DONT_USE_CELLS
 
-.PHONY: synth floorplan place cts route eco final gds views FORCE
+.PHONY: synth floorplan place cts groute route eco final gds views FORCE
 synth: $(B)/synth/$(DESIGN).v
 floorplan: $(B)/floorplan.odb
 place: $(B)/placed.odb
 cts: $(B)/cts.odb
+groute: $(B)/global_routed.odb
 route: $(B)/routed.odb
 eco: $(B)/$(FINAL_SOURCE).odb
 final: $(B)/final.odb
@@ -79,7 +80,7 @@ $(B)/floorplan.odb: $(B)/floorplan.digest
 PLACE_FILES = $(B)/floorplan.odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/scan.tcl \
   $(SCAN_STITCH_TCL)
 PLACE_SETTINGS = $(PLATFORM_SETTINGS) PLACE_DENSITY SLVT_MAX_PERCENT SCAN_CHAINS SCAN_MAX_LENGTH \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER PLACE_REPAIR_TIMING
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_WIRE_LAYER PLACE_REPAIR_TIMING GPL_PAD_SITES CELL_PAD_SITES
 
 $(B)/place.digest: $(B)/floorplan.odb FORCE
 	$(call digest,$(PLACE_FILES),$(PLACE_SETTINGS))
@@ -90,7 +91,7 @@ $(B)/placed.odb: $(B)/place.digest
 
 # Clock tree and repair
 CTS_FILES = $(B)/placed.odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/fanout_tree.tcl $(CTS_TCL)
-CTS_SETTINGS = $(PLATFORM_SETTINGS) CTS_BUFFERS CLOCK_WIRE_LAYER HOLD_MARGIN_PS
+CTS_SETTINGS = $(PLATFORM_SETTINGS) CTS_BUFFERS CLOCK_WIRE_LAYER HOLD_MARGIN_PS CELL_PAD_SITES
 
 $(B)/cts.digest: $(B)/placed.odb FORCE
 	$(call digest,$(CTS_FILES),$(CTS_SETTINGS))
@@ -99,23 +100,35 @@ $(B)/cts.odb: $(B)/cts.digest
 	$(call run,$(OPENROAD) $(FLOW_LIB)/cts.tcl,cts)
 	@cat $(B)/reports/cts.figures | tr '\n' ' '; echo
 
-# Routing
-ROUTE_FILES = $(B)/cts.odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/route.tcl $(FLOW_LIB)/parasitics.tcl
-ROUTE_SETTINGS = $(PLATFORM_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN_PS
+# Global routing and repair
+GROUTE_FILES = $(B)/cts.odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/route.tcl $(FLOW_LIB)/parasitics.tcl
+GROUTE_SETTINGS = $(PLATFORM_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN_PS \
+  GRT_LAYER_ADJUSTMENTS CELL_PAD_SITES
 
-$(B)/route.digest: $(B)/cts.odb FORCE
+$(B)/groute.digest: $(B)/cts.odb FORCE
+	$(call digest,$(GROUTE_FILES),$(GROUTE_SETTINGS))
+
+$(B)/global_routed.odb: $(B)/groute.digest
+	$(call run,$(OPENROAD) $(FLOW_LIB)/route.tcl,groute)
+	@cat $(B)/reports/global_route_repaired.figures | tr '\n' ' '; echo
+
+# Detailed routing
+ROUTE_FILES = $(B)/global_routed.odb $(COMMON_TCL) $(FLOW_LIB)/detail_route.tcl $(FLOW_LIB)/parasitics.tcl
+ROUTE_SETTINGS = $(PLATFORM_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER DR_END_ITER CELL_PAD_SITES
+
+$(B)/route.digest: $(B)/global_routed.odb FORCE
 	$(call digest,$(ROUTE_FILES),$(ROUTE_SETTINGS))
 
 $(B)/routed.odb: $(B)/route.digest
-	$(call run,$(OPENROAD) $(FLOW_LIB)/route.tcl,route)
+	$(call run,$(OPENROAD) $(FLOW_LIB)/detail_route.tcl,route)
 	@cat $(B)/reports/route.figures | tr '\n' ' '; echo
 
 # Repair of the last violations on the routed database, where the block has an ECO script
 ECO_TCL ?= $(wildcard $(BLOCK_DIR)/eco.tcl)
 ifneq ($(ECO_TCL),)
 FINAL_SOURCE = eco
-ECO_FILES = $(B)/routed.odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/parasitics.tcl $(ECO_TCL)
-ECO_SETTINGS = $(PLATFORM_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN_PS
+ECO_FILES = $(B)/routed.odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/parasitics.tcl $(FLOW_LIB)/eco.tcl $(ECO_TCL)
+ECO_SETTINGS = $(PLATFORM_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN_PS CELL_PAD_SITES
 
 $(B)/eco.digest: $(B)/routed.odb FORCE
 	$(call digest,$(ECO_FILES),$(ECO_SETTINGS))

@@ -58,6 +58,14 @@ proc set_routing_layers_for_block {} {
   set_global_routing_layer_adjustment $layers 0.25
 }
 
+# Sites kept free on each side of every cell by the legalizer (CELL_PAD_SITES), so that
+# neighbours' pins on M1 leave room for the M2 access and its end-of-line keep-outs
+proc set_cell_padding {} {
+  if {[info exists ::env(CELL_PAD_SITES)] && $::env(CELL_PAD_SITES) > 0} {
+    set_placement_padding -global -left $::env(CELL_PAD_SITES) -right $::env(CELL_PAD_SITES)
+  }
+}
+
 proc load_stage {name} {
   global stage_dir
   read_views
@@ -66,6 +74,7 @@ proc load_stage {name} {
   read_constraints
   set_wire_parasitics
   set_routing_layers_for_block
+  set_cell_padding
 }
 
 proc save_stage {name} {

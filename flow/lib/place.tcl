@@ -5,7 +5,13 @@ source $::env(FLOW_LIB)/scan.tcl
 load_stage floorplan
 
 # Global placement, timing and routability driven
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# GPL_PAD_SITES widens every cell for the placer alone, so that pin-dense logic spreads.
+set padding 0
+if {[info exists ::env(GPL_PAD_SITES)]} {
+  set padding $::env(GPL_PAD_SITES)
+}
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -pad_left $padding -pad_right $padding
 
 # Scan chains, stitched where the flops landed
 source $::env(SCAN_STITCH_TCL)

@@ -1,4 +1,5 @@
-# Routing stage: global route, repair on its parasitics, detailed route
+# Global routing stage: global route, repair on its parasitics; saves global_routed.odb,
+# from which detail_route.tcl starts
 source $::env(FLOW_LIB)/open.tcl
 source $::env(FLOW_LIB)/parasitics.tcl
 
@@ -7,11 +8,25 @@ set ::clock_tree_built 1
 load_stage cts
 set_propagated_clock [all_clocks]
 
+# The tree builder gives the root net of every tree and gated subtree a non-default rule
+# (double spacing), 108 nets in the tile. On the five-pass route of the tile, 468 of 1,051
+# markers were on such nets, the roots under the accumulator's 25 entry gates, which sit
+# together on M2 and M3 (runs/tile-route-density.rst). The rules are taken off before routing.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "route: non-default rule taken off $ndr_nets nets"
+
 # Global route
-# M2 carries the rails and most pin access, so global route leaves it half free and moves
-# long nets up. With 0.25 on every layer, M2 and M3 filled to 63% and the detailed router
-# started from 28,600 violations.
-foreach {layer adjustment} {M2 0.5 M3 0.3 M4 0.15 M5 0.15} {
+# GRT_LAYER_ADJUSTMENTS holds back part of each layer's tracks. M2 carries the rails and
+# most pin access, so global route leaves it half free and moves long nets up. With 0.25
+# on every layer, M2 and M3 filled to 63% and the detailed router started from 28,600
+# violations.
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
@@ -29,21 +44,4 @@ global_route -end_incremental -congestion_report_file $report_dir/route.congesti
 global_connect
 estimate_parasitics -global_routing
 report_stage global_route_repaired
-
-# Detailed route
-detailed_route \
-  -output_drc $report_dir/route.drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $report_dir/route.antenna.rpt
-save_stage routed
-
-# Figures on extracted parasitics; the database is written first, as extraction drops the router's patches
-extract_and_annotate $stage_dir/routed.spef
-report_stage route
-
-set channel [open $report_dir/route.drc.rpt]
-set violations [regexp -all {violation type} [read $channel]]
-close $channel
-if {$violations} {
-  file rename -force $stage_dir/routed.odb $stage_dir/routed_with_violations.odb
-  error "detailed route left $violations violations"
-}
+save_stage global_routed

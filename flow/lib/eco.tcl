@@ -1,0 +1,66 @@
+# ECO body shared by the levels: setup and hold repair on the routed database, timed on
+# extracted parasitics, the changed nets rerouted. The level's own eco.tcl loads the
+# routed database and sources this file.
+extract_and_annotate $stage_dir/eco_start.spef
+report_stage eco_start
+
+# Where every signal net's pins are, so that the nets that repair touches can be rerouted
+proc pin_places {} {
+  set places {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y [[$iterm getInst] getOrient]"
+    }
+    dict set places [$net getName] [lsort $pins]
+  }
+  return $places
+}
+
+set before [pin_places]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "eco: $slew_misses slew and $cap_misses capacitance misses"
+set violations [expr {[sta::worst_slack -corner slow -max] < 0 || [sta::worst_slack -corner fast -min] < 0
+                      || $slew_misses > 0 || $cap_misses > 0}]
+if {$violations} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -max_utilization 80
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 80
+  detailed_placement
+  global_connect
+
+  # Wires of the changed nets go, and the router puts them back
+  set after [pin_places]
+  set changed 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [[ord::get_db_block] findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  puts "eco: $changed nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
+}
+save_stage eco
+
+extract_and_annotate $stage_dir/eco.spef
+report_stage eco
+
+set channel [open $report_dir/eco.drc.rpt a+]
+seek $channel 0
+set markers [regexp -all {violation type} [read $channel]]
+close $channel
+if {$markers} {
+  file rename -force $stage_dir/eco.odb $stage_dir/eco_with_violations.odb
+  error "ECO routing left $markers violations"
+}
