@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] views.tcl]
 source $::env(FLOW_LIB)/parasitics.tcl
 
 set ::clock_tree_built 1
-load_top_stage eco
+load_top_stage $::env(FINAL_SOURCE)
 set_propagated_clock [all_clocks]
 
 # Fill
@@ -14,15 +14,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Nets that share a name with an instance
-# A SPEF node NAME:N of such a net reads as pin N of the instance NAME, which left 3,559
-# drivers partly annotated, so these nets take a suffix.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-  }
-}
+# Nets that share a name with an instance take a suffix (parasitics.tcl)
+rename_nets_named_as_instances
 
 # Database, DEF and netlist, written before extraction drops the router's patches
 save_stage final

@@ -155,12 +155,16 @@ $(B)/groute.digest: $(B)/cts.odb FORCE
 
 $(B)/global_routed.odb: $(B)/groute.digest
 	$(call run,$(OPENROAD) $(TOP_DIR)/route.tcl,groute)
-	@cat $(B)/reports/global_route_repaired.figures | tr '\n' ' '; echo
+	@cat $(B)/reports/global_route.figures | tr '\n' ' '; echo
 
 # Detailed route
+# DR_END_ITER caps the router's passes; ROUTE_KEEP_VIOLATIONS = 1 keeps a route that still has
+# markers, for a sign-off run on an unfinished route.
+DR_END_ITER ?= 64
+ROUTE_KEEP_VIOLATIONS ?= 0
 ROUTE_FILES = $(B)/global_routed.odb $(COMMON_TCL) $(TOP_DIR)/detail_route.tcl $(FLOW_LIB)/parasitics.tcl
 $(B)/route.digest: $(B)/global_routed.odb FORCE
-	$(call digest,$(ROUTE_FILES))
+	$(call digest,$(ROUTE_FILES),DR_END_ITER ROUTE_KEEP_VIOLATIONS)
 
 $(B)/routed.odb: $(B)/route.digest
 	$(call run,$(OPENROAD) $(TOP_DIR)/detail_route.tcl,route)
@@ -177,21 +181,26 @@ $(B)/eco.odb: $(B)/eco.digest
 	@cat $(B)/reports/eco.figures | tr '\n' ' '; echo
 
 # Fill, netlist, DEF and extracted figures
-FINAL_FILES = $(B)/eco.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/final.tcl $(FLOW_LIB)/parasitics.tcl
-$(B)/final.digest: $(B)/eco.odb FORCE
-	$(call digest,$(FINAL_FILES))
+# The final stage reads the detailed route (routed) or the ECO on it (eco). The ECO routes
+# every signal again from its guides, which at the top takes about as long as the first route.
+FINAL_SOURCE ?= routed
+FINAL_FILES = $(B)/$(FINAL_SOURCE).odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/final.tcl $(FLOW_LIB)/parasitics.tcl
+$(B)/final.digest: $(B)/$(FINAL_SOURCE).odb FORCE
+	$(call digest,$(FINAL_FILES),FINAL_SOURCE)
 
 $(B)/final.odb: $(B)/final.digest
 	$(call run,$(OPENROAD) $(TOP_DIR)/final.tcl,final)
 	@cat $(B)/reports/final.figures | tr '\n' ' '; echo
 
 # GDS with the tile's layout merged; the SRAMs have no layout in the kit
-$(B)/gds.digest: $(B)/final.odb $(TILE_VIEWS)/$(TILE_MASTER).gds FORCE
-	$(call digest,$(B)/final.odb $(TOP_DIR)/gds.py $(TILE_VIEWS)/$(TILE_MASTER).gds)
+# TILE_GDS is the routed tile's layout, also where the top was placed on other views.
+TILE_GDS ?= $(TILE_VIEWS)/$(TILE_MASTER).gds
+$(B)/gds.digest: $(B)/final.odb $(TILE_GDS) FORCE
+	$(call digest,$(B)/final.odb $(TOP_DIR)/gds.py $(TILE_GDS))
 
 $(B)/final.gds: $(B)/gds.digest
-	$(call run,$(PYTHON_EXE) $(TOP_DIR)/gds.py $(B)/final.def $(TILE_VIEWS)/$(TILE_MASTER).gds $@.partial,gds)
-	@mv -f $@.partial $@
+	$(call run,$(PYTHON_EXE) $(TOP_DIR)/gds.py $(B)/final.def $(TILE_GDS) $(B)/final.partial.gds,gds)
+	@mv -f $(B)/final.partial.gds $@
 	@tail -1 $(LOGS)/gds.log
 
 # Pictures

@@ -155,8 +155,8 @@ $(B)/final.odb: $(B)/final.digest
 
 # GDS, streamed from the final DEF
 $(B)/final.gds: $(B)/final.odb $(FLOW_LIB)/gds.py
-	$(call run,$(PYTHON_EXE) $(FLOW_LIB)/gds.py $(DESIGN) $(B)/final.def $@.partial,gds)
-	@mv -f $@.partial $@
+	$(call run,$(PYTHON_EXE) $(FLOW_LIB)/gds.py $(DESIGN) $(B)/final.def $(B)/final.partial.gds,gds)
+	@mv -f $(B)/final.partial.gds $@
 
 # Hand-off views: abstract, Liberty at each corner, netlist, parasitics and GDS
 VIEWS = $(B)/views

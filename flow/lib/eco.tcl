@@ -47,8 +47,23 @@ if {$violations} {
       incr changed
     }
   }
-  puts "eco: $changed nets to route again"
+  puts "eco: $changed nets changed"
   global_route -end_incremental
+
+  # Every other signal wire goes too, and the router starts again from the guides. Rerouting
+  # only the changed nets stopped the tile's ECO route on connectivity breaks of untouched
+  # nets (scan_in[3] among them) and then a segmentation fault.
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed nets taken off, routed again from the guides"
   detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
 }
 save_stage eco
