@@ -7,7 +7,7 @@ BLOCK_MAKE = $(MAKE) --no-print-directory -f flow/lib/block.mk
 TILE_BUILD = build/flow_tile
 
 .PHONY: all ci ci-steps test signoff signoff-steps tile tile-synth tile-floorplan tile-place tile-cts tile-groute tile-route tile-eco tile-final \
-  tile-gds tile-views tile-bench tile-early tile-check tile-signoff top-bench
+  tile-gds tile-views tile-bench tile-early tile-check tile-signoff tile-image top-bench
 
 all: tile-place
 
@@ -26,6 +26,17 @@ tile-early: tile-place
 
 tile-signoff: tile-gds tile-views
 	signoff run signoff/fdu_tile.toml --out build/signoff/fdu_tile
+
+# The routed picture is committed, so it is cut to 600 pixels and 64 colours (ImageMagick)
+# and held under 200 kB.
+tile-image: runs/fdu_tile_routed.png
+runs/fdu_tile_routed.png: $(TILE_BUILD)/final.odb flow/lib/image.tcl
+	env BUILD_DIR=$(TILE_BUILD) IMAGE_STAGE=final IMAGE_WIDTH=800 IMAGE_FILE=$(TILE_BUILD)/fdu_tile_routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads 4 flow/lib/image.tcl > $(TILE_BUILD)/logs/image.log 2>&1
+	convert $(TILE_BUILD)/fdu_tile_routed.png -resize 600x600 -colors 64 $(TILE_BUILD)/fdu_tile_routed_small.png
+	@size=$$(stat -c %s $(TILE_BUILD)/fdu_tile_routed_small.png); echo "fdu_tile: routed picture $$size bytes"; \
+	  test $$size -lt 200000 || { echo "fdu_tile: routed picture over 200 kB"; exit 1; }
+	cp $(TILE_BUILD)/fdu_tile_routed_small.png $@
 
 tile-check: tile-place
 	python3 scripts/check_floorplan.py --config flow/fdu_tile/config.mk --odb $(TILE_BUILD)/placed.odb \

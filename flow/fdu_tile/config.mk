@@ -82,6 +82,12 @@ CTS_TCL = flow/fdu_tile/cts.tcl
 GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.15
 DR_END_ITER = 64
 
+# ECO on the routed tile: clock drivers upsized where a clock pin's slew passes
+# ECO_CLOCK_SLEW_PS at SS, and repair with margins over the flow's extraction
+ECO_CLOCK_SLEW_PS = 50
+ECO_SLEW_MARGIN_PCT = 15
+ECO_SETUP_MARGIN_PS = 15
+
 # Hand-off views
 # They are timed with the functional constraints and scan_en released, so that the top's
 # shift mode has the scan arcs through the tile.

@@ -170,11 +170,14 @@ $(B)/routed.odb: $(B)/route.digest
 	$(call run,$(OPENROAD) $(TOP_DIR)/detail_route.tcl,route)
 	@cat $(B)/reports/route.figures | tr '\n' ' '; echo
 
-# Repair of the last violations on the routed database
+# Repair of the last violations on the routed database, with the ECO settings of the tile
+ECO_CLOCK_SLEW_PS ?= 50
+ECO_SLEW_MARGIN_PCT ?= 15
+ECO_SETUP_MARGIN_PS ?= 15
 ECO_FILES = $(B)/routed.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/eco.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/parasitics.tcl \
   $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 $(B)/eco.digest: $(B)/routed.odb FORCE
-	$(call digest,$(ECO_FILES))
+	$(call digest,$(ECO_FILES),ECO_CLOCK_SLEW_PS ECO_SLEW_MARGIN_PCT ECO_SETUP_MARGIN_PS)
 
 $(B)/eco.odb: $(B)/eco.digest
 	$(call run,$(OPENROAD) $(TOP_DIR)/eco.tcl,eco)
@@ -204,14 +207,14 @@ $(B)/final.gds: $(B)/gds.digest
 	@tail -1 $(LOGS)/gds.log
 
 # Pictures
-$(B)/fdu_top_placed.png: $(B)/placed.odb $(TOP_DIR)/image.tcl
+$(B)/fdu_top_placed.png: $(B)/placed.odb $(FLOW_LIB)/image.tcl
 	$(call run,env IMAGE_STAGE=placed IMAGE_WIDTH=1600 IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_init -threads $(NUM_CORES) $(TOP_DIR)/image.tcl,image)
+	  openroad -gui -no_init -threads $(NUM_CORES) $(FLOW_LIB)/image.tcl,image)
 
 # The routed picture is committed, so it is held under 200 kB.
-runs/fdu_top_routed.png: $(B)/final.odb $(TOP_DIR)/image.tcl
+runs/fdu_top_routed.png: $(B)/final.odb $(FLOW_LIB)/image.tcl
 	$(call run,env IMAGE_STAGE=final IMAGE_WIDTH=$(ROUTED_IMAGE_WIDTH) IMAGE_FILE=$(B)/fdu_top_routed.png \
-	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(NUM_CORES) $(TOP_DIR)/image.tcl,routed_image)
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(NUM_CORES) $(FLOW_LIB)/image.tcl,routed_image)
 	@size=$$(stat -c %s $(B)/fdu_top_routed.png); echo "$(DESIGN): routed picture $$size bytes"; \
 	  test $$size -lt 200000 || { echo "$(DESIGN): routed picture over 200 kB"; exit 1; }
 	cp $(B)/fdu_top_routed.png $@

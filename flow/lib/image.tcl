@@ -1,4 +1,4 @@
-# Picture of the placed or routed top, run in the GUI with QT_QPA_PLATFORM=offscreen
+# Picture of a placed or routed block, run in the GUI with QT_QPA_PLATFORM=offscreen
 read_db $::env(BUILD_DIR)/$::env(IMAGE_STAGE).odb
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
