@@ -31,6 +31,16 @@ t-rt3   tile   det. route  f587275      --      --       --     --        63 to 
 t-rt3c  tile   final       db9a67c (r)  -64.4   -1,473   +3.0   0         1,051      4,729  0.4%  five passes only; routed picture
 p-r2b   top    clock tree  f587275 (r)  -295    -16,893  -113   --        --         3,025  2.0%  placed-tile views; ``top-trial-route.rst``
 p-r3    top    global rte  f587275 (r)  -106.4  -4,226   -35.7  0         --         3,210  1.7%  clock-tree tile views; detailed route stopped
+t-rt4   tile   placement   6fd9963      +0.4    0        +15.4  --        --         4,437  0.1%  ``route-convergence.rst``, padded cells
+t-rt4   tile   clock tree  6fd9963      +20.0   0        +9.9   --        --         4,742  0.3%  --
+t-rt4   tile   global rte  6fd9963      +7.8    0        +10.0  0         --         4,765  0.3%  after repair, tree rules taken off
+t-rt4   tile   det. route  6fd9963      -55.1   -839     +7.4   --        0          4,765  0.3%  seven passes, 19 minutes
+t-rt4   tile   ECO         27775af      -9.8    -55      +8.2   --        0          4,770  0.3%  every net routed again
+t-rt4   tile   final       38d0084      +16.2   0        -12.1  --        0          4,772  0.4%  second ECO, clock drivers upsized
+p-r4    top    clock tree  6fd9963 (r)  -30.8   -775     -17.1  --        --         2,830  1.5%  new control RTL; ``route-convergence.rst``
+p-r4    top    global rte  6fd9963 (r)  -13.0   -324     -5.8   0         --         2,830  1.5%  resistance-aware, no repair (GRT-0183)
+p-r4    top    det. route  27775af (r)  -19.7   -389     -16.9  --        7,600      2,830  1.5%  stopped after three passes, kept
+p-r4    top    final       38d0084 (r)  -19.7   -389     -16.9  --        7,600      2,830  1.5%  whole sign-off run: FAIL
 ======  =====  ==========  ===========  ======  =======  =====  ========  =========  =====  ====  =============================================
 
 \*\* The tile RTL of 90af1a3 with the flow and port budgets of d91957c.
@@ -45,6 +55,11 @@ record: the tile's last route with the pass limit at five and the error on
 violations left out, and the top on tile views written from the tile's
 clock-tree database. The tile's final stage of t-rt3c also had the fill list
 of the L, R and SL fillers, committed after it.
+
+Run p-r4 read tile views written from the clock-tree database of t-rt3
+(``TILE_VIEWS=build/flow_top/tile_views_cts``) at every stage up to final, and
+the routed tile's GDS (``TILE_GDS``) for its merge. Its detailed route was run
+with ``DR_END_ITER=2 ROUTE_KEEP_VIOLATIONS=1`` on the command line.
 
 The whole sign-off run of the tile on t-rt3c is recorded in
 ``tile-signoff-first.rst``, and its figures are in ``signoff.csv``.

@@ -1,14 +1,29 @@
 name,figure,value
 fdu_tile,bench_cycles,1625
-fdu_tile,cell_area_um2,4745.12
+fdu_tile,cell_area_um2,4787.66
 fdu_tile,core_area_um2,8035.33
 fdu_tile,die_area_um2,8427.24
 fdu_tile,excepted_endpoints,0
 fdu_tile,exceptions,2
-fdu_tile,hold_slack_ns,0.002963
+fdu_tile,hold_slack_ns,-0.022806
 fdu_tile,period_ns,1
-fdu_tile,power_mw,2.3849
-fdu_tile,setup_slack_ns,-0.059347
+fdu_tile,power_mw,2.42822
+fdu_tile,setup_slack_ns,0.016215
 fdu_tile,synth_cells,32609
 fdu_tile,timed_endpoints,13974
-fdu_tile,wire_length_um,229464
+fdu_tile,wire_length_um,237611
+fdu_top,bench_cycles,17641
+fdu_top,bench_records_per_kcycle,499
+fdu_top,bench_ring_latency_cycles,4
+fdu_top,cell_area_um2,2832.86
+fdu_top,core_area_um2,173542
+fdu_top,die_area_um2,175457
+fdu_top,excepted_endpoints,256
+fdu_top,exceptions,14
+fdu_top,hold_slack_ns,-0.016801
+fdu_top,max_delays_ns,1
+fdu_top,period_ns,1
+fdu_top,setup_slack_ns,-0.012734
+fdu_top,synth_cells,11281
+fdu_top,timed_endpoints,19678
+fdu_top,wire_length_um,612835

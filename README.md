@@ -41,48 +41,53 @@ under Open below.
 | Mutants, tile | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 536da3a, `signoff run --only mutants` |
 | Mutants, top | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | cd20056, CI |
 | Coverage, lines and branches | 90% | tile 100%, 100%; top 100%, 100% (2 unreachable points excluded) | cd20056, CI |
-| Tile placed utilization | 60% +/- 5 at placement | 55.8% (59.5% after global-route repair) | f587275, t-rt3 |
-| Tile setup WNS at placement, functional mode | about -50 ps or better | +0.2 ps, TNS 0 | f587275, t-rt3 |
-| Tile clock tree | built, timing repaired | setup +4.4 ps, hold +10.0 ps | f587275, t-rt3 |
-| Tile after global-route repair | timing nearly met, no overflow | setup +0.7 ps, hold +5.4 ps, overflow 0 | f587275, t-rt3 |
-| Tile detailed route | no violation | does not converge: 63 to 567 from pass 12 to 20, stopped; five-pass route 1,051 | f587275, t-rt3; db9a67c, t-rt3c |
-| Tile final, extracted (flow) | setup and hold at least 0 | setup -64.4 ps (TNS -1,473), hold +3.0 ps | db9a67c, t-rt3c |
-| Tile final utilization, SLVT | 60%, SLVT at most 32% | 59.5%, 0.4% | db9a67c, t-rt3c |
-| Tile clock insertion and skew at SS | none set | 192.6 to 275.4 ps at the flops, 82.8 ps between them | db9a67c, t-rt3c |
-| Tile stage spread at placement | at most 150 ps | 219.4 ps (loop +74.3 ps) | ec2ffbc, t-sb1 |
-| Tile scan flush on the final netlist | every chain | 4 of 4 chains, longest 860 flops: PASS | db9a67c, t-rt3c |
-| Tile four-state after reset | no unknown control output | flag_nan, flag_ovf known: PASS | db9a67c, t-rt3c |
-| Tile sign-off run | SIGNOFF PASS | FAIL: 21 checks pass; routing, DRC, LVS, slack (-59.3 ps), electrical (102 slew pins) fail; drop 0.089%, power 2.385 mW | db9a67c, t-rt3c |
+| Tile placed utilization | 60% +/- 5 at placement | 55.8% (59.9% after global-route repair) | 6fd9963, t-rt4 |
+| Tile setup WNS at placement, functional mode | about -50 ps or better | +0.4 ps, TNS 0 | 6fd9963, t-rt4 |
+| Tile clock tree | built, timing repaired | setup +20.0 ps, hold +9.9 ps | 6fd9963, t-rt4 |
+| Tile after global-route repair | timing nearly met, no overflow | setup +7.8 ps, hold +10.0 ps, overflow 0 | 6fd9963, t-rt4 |
+| Tile detailed route | no violation | 0 after 7 passes (19 minutes); 0 after each ECO route | 6fd9963, 38d0084, t-rt4 |
+| Tile final, extracted (flow) | setup and hold at least 0 | setup +16.2 ps, hold -12.1 ps at FF | 38d0084, t-rt4 |
+| Tile final utilization, SLVT | 60%, SLVT at most 32% | 60.0%, 0.4% | 38d0084, t-rt4 |
+| Tile clock latency and skew (sign-off) | clock slew at most 60 ps | latency 258 ps, skew 51 ps, port skew 27 ps, clock slew 58.6 ps | 38d0084, t-rt4 |
+| Stage spread, flat on the routed levels | at most 150 ps | 403.5 ps (issue +390.8 ps, density write -12.7 ps, accumulate loop +16.8 ps) | 38d0084, p-r4 with t-rt4 |
+| Tile scan flush on the final netlist | every chain | 4 of 4 chains, longest 860 flops: PASS | 38d0084, t-rt4 |
+| Tile four-state after reset | no unknown control output | flag_nan, flag_ovf known: PASS | 38d0084, t-rt4 |
+| Tile sign-off run | SIGNOFF PASS | OPEN: 24 checks pass (routing, DRC and LVS among them); slack (hold -22.8 ps at SS, one scan link) and electrical (28 slew pins at SS) open; drop 0.128%, power 2.428 mW | 38d0084, t-rt4 |
 | Top setup WNS at placement | about -50 ps or better | +2.3 ps (clock-tree views of the tile) | f587275, p-r3 |
-| Top after global-route repair | timing nearly met, no overflow | setup -106.4 ps, hold -35.7 ps, overflow 0 | f587275, p-r3 |
+| Top after the clock tree | timing nearly met | setup -30.8 ps, hold -17.1 ps | 6fd9963, p-r4 |
+| Top after global route | timing nearly met, no overflow | setup -13.0 ps, hold -5.8 ps, overflow 0 (resistance-aware, no repair) | 6fd9963, p-r4 |
+| Top detailed route | no violation | 9,495, 6,400, 7,600 after passes 0 to 2; stopped and kept | 27775af, p-r4 |
+| Top final, extracted (flow) | setup and hold at least 0 | setup -19.7 ps, hold -16.9 ps; 63.0%, SLVT 1.5% | 38d0084, p-r4 |
+| Top sign-off run | SIGNOFF PASS | FAIL: 15 checks pass; gatesim, equiv, rtl, structure, macros, routing, power, ir, drc, lvs, slack, clocks, electrical fail; clock skew 120 ps, port skew 46 ps | 38d0084, p-r4 |
+| Flat timing, routed levels | setup and hold at least 0 | func SS -39.4 ps (120 endpoints), func FF hold -16.7 ps, shift FF hold -11.0 ps, shift SS +799.6 ps | 38d0084, p-r4 with t-rt4 |
 | Top clock tree against the tile | tile flops at the registers' mean | registers 615.7 ps, tile flops 614.2 ps at SS | f587275, p-r3 |
-| Top SLVT share | at most 32% | 1.7% after global-route repair | f587275, p-r3 |
+| Top SLVT share | at most 32% | 1.5% at final | 38d0084, p-r4 |
 | Top static drop at the floorplan | at most 2% per rail (tile 1%) | 0.60% VDD, 0.74% VSS with 8 mW per tile (80 um tiles) | d91957c, p-fp |
 
 Figures not in the table have not been measured yet.
 
 ## Open
 
-- The tile's detailed route does not converge on M2 to M5 at 59.5%
-  utilization. After the core grew to 89.64 um it came down to 63 violations
-  by its 15th pass and then moved between 63 and 567, mostly on M2. The files
-  that the tile's sign-off run read come from a route stopped after five
-  passes, so its routing, DRC and LVS fail on those markers, and its slew and
-  setup misses (-59 ps at SS on the accumulator read path) are from that route
-  without an ECO.
-- The top has no detailed route. On views of the tile's clock tree it reaches
-  -106.4 ps setup and -35.7 ps hold after global-route repair, on the density
-  write gate's enable, the broadcast from the decode registers to the column
-  registers, and the hold of the tile inputs at FF (`runs/top-trial-route.rst`).
-- Flat timing, the flat per-stage table and the clone list are written
-  (`flow/flat.mk`) and fail on their bad-input cases (`make flat-selftest`),
-  but have not run on routed levels. The top's scan flush and four-state check
-  have not run on a routed top netlist.
-- The tile's stage spread is 219 ps against 150 ps. The accumulate loop limits
-  it.
-- `make signoff` has not been run from a clean checkout.
-- RTL freeze is not declared. The top's misses on the density write gate's
-  enable and on the column broadcast may call for RTL changes.
+Every open item is listed in `signoff/pending`; the main ones:
+
+- The top's detailed route does not converge (7,600 violations after three
+  passes, most on M5 to M7 in the middle of the band), so the top's routing,
+  DRC and LVS fail, and its timing has had no repair on routed parasitics
+  (`runs/route-convergence.rst`).
+- The top's clock-tree script can hang an SRAM's clock pin on a gated leaf; in
+  run p-r4 three SRAMs are clocked through gates, which changes the function.
+  The top's synthesized netlist also fails gate simulation from non-zero
+  register starts; this has not been diagnosed.
+- The top of p-r4 was placed on views of the tile's clock-tree database, whose
+  LEF differs from the routed tile's, and the merged GDS places the tiles away
+  from their database places.
+- The tile's sign-off run is OPEN on one scan-link hold miss (-22.8 ps at SS)
+  and 28 slew pins; the flow repairs hold at FF alone.
+- The top's scan flush and four-state check have not run on its final
+  netlist. The stage spread is 403.5 ps against 150 ps.
+- `make signoff` has not been run from a clean checkout. RTL freeze is not
+  declared: the top's gate-level failure may call for RTL changes.
+- The routed pictures need ImageMagick's `convert` (`make tile-image`).
 
 ## Tools
 
