@@ -107,4 +107,4 @@ coverage and mutants at both levels through `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement of the tile,
 `signoff run --early` on the placed tile and on the top's synthesized netlist
 with views of the placed tile, and the floorplan and scan check
-(`scripts/check_floorplan.py`). It took 943 s on a clean clone on this machine.
+(`scripts/check_floorplan.py`). It took 826 s on a clean clone of 7f6f36f on this machine.
