@@ -212,7 +212,8 @@ Register map
 The registers live in the ``clk`` domain, and the register port reaches them
 through a request/acknowledge crossing. Addresses are word addresses. A read
 of an unmapped address returns 0, and a write to it or to a read-only register
-is ignored.
+is ignored. Every writable field lies in bits 15:0, so bits 31:16 of a write
+are ignored.
 
 =======  ====================  ======  =============================================
 Address  Name                  Access  Content

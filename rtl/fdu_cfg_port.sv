@@ -100,6 +100,18 @@ module fdu_cfg_port (
   assign request = request_q;
   assign cfg_ack = ack_q;
 
-  assert property (@(posedge cfg_clk) disable iff (!rst_n) ack_q && $past(ack_q) |-> $stable(cfg_rdata));
+`ifndef SYNTHESIS
+  // The checks start after the first reset, since rst_n comes from a register that
+  // holds an arbitrary value until the reset synchronizer reaches it
+  logic reset_seen = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge cfg_clk) disable iff (!rst_n || !reset_seen) ack_q && $past(ack_q) |-> $stable(cfg_rdata));
+`endif
 
 endmodule

@@ -383,7 +383,19 @@ module fdu_control
 
   assign acknowledge = ack_q;
 
+`ifndef SYNTHESIS
+  // The checks start after the first reset, since rst_n comes from a register that
+  // holds an arbitrary value until the reset synchronizer reaches it
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Read data crosses qualified by the acknowledge level
-  assert property (@(posedge clk) disable iff (!rst_n) ack_q && $past(ack_q) |-> $stable(acknowledge_rdata));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) ack_q && $past(ack_q) |-> $stable(acknowledge_rdata));
+`endif
 
 endmodule

@@ -183,6 +183,18 @@ module fdu_drain
     sum_data <= east_q;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) credits_q <= 4'(CREDITS));
+`ifndef SYNTHESIS
+  // The checks start after the first reset, since rst_n comes from a register that
+  // holds an arbitrary value until the reset synchronizer reaches it
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) credits_q <= 4'(CREDITS));
+`endif
 
 endmodule

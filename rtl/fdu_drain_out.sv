@@ -141,7 +141,19 @@ module fdu_drain_out
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start after the first reset, since rst_n comes from a register that
+  // holds an arbitrary value until the reset synchronizer reaches it
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Drain credits never let the FIFO overflow
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> (count_q < (POINTER_WIDTH+1)'(DEPTH)) || pop);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> (count_q < (POINTER_WIDTH+1)'(DEPTH)) || pop);
+`endif
 
 endmodule

@@ -948,18 +948,30 @@ module fdu_top
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start after the first reset, since core_rst_n comes from a register that
+  // holds an arbitrary value until the reset synchronizer reaches it
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Assertions
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column_check
-    assert property (@(posedge clk) disable iff (!core_rst_n) (column_valid[c] != '0) |-> $past(tag_valid, 3));
-    assert property (@(posedge clk) disable iff (!core_rst_n) column_valid[c] == column_valid[0]);
+    assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen) (column_valid[c] != '0) |-> $past(tag_valid, 3));
+    assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen) column_valid[c] == column_valid[0]);
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer_check
-    assert property (@(posedge clk) disable iff (!core_rst_n) !(buffer_write_en[b] && buffer_read_en[b]));
+    assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen) !(buffer_write_en[b] && buffer_read_en[b]));
   end
 
-  assert property (@(posedge clk) disable iff (!core_rst_n) !(dens_write_en && (dens_read_en != '0)));
-  assert property (@(posedge clk) disable iff (!core_rst_n) drain_valid && !drain_ready |=> $stable(drain_data) && $stable(drain_last));
-  assert property (@(posedge clk) disable iff (!core_rst_n) tag_valid |-> running);
+  assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen) !(dens_write_en && (dens_read_en != '0)));
+  assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen) drain_valid && !drain_ready |=> $stable(drain_data) && $stable(drain_last));
+  assert property (@(posedge clk) disable iff (!core_rst_n || !reset_seen) tag_valid |-> running);
+`endif
 
 endmodule

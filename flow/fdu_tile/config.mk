@@ -7,7 +7,7 @@ NUM_CORES = 7
 
 # Sources
 DESIGN_JSON = designs/fdu_tile.json
-RTL_FILES ?= $(shell python3 scripts/design_files.py $(DESIGN_JSON))
+RTL_FILES = $(shell python3 scripts/design_files.py $(DESIGN_JSON))
 RTL_DEFINES = -D SYNTHESIS
 SDC_FILES = constraints/fdu_tile/flow.sdc
 

@@ -2,7 +2,7 @@
 
 DESIGN = fdu_top
 BUILD_DIR = build/flow_top
-NUM_CORES = 6
+NUM_CORES = 12
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 # Sources
@@ -38,7 +38,6 @@ MACRO_LIBS_FAST = $(SRAM_LIBS) $(TILE_VIEWS)/fdu_tile_ff.lib
 VT_LIST = LVT SLVT
 SYNTH_VT = LVT
 CLOCK_PERIOD_PS = 1000
-SYNTH_ARGS =
 SYNTH_DRIVER = BUFx2_ASAP7_75t_L
 SYNTH_LOAD_FF = 3.898
 SYNTH_BUFFER = BUFx2_ASAP7_75t_L A Y
@@ -69,13 +68,15 @@ NORTH_PIN_HALF_SPAN_UM = 12
 SOUTH_PIN_HALF_SPAN_UM = 20
 
 # Power grid, as strap width and pitch per rail in um
-# M7 to M9 and the SRAMs' own M5 and M6 were widened until the floorplan's drop came
-# under the 2% share with the SRAMs and tiles at their estimates.
+# M7 to M9 were widened until the floorplan's drop came under the 2% share with the SRAMs
+# and tiles at their estimates. Over an SRAM, signals have only M5 to M7, so its own M5
+# and M6 straps stay sparse: at 0.768 and 1.08 um pitches they took 56% of M5 and 53% of
+# M6 there, and the detailed route did not converge over the SRAMs.
 PDN_M7 = 0.544 2.7
 PDN_M8 = 1.6 4.0
 PDN_M9 = 1.6 4.0
-PDN_SRAM_M5 = 0.216 0.768
-PDN_SRAM_M6 = 0.288 1.08
+PDN_SRAM_M5 = 0.216 2.7
+PDN_SRAM_M6 = 0.288 5.4
 
 # Bumps and drop
 # Each tile counts 8 mW until it has its own workload power: report_power at TT on the
@@ -119,6 +120,8 @@ HOLD_BUFFER_PERCENT = 40
 # Routing and fill
 # The tiles' clock pins are on M3 under the tile's M4 obstruction, so clocks may use M2 up.
 CLOCK_MIN_ROUTING_LAYER = M2
+# Share of each layer's tracks that global routing leaves free for the detailed router
+GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 FILL_CELLS = $(foreach flavour,L R SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
 ROUTED_IMAGE_WIDTH = 1000
 

@@ -75,10 +75,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAMs on a leaf of the register tree
-# Each SRAM takes the leaf, within SRAM_LEAF_RADIUS_UM of its clock pin, whose registers
-# clock nearest to the mean of all registers. The nearest leaf of the ungated tree alone
-# clocked the block buffers 145 ps after the flops that write them (hold -98 ps at FF).
-proc register_leaves {clock_net} {
+# Each SRAM takes the ungated leaf, within SRAM_LEAF_RADIUS_UM of its clock pin, whose
+# registers clock nearest to the mean of all registers. The nearest ungated leaf alone
+# clocked the block buffers 145 ps after the flops that write them (hold -98 ps at FF). A
+# leaf behind a clock gate must never be taken, since the SRAM would then miss the edges
+# that the gate holds back.
+proc register_leaves {clock_net through_gates} {
   set leaves [dict create]
   set nets [list $clock_net]
   while {[llength $nets]} {
@@ -96,7 +98,7 @@ proc register_leaves {clock_net} {
           lappend sinks [$inst getName]/CLK
         } elseif {[regexp {^(BUF|CKINV|INV)} $master] && $pin eq "A"} {
           lappend next [[$inst findITerm Y] getNet]
-        } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+        } elseif {$through_gates && [string match ICG* $master] && $pin eq "CLK"} {
           lappend next [[$inst findITerm GCLK] getNet]
         }
       }
@@ -117,14 +119,12 @@ proc mean_arrival_ps {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-set leaves [register_leaves $root_net]
-set leaf_arrival [dict create]
-set all_sinks {}
-dict for {net sinks} $leaves {
-  dict set leaf_arrival $net [mean_arrival_ps $sinks]
-  lappend all_sinks {*}$sinks
-}
+set all_sinks [concat {*}[dict values [register_leaves $root_net 1]]]
 set register_mean [mean_arrival_ps $all_sinks]
+set leaf_arrival [dict create]
+dict for {net sinks} [register_leaves $root_net 0] {
+  dict set leaf_arrival $net [mean_arrival_ps $sinks]
+}
 set radius [expr {$::env(SRAM_LEAF_RADIUS_UM) * $dbu}]
 foreach iterm $sram_clocks {
   lassign [$iterm getAvgXY] found x y

@@ -13,7 +13,7 @@ import klayout.db as db
 def_file, tile_gds, gds_file = sys.argv[1:4]
 design = os.environ["DESIGN"]
 tile = os.environ["TILE_MASTER"]
-macro_lefs = os.environ["MACRO_LEFS"].split()
+macro_lefs = [os.path.abspath(path) for path in os.environ["MACRO_LEFS"].split()]
 empty_allowed = re.compile(r"^fakeram_")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 flavours = sorted(set(os.environ["VT_LIST"].split()) | {"RVT"})
@@ -37,6 +37,7 @@ for path in options.lefdef_config.lef_files + cell_gds + [tile_gds]:
 layout = db.Layout()
 layout.read(def_file, options)
 top_index = layout.cell(design).cell_index()
+
 
 # Cell abstracts from the LEF give way to the kit's layouts, vias stay
 for cell in layout.each_cell():
@@ -82,6 +83,28 @@ for cell in stream.each_cell():
             errors.append(f"cell {cell.name} has no layout")
     elif cell.name != design and cell.parent_cells() == 0:
         errors.append(f"cell {cell.name} is an orphan")
+
+# Tile copies at their DEF places
+# The DEF gives each copy's lower-left corner after its orientation. A LEF that the reader
+# did not find becomes an empty dummy, and every flipped copy then lands one tile height off.
+placements = {}
+with open(def_file) as text:
+    for line in text:
+        match = re.match(rf"\s*-\s+(\S+)\s+{tile}\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+        if match:
+            placements[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+tile_box = stream.cell(tile).dbbox()
+found = 0
+for instance in top.each_inst():
+    if instance.cell.name != tile:
+        continue
+    found += 1
+    box = instance.dbbox()
+    if not any(abs(box.left - x / 1000.0) < 1e-4 and abs(box.bottom - y / 1000.0) < 1e-4
+               and abs(box.width() - tile_box.width()) < 1e-4 for x, y in placements.values()):
+        errors.append(f"a copy of {tile} at {box} is at no DEF place of the tile")
+if found != len(placements):
+    errors.append(f"{found} copies of {tile} in the GDS, {len(placements)} in the DEF")
 if errors:
     sys.exit("gds: " + "; ".join(errors))
 

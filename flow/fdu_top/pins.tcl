@@ -31,4 +31,7 @@ set half_span $::env(SOUTH_PIN_HALF_SPAN_UM)
 set_io_pin_constraint -region [edge_span bottom [expr {$centre_x - $half_span}] [expr {$centre_x + $half_span}]] \
   -pin_names [concat [get_ports cfg_*] [get_ports {cfg_clk rst_n cfg_rst_n}] [get_ports scan_*]]
 
-place_pins -hor_layers M4 -ver_layers M7 -min_distance 2 -min_distance_in_tracks
+# The clock pin is wider than an M7 wire and off the track grid, so the pins beside it
+# broke M7 spacing (cfg_addr[0] and cfg_addr[2], 16 nm apart): a micron each side is kept free.
+place_pins -hor_layers M4 -ver_layers M7 -min_distance 2 -min_distance_in_tracks \
+  -exclude [edge_span bottom [expr {$centre_x - 1.0}] [expr {$centre_x + 1.0}]]

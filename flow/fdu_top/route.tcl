@@ -13,6 +13,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Global route
+# Without adjustments the global route had no overflow, but the detailed router left
+# 7,600 markers after three passes, most on M5 to M7 over the SRAMs.
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 # Resistance-aware layer assignment: without it the clock nets took M2 and M3 (90% of
 # their guides) and global-route setup read -245.7 ps against -23.4 ps with it, on the same

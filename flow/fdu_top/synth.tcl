@@ -49,16 +49,41 @@ yosys proc
 setattr -set keep 1 w:* a:keep %i %ci1 t:* %i
 
 # Generic synthesis
-synth -top $::env(DESIGN) -flatten -run :fine
-opt -purge
-synth -top $::env(DESIGN) -run fine:check {*}$::env(SYNTH_ARGS)
+# These are the steps of Yosys's synth script, with -keepdc on every optimization. Without
+# it, registers whose next state is a constant but whose start is undefined became constant
+# drivers (the scale bit of lane 2, which never carries a Coulomb term, and the upper bit of
+# the issue slot), and the netlist then differed from the RTL until their first load.
+flatten
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean -purge
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+abc
+opt -fast -keepdc
+hierarchy -check
+stat
+check
 
 chformal -remove
 delete t:\$print
 
 # Registers keep their RTL names for equivalence and for the flow's queries
 yosys rename -wire t:*DFF*
-opt -purge
+opt -purge -keepdc
 
 # Mapping
 set dont_use_args {}
@@ -66,7 +91,7 @@ foreach cell $::env(DONT_USE_CELLS) {
   lappend dont_use_args -dont_use $cell
 }
 dfflibmap -liberty $seq_lib {*}$dont_use_args
-opt
+opt -keepdc
 
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell $::env(SYNTH_DRIVER)"

@@ -95,7 +95,7 @@ $(TILE_VIEWS_PLACED)/$(TILE_MASTER).lef: $(TILE_VIEWS_PLACED)/$(TILE_MASTER)_ss.
 # The tile's Liberty gives only the cell's ports here, so a new view of the same ports does
 # not redo synthesis.
 $(B)/synth.digest: FORCE | $(MACRO_LIBS)
-	$(call digest,$(RTL_FILES) $(TOP_DIR)/synth.tcl $(FLOW_LIB)/platform.tcl,RTL_DEFINES SYNTH_VT SYNTH_ARGS DONT_USE_CELLS)
+	$(call digest,$(RTL_FILES) $(TOP_DIR)/synth.tcl $(FLOW_LIB)/platform.tcl,RTL_DEFINES SYNTH_VT DONT_USE_CELLS)
 
 $(B)/synth/$(DESIGN).v: $(B)/synth.digest
 	@mkdir -p $(B)/synth
@@ -186,7 +186,7 @@ $(B)/eco.odb: $(B)/eco.digest
 # Fill, netlist, DEF and extracted figures
 # The final stage reads the detailed route (routed) or the ECO on it (eco). The ECO routes
 # every signal again from its guides, which at the top takes about as long as the first route.
-FINAL_SOURCE ?= routed
+FINAL_SOURCE ?= eco
 FINAL_FILES = $(B)/$(FINAL_SOURCE).odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/final.tcl $(FLOW_LIB)/parasitics.tcl
 $(B)/final.digest: $(B)/$(FINAL_SOURCE).odb FORCE
 	$(call digest,$(FINAL_FILES),FINAL_SOURCE)
