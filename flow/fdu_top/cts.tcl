@@ -139,6 +139,7 @@ foreach iterm $sram_clocks {
       set gap [expr {abs($arrival - $register_mean)}]
       if {abs($leaf_x - $x) + abs($leaf_y - $y) <= $radius && $gap < $best_gap} {
         set best $net
+        set best_driver [$other getInst]
         set best_gap $gap
         set best_distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       }
@@ -147,9 +148,25 @@ foreach iterm $sram_clocks {
   if {$best eq ""} {
     error "cts: no register leaf within $::env(SRAM_LEAF_RADIUS_UM) um of [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "cts: %s clocked from %s, %.1f um away, its registers at %.1f ps against a mean of %.1f ps" \
-    [[$iterm getInst] getName] [$best getName] [um $best_distance] [dict get $leaf_arrival $best] $register_mean]
+
+  # The SRAM takes a buffer of its own on the leaf buffer's input, outside its halo beside
+  # the clock pin, so that it sees the leaf's arrival with a sharp edge. Hung on the leaf
+  # itself, three SRAMs shared one BUFx8 with 133 ps of clock slew, and hold repair then
+  # strung up to 17 buffers on their address bits.
+  set sram [$iterm getInst]
+  set box [$sram getBBox]
+  set gap [expr {($::env(MACRO_HALO_UM) + 1.0) * $dbu}]
+  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+    set buffer_x [expr {[$box xMin] - $gap}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $gap}]
+  }
+  set parent [[$best_driver findITerm A] getNet]
+  set sram_net [add_clock_buffer clk_sram_[regsub -all {\W} [$sram getName] _] $::env(CTS_SRAM_BUFFER) \
+    $buffer_x $y $parent]
+  $iterm connect $sram_net
+  puts [format "cts: %s clocked beside %s, %.1f um away, its registers at %.1f ps against a mean of %.1f ps" \
+    [$sram getName] [$best getName] [um $best_distance] [dict get $leaf_arrival $best] $register_mean]
 }
 estimate_parasitics -placement
 
