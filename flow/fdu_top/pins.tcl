@@ -14,9 +14,44 @@ proc edge_span {edge low high} {
 
 # Core clock at the south centre, in the channel between the middle tiles
 # The pin is fixed, since place_pins moves a placed pin with the others: with -placed_status
-# it went to the west edge.
-place_pin -pin_name clk -layer M7 -location [list $centre_x 0.0] -pin_size {0.064 0.5} \
+# it went to the west edge. It goes in the gap between M7 straps nearest the centre: at the
+# centre itself it overlapped a VSS strap, which LVS found as a short.
+set clock_half_width 0.032
+set strap_clearance 0.1
+set pin_top [expr {0.5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set m7_straps {}
+foreach supply {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box yMin] <= $pin_top} {
+        lappend m7_straps [list [um [$box xMin]] [um [$box xMax]]]
+      }
+    }
+  }
+}
+proc clear_of_straps {x straps margin} {
+  foreach strap $straps {
+    lassign $strap low high
+    if {$x + $margin > $low && $x - $margin < $high} {
+      return 0
+    }
+  }
+  return 1
+}
+set clock_x ""
+for {set step 0} {$step < 200} {incr step} {
+  foreach candidate [list [expr {$centre_x + 0.008 * $step}] [expr {$centre_x - 0.008 * $step}]] {
+    if {$clock_x eq "" && [clear_of_straps $candidate $m7_straps [expr {$clock_half_width + $strap_clearance}]]} {
+      set clock_x $candidate
+    }
+  }
+}
+if {$clock_x eq ""} {
+  error "pins: no gap between M7 straps within 1.6 um of the centre for clk"
+}
+place_pin -pin_name clk -layer M7 -location [list $clock_x 0.0] -pin_size {0.064 0.5} \
   -force_to_die_boundary
+puts [format "pins: clk at x %.3f um, clear of %d M7 straps" $clock_x [llength $m7_straps]]
 
 set_io_pin_constraint -region [edge_span left $band_bottom $band_top] \
   -pin_names [get_ports ring_in_*]
@@ -34,4 +69,4 @@ set_io_pin_constraint -region [edge_span bottom [expr {$centre_x - $half_span}] 
 # The clock pin is wider than an M7 wire and off the track grid, so the pins beside it
 # broke M7 spacing (cfg_addr[0] and cfg_addr[2], 16 nm apart): a micron each side is kept free.
 place_pins -hor_layers M4 -ver_layers M7 -min_distance 2 -min_distance_in_tracks \
-  -exclude [edge_span bottom [expr {$centre_x - 1.0}] [expr {$centre_x + 1.0}]]
+  -exclude [edge_span bottom [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}]]

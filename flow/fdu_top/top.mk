@@ -211,13 +211,15 @@ $(B)/fdu_top_placed.png: $(B)/placed.odb $(FLOW_LIB)/image.tcl
 	$(call run,env IMAGE_STAGE=placed IMAGE_WIDTH=1600 IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -threads $(NUM_CORES) $(FLOW_LIB)/image.tcl,image)
 
-# The routed picture is committed, so it is held under 200 kB.
+# The routed picture is committed, so it is cut to 800 pixels and 64 colours (ImageMagick)
+# and held under 200 kB.
 runs/fdu_top_routed.png: $(B)/final.odb $(FLOW_LIB)/image.tcl
 	$(call run,env IMAGE_STAGE=final IMAGE_WIDTH=$(ROUTED_IMAGE_WIDTH) IMAGE_FILE=$(B)/fdu_top_routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(NUM_CORES) $(FLOW_LIB)/image.tcl,routed_image)
-	@size=$$(stat -c %s $(B)/fdu_top_routed.png); echo "$(DESIGN): routed picture $$size bytes"; \
+	convert $(B)/fdu_top_routed.png -resize 800x800 -colors 64 $(B)/fdu_top_routed_small.png
+	@size=$$(stat -c %s $(B)/fdu_top_routed_small.png); echo "$(DESIGN): routed picture $$size bytes"; \
 	  test $$size -lt 200000 || { echo "$(DESIGN): routed picture over 200 kB"; exit 1; }
-	cp $(B)/fdu_top_routed.png $@
+	cp $(B)/fdu_top_routed_small.png $@
 
 # Constraints of the top on its synthesized netlist, with the placed tile's views
 top-early: $(NETLIST) $(TILE_VIEWS_PLACED_FILES)
