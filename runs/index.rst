@@ -41,6 +41,18 @@ p-r4    top    clock tree  6fd9963 (r)  -30.8   -775     -17.1  --        --    
 p-r4    top    global rte  6fd9963 (r)  -13.0   -324     -5.8   0         --         2,830  1.5%  resistance-aware, no repair (GRT-0183)
 p-r4    top    det. route  27775af (r)  -19.7   -389     -16.9  --        7,600      2,830  1.5%  stopped after three passes, kept
 p-r4    top    final       38d0084 (r)  -19.7   -389     -16.9  --        7,600      2,830  1.5%  whole sign-off run: FAIL
+t-rt4e  tile   ECO         bc65f24 (r)  -45.7   -197     +8.6   --        0          4,776  0.4%  second ECO round, not kept; ``top-route-sram-grid.rst``
+p-r5a   top    clock tree  bc65f24 (r)  -76.8   -890     -27.1  --        --         2,818  1.7%  sparse SRAM grid; ``top-route-sram-grid.rst``
+p-r5a   top    global rte  bc65f24 (r)  -55.0   -1,463   -17.1  0         --         2,818  1.7%  layer adjustments
+p-r5a   top    det. route  bc65f24 (r)  --      --       --     --        2          2,818  1.7%  5,359 to 2 in four passes, two pin markers
+p-r5b   top    placement   bc65f24      +2.3    0        -9.2   --        --         2,321  0.1%  clock pin kept clear
+p-r5b   top    clock tree  bc65f24      -25.4   -92      -17.3  --        --         2,858  0.8%  4,573 hold buffers
+p-r5b   top    global rte  bc65f24      -67.9   -354     -9.5   0         --         2,858  0.8%  SRAM address paths full of hold buffers
+p-r5b   top    det. route  bc65f24      -46.0   -152     -31.8  --        0          2,858  0.8%  0 after 7 passes, 2,441 s
+p-r5b   top    ECO         bc65f24      -36.7   -829     -37.4  --        0          2,936  1.3%  every net routed again, 0 after 7 passes
+p-r5b   top    final       bc65f24      -47.3   -1,665   -37.4  --        0          2,936  1.3%  whole sign-off run
+p-r6g   top    clock tree  62eac5f (r)  -25.4   -81      -25.6  --        --         2,810  0.8%  SRAM clock buffers, 3 threads, 3,918 hold buffers
+p-r6g   top    global rte  62eac5f (r)  -14.6   -29      -14.8  0         --         2,810  0.8%  not routed
 ======  =====  ==========  ===========  ======  =======  =====  ========  =========  =====  ====  =============================================
 
 \*\* The tile RTL of 90af1a3 with the flow and port budgets of d91957c.
@@ -63,3 +75,9 @@ with ``DR_END_ITER=2 ROUTE_KEEP_VIOLATIONS=1`` on the command line.
 
 The whole sign-off run of the tile on t-rt3c is recorded in
 ``tile-signoff-first.rst``, and its figures are in ``signoff.csv``.
+
+Run t-rt4e started from the ECO database of t-rt4 with a second ECO round
+(since taken out of the flow). Run p-r5a was made from the tree of bc65f24
+without its pin change, and p-r6g ran the clock tree and global route of
+62eac5f with three threads on the placement of p-r5b (the flow pins twelve).
+

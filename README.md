@@ -9,14 +9,15 @@ identical tiles (`fdu_tile`, three update lanes each) hold the 300 sums in
 buffers and three 256x64 density copies feeds them and drains the sums. The
 kit is ASAP7 and the core clock is 1.0 GHz at SS.
 
-![Placed top: twelve tiles in two rows, the SRAMs and logic in the band](runs/fdu_top_placed.png)
+![Routed top: twelve tiles in two rows, the SRAMs and logic in the band](runs/fdu_top_routed.png)
 
-The design is not signed off. The tile is placed, clocked and routed on its
-own floorplan, but its detailed route was stopped after five passes with
-violations left, so its database, GDS and views are a dirty first pass. The
-top is clocked and globally routed on views of the tile's clock tree and has
-no detailed route yet. The open items are listed in `signoff/pending` and
-under Open below.
+The design is not signed off. Both levels are placed, clocked, routed without a
+violation, repaired by an ECO and streamed to GDS, and both have had a whole
+sign-off run. The tile's run is OPEN on one scan-link hold miss and 28 slew
+pins. The top's run fails on a clock pin that overlaps a supply strap, on
+setup and hold misses, clock and data slew, and on gate simulation from random
+starts, where the tile's latency assertion fires before reset reaches the
+tile. The open items are listed in `signoff/pending` and under Open below.
 
 ## Documents
 
@@ -49,19 +50,21 @@ under Open below.
 | Tile final, extracted (flow) | setup and hold at least 0 | setup +16.2 ps, hold -12.1 ps at FF | 38d0084, t-rt4 |
 | Tile final utilization, SLVT | 60%, SLVT at most 32% | 60.0%, 0.4% | 38d0084, t-rt4 |
 | Tile clock latency and skew (sign-off) | clock slew at most 60 ps | latency 258 ps, skew 51 ps, port skew 27 ps, clock slew 58.6 ps | 38d0084, t-rt4 |
-| Stage spread, flat on the routed levels | at most 150 ps | 403.5 ps (issue +390.8 ps, density write -12.7 ps, accumulate loop +16.8 ps) | 38d0084, p-r4 with t-rt4 |
+| Stage spread, flat on the routed levels | at most 150 ps | 367.5 ps, every stage positive (issue +382.2 ps, density read address +14.7 ps, accumulate loop +16.7 ps) | bc65f24, p-r5b with t-rt4 |
 | Tile scan flush on the final netlist | every chain | 4 of 4 chains, longest 860 flops: PASS | 38d0084, t-rt4 |
 | Tile four-state after reset | no unknown control output | flag_nan, flag_ovf known: PASS | 38d0084, t-rt4 |
+| Top scan flush on the final netlist | every chain | 28 of 28 chains (24 through the tiles), longest 1,720 flops: PASS | bc65f24, p-r5b |
+| Top four-state after reset | no unknown control output | seven control outputs known: PASS | bc65f24, p-r5b |
 | Tile sign-off run | SIGNOFF PASS | OPEN: 24 checks pass (routing, DRC and LVS among them); slack (hold -22.8 ps at SS, one scan link) and electrical (28 slew pins at SS) open; drop 0.128%, power 2.428 mW | 38d0084, t-rt4 |
 | Top setup WNS at placement | about -50 ps or better | +2.3 ps (clock-tree views of the tile) | f587275, p-r3 |
-| Top after the clock tree | timing nearly met | setup -30.8 ps, hold -17.1 ps | 6fd9963, p-r4 |
-| Top after global route | timing nearly met, no overflow | setup -13.0 ps, hold -5.8 ps, overflow 0 (resistance-aware, no repair) | 6fd9963, p-r4 |
-| Top detailed route | no violation | 9,495, 6,400, 7,600 after passes 0 to 2; stopped and kept | 27775af, p-r4 |
-| Top final, extracted (flow) | setup and hold at least 0 | setup -19.7 ps, hold -16.9 ps; 63.0%, SLVT 1.5% | 38d0084, p-r4 |
-| Top sign-off run | SIGNOFF PASS | FAIL: 15 checks pass; gatesim, equiv, rtl, structure, macros, routing, power, ir, drc, lvs, slack, clocks, electrical fail; clock skew 120 ps, port skew 46 ps | 38d0084, p-r4 |
-| Flat timing, routed levels | setup and hold at least 0 | func SS -39.4 ps (120 endpoints), func FF hold -16.7 ps, shift FF hold -11.0 ps, shift SS +799.6 ps | 38d0084, p-r4 with t-rt4 |
+| Top after the clock tree | timing nearly met | setup -25.4 ps, hold -17.3 ps (4,573 hold buffers) | bc65f24, p-r5b |
+| Top after global route | timing nearly met, no overflow | setup -67.9 ps, hold -9.5 ps, overflow 0; with a clock buffer for each SRAM, -14.6 ps and -14.8 ps (not routed) | bc65f24, p-r5b; 62eac5f, p-r6g |
+| Top detailed route | no violation | 0 after 7 passes (2,441 s); 0 after 7 passes of the ECO route | bc65f24, p-r5b |
+| Top final, extracted (flow) | setup and hold at least 0 | setup -47.3 ps, hold -37.4 ps; 63.0%, SLVT 1.3% | bc65f24, p-r5b |
+| Top sign-off run | SIGNOFF PASS | FAIL: 15 checks pass; equiv, rtl, structure, macros, power and ir pass every item but fail on pending rows that they made stale; levels fails (the tile's GDS was written again after its run); gatesim, routing, drc, lvs, slack, clocks, electrical open; clock latency 541 ps, skew 115 ps, port skew 47 ps, clock slew 105.8 ps; power 46.9 mW (SRAMs and tiles 33.2 mW); drop 1.90% | bc65f24, p-r5b |
+| Flat timing, routed levels | setup and hold at least 0 | func SS -63.3 ps (173 endpoints), func FF hold -37.4 ps (44 endpoints), shift SS +771.9 ps, shift FF hold +8.2 ps | bc65f24, p-r5b with t-rt4 |
 | Top clock tree against the tile | tile flops at the registers' mean | registers 615.7 ps, tile flops 614.2 ps at SS | f587275, p-r3 |
-| Top SLVT share | at most 32% | 1.5% at final | 38d0084, p-r4 |
+| Top SLVT share | at most 32% | 1.3% at final | bc65f24, p-r5b |
 | Top static drop at the floorplan | at most 2% per rail (tile 1%) | 0.60% VDD, 0.74% VSS with 8 mW per tile (80 um tiles) | d91957c, p-fp |
 
 Figures not in the table have not been measured yet.
@@ -70,30 +73,31 @@ Figures not in the table have not been measured yet.
 
 Every open item is listed in `signoff/pending`; the main ones:
 
-- The top's detailed route does not converge (7,600 violations after three
-  passes, most on M5 to M7 in the middle of the band), so the top's routing,
-  DRC and LVS fail, and its timing has had no repair on routed parasitics
-  (`runs/route-convergence.rst`).
-- The top's clock-tree script can hang an SRAM's clock pin on a gated leaf; in
-  run p-r4 three SRAMs are clocked through gates, which changes the function.
-  The top's synthesized netlist also fails gate simulation from non-zero
-  register starts; this has not been diagnosed.
-- The top of p-r4 was placed on views of the tile's clock-tree database, whose
-  LEF differs from the routed tile's, and the merged GDS places the tiles away
-  from their database places.
+- The top's clock pin overlaps a VSS strap on M7 (one short at LVS, two DRC
+  markers). The pin now goes between straps (5f690a0), checked on a floorplan
+  but not yet routed.
+- The top misses setup by 42.8 ps at SS (the density port into the control
+  counters) and hold by up to 51.0 ps on one ring tap register, and has 29 slew
+  pins and six clock pins over the limits. The three density SRAMs share one
+  overloaded clock leaf in p-r5b; a clock buffer for each SRAM (62eac5f) was
+  measured to global route only (`runs/top-route-sram-grid.rst`).
+- Gate simulation of the top fails from some random starts on the tile's
+  latency assertion, which fires before reset reaches the tile. The fix is a
+  first-reset guard in `fdu_tile.sv`, which changes the tile's synthesized
+  netlist and so waits for the tile's next full build. RTL freeze is therefore
+  not declared.
 - The tile's sign-off run is OPEN on one scan-link hold miss (-22.8 ps at SS)
-  and 28 slew pins; the flow repairs hold at FF alone.
-- The top's scan flush and four-state check have not run on its final
-  netlist. The stage spread is 403.5 ps against 150 ps.
-- `make signoff` has not been run from a clean checkout. RTL freeze is not
-  declared: the top's gate-level failure may call for RTL changes.
-- The routed pictures need ImageMagick's `convert` (`make tile-image`).
+  and 28 slew pins. A second ECO round fixed them but lost 62 ps of setup.
+- Flat timing misses by 63.3 ps of setup and 37.4 ps of hold, and the stage
+  spread is 367.5 ps against 150 ps.
+- `make signoff` has not been run from a clean checkout.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS from it counts as signed off. The flow uses OpenROAD, Yosys
-(with read_slang), Verilator, Icarus Verilog and KLayout, with the ASAP7
+(with read_slang), Verilator, Icarus Verilog, KLayout and ImageMagick (routed
+pictures), with the ASAP7
 platform of OpenROAD-flow-scripts found through `$FLOW_HOME`.
 
 ## Test command
