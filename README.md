@@ -55,13 +55,13 @@ tile. The open items are listed in `signoff/pending` and under Open below.
 | Tile four-state after reset | no unknown control output | flag_nan, flag_ovf known: PASS | 38d0084, t-rt4 |
 | Top scan flush on the final netlist | every chain | 28 of 28 chains (24 through the tiles), longest 1,720 flops: PASS | bc65f24, p-r5b |
 | Top four-state after reset | no unknown control output | seven control outputs known: PASS | bc65f24, p-r5b |
-| Tile sign-off run | SIGNOFF PASS | OPEN: 24 checks pass (routing, DRC and LVS among them); slack (hold -22.8 ps at SS, one scan link) and electrical (28 slew pins at SS) open; drop 0.128%, power 2.428 mW | 38d0084, t-rt4 |
+| Tile sign-off run | SIGNOFF PASS | OPEN: 24 checks pass (routing, DRC and LVS among them); slack (hold -22.8 ps at SS, one scan link) and electrical (28 slew pins at SS) open; drop 0.128%, power 2.428 mW | 38d0084, t-rt4; run again at 6b99b95 on the same database, same verdict |
 | Top setup WNS at placement | about -50 ps or better | +2.3 ps (clock-tree views of the tile) | f587275, p-r3 |
 | Top after the clock tree | timing nearly met | setup -25.4 ps, hold -17.3 ps (4,573 hold buffers) | bc65f24, p-r5b |
 | Top after global route | timing nearly met, no overflow | setup -67.9 ps, hold -9.5 ps, overflow 0; with a clock buffer for each SRAM, -14.6 ps and -14.8 ps (not routed) | bc65f24, p-r5b; 62eac5f, p-r6g |
 | Top detailed route | no violation | 0 after 7 passes (2,441 s); 0 after 7 passes of the ECO route | bc65f24, p-r5b |
 | Top final, extracted (flow) | setup and hold at least 0 | setup -47.3 ps, hold -37.4 ps; 63.0%, SLVT 1.3% | bc65f24, p-r5b |
-| Top sign-off run | SIGNOFF PASS | FAIL: 15 checks pass; equiv, rtl, structure, macros, power and ir pass every item but fail on pending rows that they made stale; levels fails (the tile's GDS was written again after its run); gatesim, routing, drc, lvs, slack, clocks, electrical open; clock latency 541 ps, skew 115 ps, port skew 47 ps, clock slew 105.8 ps; power 46.9 mW (SRAMs and tiles 33.2 mW); drop 1.90% | bc65f24, p-r5b |
+| Top sign-off run | SIGNOFF PASS | FAIL: 15 checks pass; equiv, rtl, structure, macros, power and ir pass every item but fail on pending rows that they made stale; levels fails (the tile's GDS was written again after its run; after the tile's new run it is OPEN, and the five checks run again with the new pending rows pass); gatesim, routing, drc, lvs, slack, clocks, electrical open; clock latency 541 ps, skew 115 ps, port skew 47 ps, clock slew 105.8 ps; power 46.9 mW (SRAMs and tiles 33.2 mW); drop 1.90% | bc65f24, p-r5b |
 | Flat timing, routed levels | setup and hold at least 0 | func SS -63.3 ps (173 endpoints), func FF hold -37.4 ps (44 endpoints), shift SS +771.9 ps, shift FF hold +8.2 ps | bc65f24, p-r5b with t-rt4 |
 | Top clock tree against the tile | tile flops at the registers' mean | registers 615.7 ps, tile flops 614.2 ps at SS | f587275, p-r3 |
 | Top SLVT share | at most 32% | 1.3% at final | bc65f24, p-r5b |
@@ -111,4 +111,4 @@ coverage and mutants at both levels through `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement of the tile,
 `signoff run --early` on the placed tile and on the top's synthesized netlist
 with views of the placed tile, and the floorplan and scan check
-(`scripts/check_floorplan.py`). It took 826 s on a clean clone of 7f6f36f on this machine.
+(`scripts/check_floorplan.py`). It took 973 s on a clean clone of 6b99b95 on this machine.
