@@ -6,7 +6,7 @@ SHELL = /bin/bash
 BLOCK_MAKE = $(MAKE) --no-print-directory -f flow/lib/block.mk
 TILE_BUILD = build/flow_tile
 
-.PHONY: all ci ci-steps test signoff signoff-steps tile tile-synth tile-floorplan tile-place tile-cts tile-groute tile-route tile-eco tile-final \
+.PHONY: all ci ci-steps test signoff tile tile-synth tile-floorplan tile-place tile-cts tile-groute tile-route tile-eco tile-final \
   tile-gds tile-views tile-bench tile-early tile-check tile-signoff tile-image top-bench
 
 all: tile-place
@@ -24,8 +24,14 @@ tile-bench:
 tile-early: tile-place
 	signoff run signoff/fdu_tile.toml --early $(TILE_BUILD)/placed.odb --out $(TILE_BUILD)/early
 
+# SIGNOFF_BUILT=1 drops the build prerequisites of the sign-off and check targets, so that
+# they can run side by side once the levels are built without two makes running one block's
+# stages at once (see signoff below).
+ifndef SIGNOFF_BUILT
 tile-signoff: tile-gds tile-views
-	signoff run signoff/fdu_tile.toml --out build/signoff/fdu_tile
+endif
+tile-signoff:
+	signoff run signoff/fdu_tile.toml -j $(TILE_SIGNOFF_CORES) --out build/signoff/fdu_tile
 
 # The routed picture is committed, so it is cut to 600 pixels and 64 colours (ImageMagick)
 # and held under 200 kB.
@@ -63,9 +69,24 @@ include flow/checks.mk
 include flow/flat.mk
 
 # Every level from the committed files to GDS, the sign-off command at each level, then the
-# project's own scripts. The steps run on with -k after a failure, so that one run gives
-# every verdict, and the target fails if any step did.
-signoff:
-	$(MAKE) --no-print-directory -k signoff-steps
+# project's own scripts. Three phases: the tile's build; the top's build beside the tile's
+# sign-off run and netlist checks; the top's sign-off run beside its netlist checks and the
+# flat scripts. Each phase runs on with -k after a failure, so that one run gives every
+# verdict, and the target fails if any step did. The cores: the top's flow pins 12 threads,
+# the tile's sign-off run takes 4 beside it, the top's 10 beside the single-threaded checks.
+TILE_SIGNOFF_CORES ?= 4
+TOP_SIGNOFF_CORES ?= 10
+export TOP_SIGNOFF_CORES
 
-signoff-steps: tile-signoff top-signoff checks flat-timing flat-stages clone-list
+.PHONY: signoff-top-build
+signoff:
+	@fail=0; \
+	$(MAKE) --no-print-directory -j1 tile-gds tile-views || fail=1; \
+	$(MAKE) --no-print-directory -k -j4 SIGNOFF_BUILT=1 tile-signoff tile-scan-flush tile-four-state \
+	  signoff-top-build || fail=1; \
+	$(MAKE) --no-print-directory -k -j6 SIGNOFF_BUILT=1 top-signoff top-scan-flush top-four-state \
+	  flat-timing flat-stages clone-list || fail=1; \
+	if [ $$fail = 0 ]; then echo "make signoff: every step passed"; else echo "make signoff: a step failed"; exit 1; fi
+
+signoff-top-build:
+	$(MAKE) --no-print-directory -j1 top-gds

@@ -16,8 +16,11 @@ TOP_CONTROLS = ring_out_valid ring_out_first ring_out_last dens_ready drain_vali
 
 checks: tile-scan-flush tile-four-state top-scan-flush top-four-state
 
+# Under SIGNOFF_BUILT=1 (make signoff) the netlists must exist already.
+ifndef SIGNOFF_BUILT
 $(CHECK_TILE_NETLIST): tile-final
 $(CHECK_TOP_NETLIST): top-final
+endif
 
 tile-scan-flush: $(CHECK_TILE_NETLIST)
 	python3 scripts/scan_flush.py --netlist $< --top fdu_tile --clock clk --out $(CHECK_TILE)/scan_flush

@@ -148,9 +148,21 @@ module fdu_tile
   // Chains are stitched after placement
   assign scan_out = '0;
 
+`ifndef SYNTHESIS
+  // Checks start after the first reset: from a random power-up state the tile's
+  // reset arrives through the top's reset register some edges after the clock starts.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Accumulator write to update acceptance, six edges apart
   for (genvar lane = 0; lane < LANES; lane++) begin : g_latency
-    assert property (@(posedge clk) disable iff (!rst_n) !sum_valid[lane] || $past(accept[lane], 6));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !sum_valid[lane] || $past(accept[lane], 6));
   end
+`endif
 
 endmodule

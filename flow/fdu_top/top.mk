@@ -228,7 +228,11 @@ top-early: $(NETLIST) $(TILE_VIEWS_PLACED_FILES)
 # Full sign-off, once the tile's own full run exists
 FORCE:
 
+TOP_SIGNOFF_CORES ?= 10
+ifndef SIGNOFF_BUILT
 top-signoff: $(B)/final.gds
-	signoff run signoff/fdu_top.toml --out build/signoff/fdu_top
+endif
+top-signoff:
+	signoff run signoff/fdu_top.toml -j $(TOP_SIGNOFF_CORES) --out build/signoff/fdu_top
 
 endif
