@@ -81,16 +81,20 @@ Every open item is listed in `signoff/pending`; the main ones:
   pins and six clock pins over the limits. The three density SRAMs share one
   overloaded clock leaf in p-r5b; a clock buffer for each SRAM (62eac5f) was
   measured to global route only (`runs/top-route-sram-grid.rst`).
-- Gate simulation of the top fails from some random starts on the tile's
-  latency assertion, which fires before reset reaches the tile. The fix is a
-  first-reset guard in `fdu_tile.sv`, which changes the tile's synthesized
-  netlist and so waits for the tile's next full build. RTL freeze is therefore
-  not declared.
 - The tile's sign-off run is OPEN on one scan-link hold miss (-22.8 ps at SS)
   and 28 slew pins. A second ECO round fixed them but lost 62 ps of setup.
 - Flat timing misses by 63.3 ps of setup and 37.4 ps of hold, and the stage
   spread is 367.5 ps against 150 ps.
 - `make signoff` has not been run from a clean checkout.
+
+## RTL freeze
+
+The RTL is frozen at 95d9b17. Its last change gave the tile's latency
+assertion the first-reset guard that the top's assertions have: the top's gate
+simulation fired it at the first clock edge from random starts, before the
+top's reset register reached the tile (sign-off run of p-r5b, gatesim). A later
+change to `rtl/` needs a reason from a report, a review or a failing test,
+named in its commit.
 
 ## Tools
 
