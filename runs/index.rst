@@ -53,6 +53,13 @@ p-r5b   top    ECO         bc65f24      -36.7   -829     -37.4  --        0     
 p-r5b   top    final       bc65f24      -47.3   -1,665   -37.4  --        0          2,936  1.3%  whole sign-off run
 p-r6g   top    clock tree  62eac5f (r)  -25.4   -81      -25.6  --        --         2,810  0.8%  SRAM clock buffers, 3 threads, 3,918 hold buffers
 p-r6g   top    global rte  62eac5f (r)  -14.6   -29      -14.8  0         --         2,810  0.8%  not routed
+t-rt5   tile   synthesis   95d9b17      --      --       --     --        --         --     --    32,417 cells; ``make-signoff-first.rst``
+t-rt5   tile   placement   95d9b17      +6.2    0        +15.4  --        --         4,405  0.1%  make signoff, clean clone
+t-rt5   tile   clock tree  95d9b17      +3.6    0        +9.4   --        --         4,693  0.4%  --
+t-rt5   tile   global rte  95d9b17      +0.6    0        +9.9   0         --         4,716  0.4%  after repair
+t-rt5   tile   det. route  95d9b17      -74.7   -2,021   +5.1   --        0          4,716  0.4%  six passes, 1,524 s
+t-rt5   tile   ECO         95d9b17      -53.4   -1,199   -3.4   --        0          4,727  0.7%  every net routed again, 1,592 s
+t-rt5   tile   final       95d9b17      -53.4   -1,199   -3.4   --        0          4,727  0.7%  sign-off OPEN (slack, electrical)
 ======  =====  ==========  ===========  ======  =======  =====  ========  =========  =====  ====  =============================================
 
 \*\* The tile RTL of 90af1a3 with the flow and port budgets of d91957c.

@@ -40,22 +40,22 @@ tile. The open items are listed in `signoff/pending` and under Open below.
 | Ring latency | at most 4 cycles | 4 | 536da3a, bench `test=workload` |
 | Read to accumulate | at most 13 cycles | 10, every update | 80daf3d, `scripts/latency.py` |
 | Mutants, tile | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 536da3a, `signoff run --only mutants` |
-| Mutants, top | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | cd20056, CI |
-| Coverage, lines and branches | 90% | tile 100%, 100%; top 100%, 100% (2 unreachable points excluded) | cd20056, CI |
-| Tile placed utilization | 60% +/- 5 at placement | 55.8% (59.9% after global-route repair) | 6fd9963, t-rt4 |
-| Tile setup WNS at placement, functional mode | about -50 ps or better | +0.4 ps, TNS 0 | 6fd9963, t-rt4 |
-| Tile clock tree | built, timing repaired | setup +20.0 ps, hold +9.9 ps | 6fd9963, t-rt4 |
-| Tile after global-route repair | timing nearly met, no overflow | setup +7.8 ps, hold +10.0 ps, overflow 0 | 6fd9963, t-rt4 |
-| Tile detailed route | no violation | 0 after 7 passes (19 minutes); 0 after each ECO route | 6fd9963, 38d0084, t-rt4 |
-| Tile final, extracted (flow) | setup and hold at least 0 | setup +16.2 ps, hold -12.1 ps at FF | 38d0084, t-rt4 |
-| Tile final utilization, SLVT | 60%, SLVT at most 32% | 60.0%, 0.4% | 38d0084, t-rt4 |
-| Tile clock latency and skew (sign-off) | clock slew at most 60 ps | latency 258 ps, skew 51 ps, port skew 27 ps, clock slew 58.6 ps | 38d0084, t-rt4 |
+| Mutants, top | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 95d9b17, CI |
+| Coverage, lines and branches | 90% | tile 100%, 100%; top 100%, 100% (2 unreachable points excluded) | 95d9b17, CI |
+| Tile placed utilization | 60% +/- 5 at placement | 55.4% (59.3% after global-route repair) | 95d9b17, t-rt5 |
+| Tile setup WNS at placement, functional mode | about -50 ps or better | +6.2 ps, TNS 0 | 95d9b17, t-rt5 |
+| Tile clock tree | built, timing repaired | setup +3.6 ps, hold +9.4 ps | 95d9b17, t-rt5 |
+| Tile after global-route repair | timing nearly met, no overflow | setup +0.6 ps, hold +9.9 ps, overflow 0 | 95d9b17, t-rt5 |
+| Tile detailed route | no violation | 0 after 6 passes (1,524 s); 0 after 8 passes of the ECO route | 95d9b17, t-rt5 |
+| Tile final, extracted (flow) | setup and hold at least 0 | setup -53.4 ps (read entry port into the read data registers), hold -3.4 ps | 95d9b17, t-rt5 |
+| Tile final utilization, SLVT | 60%, SLVT at most 32% | 59.4%, 0.7% | 95d9b17, t-rt5 |
+| Tile clock latency and skew (sign-off) | clock slew at most 60 ps | latency 247 ps, skew 72 ps, port skew 41 ps, clock slew 43.9 ps | 95d9b17, t-rt5 |
 | Stage spread, flat on the routed levels | at most 150 ps | 367.5 ps, every stage positive (issue +382.2 ps, density read address +14.7 ps, accumulate loop +16.7 ps) | bc65f24, p-r5b with t-rt4 |
-| Tile scan flush on the final netlist | every chain | 4 of 4 chains, longest 860 flops: PASS | 38d0084, t-rt4 |
-| Tile four-state after reset | no unknown control output | flag_nan, flag_ovf known: PASS | 38d0084, t-rt4 |
+| Tile scan flush on the final netlist | every chain | 4 of 4 chains, longest 860 flops: PASS | 95d9b17, t-rt5 (make signoff) |
+| Tile four-state after reset | no unknown control output | flag_nan, flag_ovf known: PASS | 95d9b17, t-rt5 (make signoff) |
 | Top scan flush on the final netlist | every chain | 28 of 28 chains (24 through the tiles), longest 1,720 flops: PASS | bc65f24, p-r5b |
 | Top four-state after reset | no unknown control output | seven control outputs known: PASS | bc65f24, p-r5b |
-| Tile sign-off run | SIGNOFF PASS | OPEN: 24 checks pass (routing, DRC and LVS among them); slack (hold -22.8 ps at SS, one scan link) and electrical (28 slew pins at SS) open; drop 0.128%, power 2.428 mW | 38d0084, t-rt4; run again at 6b99b95 on the same database, same verdict |
+| Tile sign-off run | SIGNOFF PASS | OPEN: 24 checks pass (routing, DRC and LVS among them); slack (setup -60.6 ps at SS on the read entry port, hold -3.4 ps at FF on two scan links) and electrical (153 slew pins at SS) open; drop 0.167%, power 2.430 mW. In make signoff the same run failed only on record (figures of t-rt4 in runs/signoff.csv) | 95d9b17, t-rt5; whole run with --record at b7dc623 |
 | Top setup WNS at placement | about -50 ps or better | +2.3 ps (clock-tree views of the tile) | f587275, p-r3 |
 | Top after the clock tree | timing nearly met | setup -25.4 ps, hold -17.3 ps (4,573 hold buffers) | bc65f24, p-r5b |
 | Top after global route | timing nearly met, no overflow | setup -67.9 ps, hold -9.5 ps, overflow 0; with a clock buffer for each SRAM, -14.6 ps and -14.8 ps (not routed) | bc65f24, p-r5b; 62eac5f, p-r6g |
