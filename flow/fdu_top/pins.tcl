@@ -49,7 +49,9 @@ for {set step 0} {$step < 200} {incr step} {
 if {$clock_x eq ""} {
   error "pins: no gap between M7 straps within 1.6 um of the centre for clk"
 }
-place_pin -pin_name clk -layer M7 -location [list $clock_x 0.0] -pin_size {0.064 0.5} \
+# One minimum width wide: M7 takes only the widths of its width table (0.032, 0.16 um and up),
+# and a 0.064 um pin broke M7.W.3 at sign-off.
+place_pin -pin_name clk -layer M7 -location [list $clock_x 0.0] -pin_size {0.032 0.5} \
   -force_to_die_boundary
 puts [format "pins: clk at x %.3f um, clear of %d M7 straps" $clock_x [llength $m7_straps]]
 
