@@ -60,6 +60,13 @@ t-rt5   tile   global rte  95d9b17      +0.6    0        +9.9   0         --    
 t-rt5   tile   det. route  95d9b17      -74.7   -2,021   +5.1   --        0          4,716  0.4%  six passes, 1,524 s
 t-rt5   tile   ECO         95d9b17      -53.4   -1,199   -3.4   --        0          4,727  0.7%  every net routed again, 1,592 s
 t-rt5   tile   final       95d9b17      -53.4   -1,199   -3.4   --        0          4,727  0.7%  sign-off OPEN (slack, electrical)
+p-r6    top    placement   95d9b17      +1.8    0        -4.7   --        --         2,300  0.1%  make signoff; ``make-signoff-first.rst``
+p-r6    top    clock tree  95d9b17      -51.0   -1,994   -33.1  --        --         2,771  1.2%  SRAM clock buffers, 3,606 hold buffers
+p-r6    top    global rte  95d9b17      -16.1   -61      -11.6  0         --         2,771  1.2%  --
+p-r6    top    det. route  95d9b17      +10.5   0        -39.7  --        0          2,771  1.2%  seven passes, 2,097 s
+p-r6    top    ECO         95d9b17      -82.1   -164     -17.8  --        0          2,868  1.5%  every net routed again, 1,980 s
+p-r6    top    final       95d9b17      -82.1   -164     -17.8  --        0          2,868  1.5%  sign-off FAIL: drc (clock pin width)
+p-r7c   top    clock tree  d085a5d (r)  --      --       --     --        --         --     --    sink clusters 20/50 um, not kept
 ======  =====  ==========  ===========  ======  =======  =====  ========  =========  =====  ====  =============================================
 
 \*\* The tile RTL of 90af1a3 with the flow and port budgets of d91957c.
@@ -88,3 +95,8 @@ Run t-rt4e started from the ECO database of t-rt4 with a second ECO round
 without its pin change, and p-r6g ran the clock tree and global route of
 62eac5f with three threads on the placement of p-r5b (the flow pins twelve).
 
+Runs t-rt5 and p-r6 were made by ``make signoff`` on a fresh clone of 95d9b17
+with an empty build folder. Run p-r7c was the top's clock-tree script on the
+placement of p-r6 with sink clusters of at most 20 sinks and 50 um and
+``repair_clock_nets`` after the tree, three threads, to compare clock slews
+only.

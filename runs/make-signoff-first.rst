@@ -1,5 +1,5 @@
 First make signoff from a clean checkout
-=======================================
+========================================
 
 ``make signoff`` was run on a fresh clone of 95d9b17 with an empty build
 folder, so that every result below was made from committed files: the tile
@@ -93,3 +93,90 @@ Utilisation, cell area                 59.4%, 4,743 um2
 
 The tile's scan flush (4 of 4 chains, longest 860 flops) and four-state check
 (flag_nan, flag_ovf known) passed on the final netlist.
+
+Top, p-r6
+---------
+
+Stage times at twelve threads::
+
+    fdu_top: floorplan took 281 s
+    fdu_top: place took 152 s
+    fdu_top: cts took 90 s
+    fdu_top: groute took 268 s
+    fdu_top: route took 2097 s
+    fdu_top: eco took 1980 s
+    fdu_top: final took 82 s
+    fdu_top: gds took 26 s
+
+=============================  ===============  ===============
+Stage (flow, SS setup / hold)  p-r5b            p-r6
+=============================  ===============  ===============
+Placement                      +2.3 / -9.2      +1.8 / -4.7
+Clock tree                     -25.4 / -17.3    -51.0 / -33.1
+Hold buffers after the tree    4,573            3,606
+Global route                   -67.9 / -9.5     -16.1 / -11.6
+Detailed route                 -46.0 / -31.8    +10.5 / -39.7
+ECO                            -36.7 / -37.4    -82.1 / -17.8
+Final                          -47.3 / -37.4    -82.1 / -17.8
+=============================  ===============  ===============
+
+p-r6 has the SRAM clock buffers of 62eac5f: each SRAM clocks from a BUFx8 of
+its own, 46 to 72 um from the leaf it taps. The detailed route ended clean
+after seven passes (5,411, 645, 282, 2, 1, 1, 0 markers) and the ECO's after
+five (5,549, 569, 285, 2, 0).
+
+The route met setup (+10.5 ps) and missed hold by 39.7 ps. The ECO put in
+233 buffers on slew and 1,067 hold buffers, then routed every net again, and
+the new route read -82.1 ps of setup. The worst paths start at the scan
+inputs and end at a tile's scan input, through the hold buffers that the ECO
+put on them::
+
+    Startpoint: scan_in[17] (input port clocked by clk)
+    Endpoint: u_tile_04 (rising edge-triggered flip-flop clocked by clk)
+                        400.00  940.29 ^ input external delay
+         1    2.89   27.62   39.54  991.31 ^ hold13588/Y (BUFx2_ASAP7_75t_R)
+         ...  (eight hold buffers)
+                 51.89    5.40 1501.96 ^ u_tile_04/scan_in[1] (fdu_tile)
+                        130.09 1419.86   library setup time
+                                -82.10   slack (VIOLATED)
+
+The functional SDC gives the scan inputs 400 ps of input delay against the
+registers' clock and 0 ps as the minimum, while the tile's own clock arrives
+about 220 ps earlier than the registers' reference and its Liberty asks 130 ps
+of setup on ``scan_in``. Hold at FF then wants a long path and setup at SS a
+short one; the ECO's hold repair took the long one on the parasitics of the
+first route, and the second route lengthened it. This is a budget fault of
+the scan ports, not of the route.
+
+The worst hold miss is a ring tap register into a column register's scan
+input (``tap_data[43]`` into ``u_column2.factor_q[0]`` SI, -17.8 ps at FF).
+
+Clock slew
+~~~~~~~~~~
+
+The flow's ECO upsizes a clock driver whose sinks see more than 50 ps at SS,
+but the slow pins here are at the far end of long leaf wires. On the clock-tree
+database with placement parasitics, 47 clock pins were over 55 ps; the worst
+leaf, ``clkbuf_4_2__f_u_ring.gen_stage[0].data_clk`` (BUFx16f at x 156.4 um),
+drives five ring stage registers near x 195 to 199 um and one at x 297.3 um
+(176 ps), and the column buffers of the tile trunk drive two tile clock pins
+each across the band (117 ps). A trial of the clock tree with sink clusters
+held to 20 sinks and 50 um and ``repair_clock_nets`` after the tree (run
+p-r7c, scratch, clock tree only, three threads) left the far ring register at
+176 ps and put 118 pins over 55 ps against 47, so it was not kept. Buffers of
+their own for the far sinks and for each tile clock pin, as the SRAMs have,
+are the next step; they are not written.
+
+Sign-off of p-r6
+----------------
+
+The top's run in ``make signoff`` ended::
+
+    SIGNOFF FAIL fdu_top (not signed off): 22 passed; failed: gatesim, lvs, record;
+    open: drc, slack, clocks, electrical, levels
+
+gatesim and lvs failed only on their pending rows, under which nothing failed
+any more: gate simulation passes with the tile assertion's first-reset guard,
+and the clock pin between the straps removed the VSS to clk short. ``record``
+failed on the figures of p-r5b in ``runs/signoff.csv`` (power, cell area,
+setup and hold slack). ``levels`` is open because the tile's run is OPEN.

@@ -15,16 +15,16 @@ fdu_tile,wire_length_um,230284
 fdu_top,bench_cycles,17641
 fdu_top,bench_records_per_kcycle,499
 fdu_top,bench_ring_latency_cycles,4
-fdu_top,cell_area_um2,2938.66
+fdu_top,cell_area_um2,2870.15
 fdu_top,core_area_um2,173542
 fdu_top,die_area_um2,175457
 fdu_top,excepted_endpoints,256
 fdu_top,exceptions,14
-fdu_top,hold_slack_ns,-0.051021
+fdu_top,hold_slack_ns,-0.025798
 fdu_top,max_delays_ns,1
 fdu_top,period_ns,1
-fdu_top,power_mw,46.8687
-fdu_top,setup_slack_ns,-0.04282
+fdu_top,power_mw,75.8496
+fdu_top,setup_slack_ns,-0.094341
 fdu_top,synth_cells,11346
 fdu_top,timed_endpoints,19912
-fdu_top,wire_length_um,596382
+fdu_top,wire_length_um,587573

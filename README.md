@@ -11,13 +11,15 @@ kit is ASAP7 and the core clock is 1.0 GHz at SS.
 
 ![Routed top: twelve tiles in two rows, the SRAMs and logic in the band](runs/fdu_top_routed.png)
 
-The design is not signed off. Both levels are placed, clocked, routed without a
-violation, repaired by an ECO and streamed to GDS, and both have had a whole
-sign-off run. The tile's run is OPEN on one scan-link hold miss and 28 slew
-pins. The top's run fails on a clock pin that overlaps a supply strap, on
-setup and hold misses, clock and data slew, and on gate simulation from random
-starts, where the tile's latency assertion fires before reset reaches the
-tile. The open items are listed in `signoff/pending` and under Open below.
+The design is not signed off. `make signoff` rebuilt both levels from a clean
+checkout of the RTL freeze (95d9b17) to GDS, ran the sign-off command at each
+level and the project's own scripts. Both levels route without a violation,
+pass LVS, gate simulation, equivalence, coverage and mutants, and their scan
+flush and four-state checks pass. The tile's whole run is OPEN on setup at its
+read entry port and on slew; the top's fails on two DRC markers at its clock
+pin (since fixed in the flow, not yet rebuilt) and is open on setup, hold,
+clock slew and data slew. The open items are listed in `signoff/pending` and
+under Open below.
 
 ## Documents
 
@@ -34,8 +36,8 @@ tile. The open items are listed in `signoff/pending` and under Open below.
 |---|---|---|---|
 | Tile cells at first synthesis | about 28,000 (planned size 56,000) | 27,827 | eb20761, t-r4 |
 | Lanes per tile | 2 or 3, nearest 28,000 cells | 3 (two lanes: 20,462 cells) | eb20761, t-syn2 |
-| Tile cells after the stage balance | planned size 56,000, 1.5 times allowed | 32,609 | ec2ffbc, t-sb1 |
-| Top's own cells at synthesis | about 12,000 (planned size 24,000) | 11,199 (flow synthesis, tiles as macros) | d91957c, p-r1 |
+| Tile cells after the stage balance | planned size 56,000, 1.5 times allowed | 32,609; 32,417 at the freeze | ec2ffbc, t-sb1; 95d9b17, t-rt5 |
+| Top's own cells at synthesis | about 12,000 (planned size 24,000) | 11,346 (flow synthesis, tiles as macros); 357,659 cells at both levels | 95d9b17, p-r6 sign-off |
 | Sustained record rate | at least 490 per 1,000 cycles | 499 | 536da3a, bench `test=workload` |
 | Ring latency | at most 4 cycles | 4 | 536da3a, bench `test=workload` |
 | Read to accumulate | at most 13 cycles | 10, every update | 80daf3d, `scripts/latency.py` |
@@ -50,21 +52,21 @@ tile. The open items are listed in `signoff/pending` and under Open below.
 | Tile final, extracted (flow) | setup and hold at least 0 | setup -53.4 ps (read entry port into the read data registers), hold -3.4 ps | 95d9b17, t-rt5 |
 | Tile final utilization, SLVT | 60%, SLVT at most 32% | 59.4%, 0.7% | 95d9b17, t-rt5 |
 | Tile clock latency and skew (sign-off) | clock slew at most 60 ps | latency 247 ps, skew 72 ps, port skew 41 ps, clock slew 43.9 ps | 95d9b17, t-rt5 |
-| Stage spread, flat on the routed levels | at most 150 ps | 367.5 ps, every stage positive (issue +382.2 ps, density read address +14.7 ps, accumulate loop +16.7 ps) | bc65f24, p-r5b with t-rt4 |
+| Stage spread, flat on the routed levels | at most 150 ps | 398.3 ps: best the issue stage +394.0 ps, worst the tile's accumulate loop -4.3 ps | 95d9b17, p-r6 with t-rt5 (make signoff) |
 | Tile scan flush on the final netlist | every chain | 4 of 4 chains, longest 860 flops: PASS | 95d9b17, t-rt5 (make signoff) |
 | Tile four-state after reset | no unknown control output | flag_nan, flag_ovf known: PASS | 95d9b17, t-rt5 (make signoff) |
-| Top scan flush on the final netlist | every chain | 28 of 28 chains (24 through the tiles), longest 1,720 flops: PASS | bc65f24, p-r5b |
-| Top four-state after reset | no unknown control output | seven control outputs known: PASS | bc65f24, p-r5b |
+| Top scan flush on the final netlist | every chain | 28 of 28 chains (24 through the tiles), longest 1,720 flops: PASS | 95d9b17, p-r6 (make signoff) |
+| Top four-state after reset | no unknown control output | seven control outputs known: PASS | 95d9b17, p-r6 (make signoff) |
 | Tile sign-off run | SIGNOFF PASS | OPEN: 24 checks pass (routing, DRC and LVS among them); slack (setup -60.6 ps at SS on the read entry port, hold -3.4 ps at FF on two scan links) and electrical (153 slew pins at SS) open; drop 0.167%, power 2.430 mW. In make signoff the same run failed only on record (figures of t-rt4 in runs/signoff.csv) | 95d9b17, t-rt5; whole run with --record at b7dc623 |
-| Top setup WNS at placement | about -50 ps or better | +2.3 ps (clock-tree views of the tile) | f587275, p-r3 |
-| Top after the clock tree | timing nearly met | setup -25.4 ps, hold -17.3 ps (4,573 hold buffers) | bc65f24, p-r5b |
-| Top after global route | timing nearly met, no overflow | setup -67.9 ps, hold -9.5 ps, overflow 0; with a clock buffer for each SRAM, -14.6 ps and -14.8 ps (not routed) | bc65f24, p-r5b; 62eac5f, p-r6g |
-| Top detailed route | no violation | 0 after 7 passes (2,441 s); 0 after 7 passes of the ECO route | bc65f24, p-r5b |
-| Top final, extracted (flow) | setup and hold at least 0 | setup -47.3 ps, hold -37.4 ps; 63.0%, SLVT 1.3% | bc65f24, p-r5b |
+| Top setup WNS at placement | about -50 ps or better | +1.8 ps, hold -4.7 ps | 95d9b17, p-r6 |
+| Top after the clock tree | timing nearly met | setup -51.0 ps, hold -33.1 ps (3,606 hold buffers) | 95d9b17, p-r6 |
+| Top after global route | timing nearly met, no overflow | setup -16.1 ps, hold -11.6 ps, overflow 0 | 95d9b17, p-r6 |
+| Top detailed route | no violation | 0 after 7 passes (2,097 s); 0 after 5 passes of the ECO route | 95d9b17, p-r6 |
+| Top final, extracted (flow) | setup and hold at least 0 | setup -82.1 ps (scan_in[17] into a tile through eight hold buffers), hold -17.8 ps; 63.0%, SLVT 1.5% | 95d9b17, p-r6 |
 | Top sign-off run | SIGNOFF PASS | FAIL: 15 checks pass; equiv, rtl, structure, macros, power and ir pass every item but fail on pending rows that they made stale; levels fails (the tile's GDS was written again after its run; after the tile's new run it is OPEN, and the five checks run again with the new pending rows pass); gatesim, routing, drc, lvs, slack, clocks, electrical open; clock latency 541 ps, skew 115 ps, port skew 47 ps, clock slew 105.8 ps; power 46.9 mW (SRAMs and tiles 33.2 mW); drop 1.90% | bc65f24, p-r5b |
-| Flat timing, routed levels | setup and hold at least 0 | func SS -63.3 ps (173 endpoints), func FF hold -37.4 ps (44 endpoints), shift SS +771.9 ps, shift FF hold +8.2 ps | bc65f24, p-r5b with t-rt4 |
-| Top clock tree against the tile | tile flops at the registers' mean | registers 615.7 ps, tile flops 614.2 ps at SS | f587275, p-r3 |
-| Top SLVT share | at most 32% | 1.3% at final | bc65f24, p-r5b |
+| Flat timing, routed levels | setup and hold at least 0 | func SS -139.5 ps (259 endpoints), func FF hold -17.8 ps (28 endpoints), shift SS +747.6 ps, shift FF hold +3.6 ps | 95d9b17, p-r6 with t-rt5 (make signoff) |
+| Top clock tree against the tile | tile flops at the registers' mean | registers 583.8 ps, tile flops 586.6 ps at SS (placement parasitics) | 95d9b17, p-r6 |
+| Top SLVT share | at most 32% | 1.5% at final | 95d9b17, p-r6 |
 | Top static drop at the floorplan | at most 2% per rail (tile 1%) | 0.60% VDD, 0.74% VSS with 8 mW per tile (80 um tiles) | d91957c, p-fp |
 
 Figures not in the table have not been measured yet.
