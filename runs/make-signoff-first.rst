@@ -180,3 +180,56 @@ any more: gate simulation passes with the tile assertion's first-reset guard,
 and the clock pin between the straps removed the VSS to clk short. ``record``
 failed on the figures of p-r5b in ``runs/signoff.csv`` (power, cell area,
 setup and hold slack). ``levels`` is open because the tile's run is OPEN.
+
+The whole run again with ``--record`` and the pending rows rewritten for p-r6
+(1f497a9) ended in SIGNOFF FAIL with 24 checks passed, failed on drc alone:
+the row ``fdu_top:drc`` had been taken off in the belief that the clock pin's
+move had cleared the deck, and the markers now have another rule (M7.W.3: the
+pin is 64 nm wide, and M7 takes only the widths of its width table, 0.032 um,
+then 0.16 um and up). With the row back (b4076ef) the whole run ended:
+
+    SIGNOFF OPEN fdu_top (not signed off): 24 passed; open: drc, slack, clocks,
+    electrical, levels
+
+=====================================  ==============================================
+Figure                                 p-r6
+=====================================  ==============================================
+Setup at SS, functional                -94.3 ps, scan_in[17] into ``u_tile_04/scan_in[1]``, 22 endpoints
+Hold                                   -25.8 ps at SS, -14.4 ps at TT, -17.8 ps at FF
+Clock slew at TT                       130.7 ps on nine pins (at most 60)
+Slew at SS                             18 pins over 320 ps (worst 353.5 ps)
+Clock latency, skew, port skew         515.4 ps, 73.0 ps, 45.2 ps
+Power at TT, ``test=workload``         75.8 mW, 62.3 mW of it in the tiles and SRAMs
+Static drop                            1.92%
+Utilisation, cell area                 63.0%, 2,870 um2 of standard cells
+Cells at both levels                   357,659
+=====================================  ==============================================
+
+The power note says that each tile counts with the 2.43 mW of its own run.
+p-r5b's run gave 46.9 mW with 33.2 mW in the tiles and SRAMs; its report is
+not kept, so where the 29 mW (about twelve times a tile's run) went then was
+not checked.
+
+The clock pin is now one minimum width wide (fb6ca8b). On a floorplan made
+with it, the pin lies at x 296.512 to 296.544 um, 132 nm clear of the VSS
+strap; it has not been routed or run through the deck.
+
+Scripts
+-------
+
+On the final netlists: the top's scan flush traced 28 of 28 chains (longest
+1,720 flops) and its four-state check found the seven control outputs known,
+both PASS. Flat timing::
+
+    FLAT func SS setup -139.5 -3170.3 259
+    FLAT func FF hold -17.8 -95.6 28
+    FLAT shift SS setup 747.6 0.0 0
+    FLAT shift FF hold 3.6 0.0 0
+
+The flat stage table gave a spread of 398.3 ps, best the issue stage at
++394.0 ps and worst the tile's accumulate loop at -4.3 ps, and the clone list
+was written (``build/flat``).
+
+Not run here: a rebuild with the clock pin of fb6ca8b, and any change to the
+ECO, the scan port budgets or the clock leaves; they are the next steps named
+above.

@@ -15,10 +15,10 @@ The design is not signed off. `make signoff` rebuilt both levels from a clean
 checkout of the RTL freeze (95d9b17) to GDS, ran the sign-off command at each
 level and the project's own scripts. Both levels route without a violation,
 pass LVS, gate simulation, equivalence, coverage and mutants, and their scan
-flush and four-state checks pass. The tile's whole run is OPEN on setup at its
-read entry port and on slew; the top's fails on two DRC markers at its clock
-pin (since fixed in the flow, not yet rebuilt) and is open on setup, hold,
-clock slew and data slew. The open items are listed in `signoff/pending` and
+flush and four-state checks pass. Both levels' whole runs are OPEN: the
+tile's on setup at its read entry port and on slew, the top's on two DRC
+markers at its clock pin (since fixed in the flow, not yet rebuilt), setup,
+hold, clock slew, data slew and the tile's open run. The open items are listed in `signoff/pending` and
 under Open below.
 
 ## Documents
@@ -63,7 +63,8 @@ under Open below.
 | Top after global route | timing nearly met, no overflow | setup -16.1 ps, hold -11.6 ps, overflow 0 | 95d9b17, p-r6 |
 | Top detailed route | no violation | 0 after 7 passes (2,097 s); 0 after 5 passes of the ECO route | 95d9b17, p-r6 |
 | Top final, extracted (flow) | setup and hold at least 0 | setup -82.1 ps (scan_in[17] into a tile through eight hold buffers), hold -17.8 ps; 63.0%, SLVT 1.5% | 95d9b17, p-r6 |
-| Top sign-off run | SIGNOFF PASS | FAIL: 15 checks pass; equiv, rtl, structure, macros, power and ir pass every item but fail on pending rows that they made stale; levels fails (the tile's GDS was written again after its run; after the tile's new run it is OPEN, and the five checks run again with the new pending rows pass); gatesim, routing, drc, lvs, slack, clocks, electrical open; clock latency 541 ps, skew 115 ps, port skew 47 ps, clock slew 105.8 ps; power 46.9 mW (SRAMs and tiles 33.2 mW); drop 1.90% | bc65f24, p-r5b |
+| Top sign-off run | SIGNOFF PASS | FAIL in make signoff: 22 checks pass; gatesim and lvs failed only on pending rows that their fixes made stale, record on p-r5b's figures; drc (M7.W.3 twice at the clock pin), slack, clocks, electrical and levels open. Whole run again with --record and the rows rewritten: OPEN, 24 checks pass, open drc, slack, clocks, electrical, levels; clock latency 515 ps, skew 73 ps, port skew 45 ps, clock slew 130.7 ps at TT; power 75.8 mW (62.3 mW in the tiles, at their run's 2.43 mW each, and the SRAMs); drop 1.92% | 95d9b17, p-r6; whole run with --record at b4076ef |
+| make signoff from a clean checkout | every step passes | ran every step in 3 h 20 min; a step failed: both levels' sign-off runs (record, stale rows, and the open items), flat-timing; both scan flushes and four-state checks pass | 95d9b17, t-rt5 and p-r6 |
 | Flat timing, routed levels | setup and hold at least 0 | func SS -139.5 ps (259 endpoints), func FF hold -17.8 ps (28 endpoints), shift SS +747.6 ps, shift FF hold +3.6 ps | 95d9b17, p-r6 with t-rt5 (make signoff) |
 | Top clock tree against the tile | tile flops at the registers' mean | registers 583.8 ps, tile flops 586.6 ps at SS (placement parasitics) | 95d9b17, p-r6 |
 | Top SLVT share | at most 32% | 1.5% at final | 95d9b17, p-r6 |
@@ -73,21 +74,28 @@ Figures not in the table have not been measured yet.
 
 ## Open
 
-Every open item is listed in `signoff/pending`; the main ones:
+Every open item is listed in `signoff/pending`; the main ones, all measured
+on the make signoff build of 95d9b17 (`runs/make-signoff-first.rst`):
 
-- The top's clock pin overlaps a VSS strap on M7 (one short at LVS, two DRC
-  markers). The pin now goes between straps (5f690a0), checked on a floorplan
-  but not yet routed.
-- The top misses setup by 42.8 ps at SS (the density port into the control
-  counters) and hold by up to 51.0 ps on one ring tap register, and has 29 slew
-  pins and six clock pins over the limits. The three density SRAMs share one
-  overloaded clock leaf in p-r5b; a clock buffer for each SRAM (62eac5f) was
-  measured to global route only (`runs/top-route-sram-grid.rst`).
-- The tile's sign-off run is OPEN on one scan-link hold miss (-22.8 ps at SS)
-  and 28 slew pins. A second ECO round fixed them but lost 62 ps of setup.
-- Flat timing misses by 63.3 ps of setup and 37.4 ps of hold, and the stage
-  spread is 367.5 ps against 150 ps.
-- `make signoff` has not been run from a clean checkout.
+- The top's clock pin is 64 nm wide on M7, which the width table does not
+  allow (M7.W.3, two DRC markers). It is one minimum width wide since fb6ca8b,
+  checked on a floorplan, not yet routed. Between the straps (5f690a0) it no
+  longer shorts to VSS: LVS passes.
+- Both levels' ECO repairs on the parasitics of the first route and then
+  routes every net again, and the new route moves the figures: the tile went
+  from +15.5 ps after repair to -53.4 ps, the top from +10.5 ps before the ECO
+  to -82.1 ps.
+- The tile misses setup by 60.6 ps at its read entry port, whose select fans
+  out to every accumulator entry; the top's side of the same port misses at
+  global route too, so the budget cannot be moved to close it. It has 153 slew
+  pins at SS.
+- The top misses setup by 94.3 ps from its scan inputs into the tiles' scan
+  inputs, through hold buffers that the scan ports' budgets call for, hold by
+  25.8 ps on column scan links, and has nine clock pins over 60 ps of slew
+  (long leaf wires, and the tile clock pins across the band) and 18 slew pins.
+- Flat timing misses by 139.5 ps of setup and 17.8 ps of hold, and the stage
+  spread is 398.3 ps against 150 ps.
+- `make signoff` ran from a clean checkout and failed on the items above.
 
 ## RTL freeze
 
@@ -106,6 +114,21 @@ only SIGNOFF PASS from it counts as signed off. The flow uses OpenROAD, Yosys
 pictures), with the ASAP7
 platform of OpenROAD-flow-scripts found through `$FLOW_HOME`.
 
+## Full build
+
+```
+make signoff
+```
+
+rebuilds every level from the committed files into `build/` and runs the
+sign-off command at each level and the project's own scripts, in three
+phases: the tile's build; the top's build beside the tile's sign-off run and
+its netlist checks; the top's sign-off run beside its netlist checks and the
+flat scripts (`flow/checks.mk`, `flow/flat.mk`). It runs on after a failed
+step and fails if any step did. On this machine it took 3 h 20 min
+(the tile's route and ECO about 26 minutes each at seven threads, the top's
+35 and 33 minutes at twelve).
+
 ## Test command
 
 ```
@@ -117,4 +140,4 @@ coverage and mutants at both levels through `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement of the tile,
 `signoff run --early` on the placed tile and on the top's synthesized netlist
 with views of the placed tile, and the floorplan and scan check
-(`scripts/check_floorplan.py`). It took 973 s on a clean clone of 6b99b95 on this machine.
+(`scripts/check_floorplan.py`). It took 1,117 s on a clean clone of b4076ef on this machine.
