@@ -18,8 +18,8 @@ pass LVS, gate simulation, equivalence, coverage and mutants, and their scan
 flush and four-state checks pass. Both levels' whole runs are OPEN: the
 tile's on setup at its read entry port and on slew, the top's on two DRC
 markers at its clock pin (since fixed in the flow, not yet rebuilt), setup,
-hold, clock slew, data slew and the tile's open run. The open items are listed in `signoff/pending` and
-under Open below.
+hold, clock slew, data slew and the tile's open run. The open items are
+listed in `signoff/pending` and under Open below.
 
 ## Documents
 
@@ -41,7 +41,7 @@ under Open below.
 | Sustained record rate | at least 490 per 1,000 cycles | 499 | 536da3a, bench `test=workload` |
 | Ring latency | at most 4 cycles | 4 | 536da3a, bench `test=workload` |
 | Read to accumulate | at most 13 cycles | 10, every update | 80daf3d, `scripts/latency.py` |
-| Mutants, tile | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 536da3a, `signoff run --only mutants` |
+| Mutants, tile | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 95d9b17, CI |
 | Mutants, top | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 95d9b17, CI |
 | Coverage, lines and branches | 90% | tile 100%, 100%; top 100%, 100% (2 unreachable points excluded) | 95d9b17, CI |
 | Tile placed utilization | 60% +/- 5 at placement | 55.4% (59.3% after global-route repair) | 95d9b17, t-rt5 |
