@@ -140,4 +140,4 @@ coverage and mutants at both levels through `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement of the tile,
 `signoff run --early` on the placed tile and on the top's synthesized netlist
 with views of the placed tile, and the floorplan and scan check
-(`scripts/check_floorplan.py`). It took 1,117 s on a clean clone of b4076ef on this machine.
+(`scripts/check_floorplan.py`). It took 853 s on a clean clone of 79e90f3 on this machine (1,117 s for b4076ef, with a sign-off run beside it).
