@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: an 89.64 um core at 60% utilization and a 1.08 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 8430

@@ -86,3 +86,9 @@ min = 490
 [[goal]]
 figure = "bench_max_ring_latency_cycles"
 max = 4
+
+# Outline at RTL freeze: six 91.80 um tiles at 60% utilization and five 7.884 um channels
+# across, held at 2:1, give a die of 592.38 x 296.19 um
+[[goal]]
+figure = "die_area_um2"
+max = 175460
