@@ -123,6 +123,21 @@ Scan
 clock gate. In the shift mode all clocks run at 5.0 ns. ``scan_en`` is 0 in
 functional operation.
 
+Chain n below 24 runs through column n / 4 (integer division) and takes tile
+chain n mod 4 of the north tile and then of the south tile. A lock-up latch on
+a chain adds no shift cycle.
+
+==========  ========  ==================================================================
+Chains      Clock     Flops in shift order
+==========  ========  ==================================================================
+0 to 23     clk       head register, north tile's chain, south tile's chain, tail
+                      register: 1,722 each for tile chains 0 to 2 and 1,720 for tile
+                      chain 3, with the tiles of t-rt5 (860, 860, 860 and 859 flops)
+24 to 26    clk       the top's own ``clk`` flops in three chains of a third each,
+                      1,140, 1,140 and 1,139 at p-r6
+27          cfg_clk   the top's own ``cfg_clk`` flops, 65 at p-r6
+==========  ========  ==================================================================
+
 Requests that meet
 ------------------
 
@@ -193,7 +208,7 @@ Port               Dir   Width       Meaning
 ``upd_clear``      in    1           clear the accumulators and flags
 ``acc_rd_en``      in    1           read an accumulator
 ``acc_rd_entry``   in    5           entry to read
-``acc_rd_data``    out   56          sum of the entry, one cycle after the read
+``acc_rd_data``    out   56          sum of the entry, two cycles after the read
 ``flag_nan``       out   1           sticky NaN flag
 ``flag_ovf``       out   1           sticky overflow flag
 ``scan_en``        in    1           scan shift enable
@@ -210,7 +225,14 @@ flags at edge 2. It must not come within eight cycles of a valid update.
 The tile's ``rst_n`` is synchronous: every register with a reset is cleared at
 the first rising edge that samples it low, and the top's reset pipeline holds
 it low for as long as ``rst_n`` is low at the top, at least 8 cycles.
-``acc_rd_data`` shows the entry's sum from the same edge that samples
-``acc_rd_en`` and ``acc_rd_entry``, and holds its value while ``acc_rd_en`` is
-low. ``acc_rd_en`` must
-not be high while updates are in flight.
+
+The tile registers ``acc_rd_en`` and ``acc_rd_entry`` at its port, so a read
+sampled at one edge selects its entry at the next edge, and ``acc_rd_data``
+shows the sum from that next edge on. It changes only at the edge after a
+sampled read, or at a reset. An entry selected on the edge that writes it
+(edge 8 of an update) gives the value written, so a read sampled at edge 7 of
+an update returns the new sum, and one sampled at edge 6 or earlier returns
+the sum without it. A read must therefore be sampled no earlier than edge 7
+of the last update to its entry. A read sampled while ``rst_n`` is low, or at
+the last edge before it falls, is dropped. ``acc_rd_data`` is 0 from the first
+edge that samples ``rst_n`` low until a read after the reset reaches it.

@@ -1,17 +1,12 @@
 // The tile's 25 accumulators of 56 bits and their read register
 //
-// Each lane selects its entry, adds its 58-bit merged sum and registers the
+// Each lane adds its 58-bit merged sum to its entry's value and registers the
 // result, which reaches the entry one edge later, so the wide write to the
-// entries stays out of the one-cycle loop. A lane whose entry still has a
-// result in that register takes the register instead, which is decided one
-// stage early from the merge's entries. An entry holds the exact 58-bit sum of
-// its last update and every reader saturates it to 56 bits, so the loop decides
-// no overflow. When the value read stands for a limit, the limit plus the
-// merged sum, formed beside the adder, takes the adder's place.
-//
-// The entry select comes in two copies, each for half of the bits. A clear or
-// a reset loads zero into the entries and drops the registered results, and
-// the overflow flag is taken from the registered results.
+// entries stays out of the one-cycle loop. The entry's value is selected one
+// stage early, in the merge stage, and a lane whose entry still has a result
+// waiting in that register takes the register instead. An entry holds the
+// exact 58-bit sum of its last update and every reader saturates it to 56
+// bits, so the loop decides no overflow.
 module fdu_accumulator
   import fdu_pkg::*;
 (
@@ -23,9 +18,9 @@ module fdu_accumulator
   input  logic [LANES-1:0][4:0]            next_entry,
   input  logic [LANES-1:0]                 sum_valid,
   input  logic [LANES-1:0][ENTRIES-1:0]    write_select,
-  input  logic [LANES-1:0][ENTRIES-1:0]    read_select_low,
-  input  logic [LANES-1:0][ENTRIES-1:0]    read_select_high,
   input  logic [LANES-1:0][SUM_WIDTH-1:0]  sum,
+  output logic [LANES-1:0][SUM_WIDTH-1:0]  entry_value_next,
+  input  logic [LANES-1:0][SUM_WIDTH-1:0]  entry_value,
   input  logic                             read_enable,
   input  logic [4:0]                       read_entry,
   output logic [ACC_WIDTH-1:0]             read_data,
@@ -47,45 +42,76 @@ module fdu_accumulator
   logic [ENTRIES-1:0][SUM_WIDTH-1:0] total;
   logic [LANES-1:0][4:0] result_entry;
   logic [LANES-1:0][SUM_WIDTH-1:0] result;
+  logic [LANES-1:0][LANES-1:0] pending_next;
   logic [LANES-1:0][LANES-1:0] pending;
+  logic [LANES-1:0] pending_none;
   logic [LANES-1:0] written_valid;
   logic [LANES-1:0][4:0] written_entry;
   logic [LANES-1:0][SUM_WIDTH-1:0] written_value;
   logic wipe;
 
-  localparam int HALF = SUM_WIDTH / 2;
-
   assign wipe = clear | ~rst_n;
 
-  // Lanes whose next entry is the one that a lane writes now, registered
-  always_ff @(posedge clk) begin
+  // Lanes whose next entry is the one that a lane writes now, registered. A
+  // lane with none of them takes its registered entry value, unless a wipe
+  // has zeroed the entries, and then it takes nothing.
+  always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int other = 0; other < LANES; other++) begin
-        pending[lane][other] <= next_valid[lane] & write_select[other][next_entry[lane]] & ~wipe;
+        pending_next[lane][other] = next_valid[lane] & write_select[other][next_entry[lane]];
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      pending[lane] <= pending_next[lane] & {LANES{~wipe}};
+      pending_none[lane] <= (pending_next[lane] == '0) & ~wipe;
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [SUM_WIDTH-1:0] stored;
     logic [SUM_WIDTH-1:0] current;
     logic [SUM_WIDTH-1:0] updated;
     logic [SUM_WIDTH-1:0] sum_less_one;
     logic [SUM_WIDTH-1:0] limited;
 
-    // Entry select, or the result on its way to the entry
+    // Entry value after this edge, for the merge stage to register. As in the
+    // entry write below, a registered result for the entry replaces what the
+    // entry holds now. The select is an AND-OR of a one-hot decode, which
+    // synthesis would otherwise build as a priority chain 25 deep.
     always_comb begin
-      stored = '0;
+      logic forward;
+      logic [SUM_WIDTH-1:0] written;
+
+      entry_value_next[lane] = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        entry_value_next[lane] = entry_value_next[lane] | ({SUM_WIDTH{next_entry[lane] == entry[4:0]}} & total[entry]);
+      end
+
+      forward = 1'b0;
+      written = '0;
+      for (int other = 0; other < LANES; other++) begin
+        if (written_valid[other] && written_entry[other] == next_entry[lane]) begin
+          forward = 1'b1;
+          written = written | written_value[other];
+        end
+      end
+      if (forward) begin
+        entry_value_next[lane] = written;
+      end
+    end
+
+    // Entry value, or the result on its way to the entry
+    always_comb begin
       result_entry[lane] = '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        stored[HALF-1:0] = stored[HALF-1:0] | ({HALF{read_select_low[lane][entry]}} & total[entry][HALF-1:0]);
-        stored[SUM_WIDTH-1:HALF] = stored[SUM_WIDTH-1:HALF] | ({(SUM_WIDTH-HALF){read_select_high[lane][entry]}} & total[entry][SUM_WIDTH-1:HALF]);
         if (write_select[lane][entry]) begin
           result_entry[lane] = entry[4:0];
         end
       end
 
-      current = pending[lane] == '0 ? stored : '0;
+      current = {SUM_WIDTH{pending_none[lane]}} & entry_value[lane];
       for (int other = 0; other < LANES; other++) begin
         current = current | ({SUM_WIDTH{pending[lane][other]}} & written_value[other]);
       end
@@ -197,9 +223,7 @@ module fdu_accumulator
   always_comb begin
     read_word = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (read_entry == entry[4:0]) begin
-        read_word = total[entry];
-      end
+      read_word = read_word | ({SUM_WIDTH{read_entry == entry[4:0]}} & total[entry]);
     end
     for (int lane = 0; lane < LANES; lane++) begin
       if (written_valid[lane] && written_entry[lane] == read_entry) begin

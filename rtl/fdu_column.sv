@@ -60,9 +60,9 @@ module fdu_column
   (* keep *) logic [4:0]             read_entry_q;
   logic                   read_hit_q;
   logic                   read_north_q;
-  logic                   return_en_q;
-  logic                   return_hit_q;
-  logic                   return_north_q;
+  logic [1:0]             return_en_q;
+  logic [1:0]             return_hit_q;
+  logic [1:0]             return_north_q;
   logic [ACC_WIDTH-1:0]   sum_q;
   logic                   nan_q;
   logic                   ovf_q;
@@ -102,34 +102,35 @@ module fdu_column
     scale_q <= upd_scale_in;
   end
 
-  // Accumulator read and return select
+  // Accumulator read and return select. The tile registers the read before
+  // its entry select, so the sum comes back two cycles after the read leaves.
   always_ff @(posedge clk) begin
     read_entry_q <= read_entry_in;
     read_hit_q <= read_hit_in;
     read_north_q <= read_north_in;
-    return_hit_q <= read_hit_q;
-    return_north_q <= read_north_q;
+    return_hit_q <= {return_hit_q[0], read_hit_q};
+    return_north_q <= {return_north_q[0], read_north_q};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      return_en_q <= 1'b0;
+      return_en_q <= '0;
     end else begin
-      return_en_q <= read_en_q;
+      return_en_q <= {return_en_q[0], read_en_q};
     end
   end
 
   fdu_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (return_en_q),
+    .enable      (return_en_q[1]),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
 
   always_ff @(posedge sum_clk) begin
-    if (!return_hit_q) begin
+    if (!return_hit_q[1]) begin
       sum_q <= '0;
-    end else if (return_north_q) begin
+    end else if (return_north_q[1]) begin
       sum_q <= north_rd_data;
     end else begin
       sum_q <= south_rd_data;

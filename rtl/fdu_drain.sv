@@ -8,7 +8,7 @@
 module fdu_drain
   import fdu_pkg::*;
 #(
-  parameter int CREDITS = 9
+  parameter int CREDITS = 10
 )
 (
   input  logic                 clk,
@@ -30,8 +30,10 @@ module fdu_drain
   output logic                 sum_last
 );
 
-  // Column return arrives three cycles after the read leaves here
-  localparam int RETURN_DELAY = 3;
+  // A read comes back as a column sum four cycles after it leaves here, one
+  // each for the column register, the tile's port and read registers and the
+  // column sum register
+  localparam int RETURN_DELAY = 4;
 
   logic       active_q;
   logic [4:0] row_q;

@@ -6,11 +6,9 @@
 // through a 3:2 compressor and a prefix adder, and the higher lanes go
 // invalid. The surviving lanes leave with a one-hot write select that is zero
 // when the lane is idle, and the carriers also go out unregistered for the
-// accumulator to compare entries one stage early. The accumulator's entry read
-// has two more copies of the one-hot entry, each for half of the sum bits, to
-// cut the load at the start of the loop. They are not qualified by the
-// carrier, and the low copy is clocked every cycle while the high one loads
-// with the sum, so that synthesis keeps the three registers apart.
+// accumulator to compare entries one stage early. Each carrier's entry value,
+// which the accumulator selects, is registered here beside its sum, so that
+// the accumulator's loop starts from a register.
 module fdu_merge
   import fdu_pkg::*;
 (
@@ -23,12 +21,12 @@ module fdu_merge
   input  logic [LANES-1:0][4:0]              addend_entry,
   input  logic [LANES-1:0]                   nan_event,
   input  logic [LANES-1:0]                   overflow_event,
+  input  logic [LANES-1:0][SUM_WIDTH-1:0]    entry_value_next,
   output logic [LANES-1:0]                   carrier,
   output logic [LANES-1:0]                   sum_valid,
   output logic [LANES-1:0][ENTRIES-1:0]      write_select,
-  output logic [LANES-1:0][ENTRIES-1:0]      read_select_low,
-  output logic [LANES-1:0][ENTRIES-1:0]      read_select_high,
   output logic [LANES-1:0][SUM_WIDTH-1:0]    sum,
+  output logic [LANES-1:0][SUM_WIDTH-1:0]    entry_value,
   output logic                               nan_seen,
   output logic                               overflow_seen
 );
@@ -101,13 +99,8 @@ module fdu_merge
     );
   end
 
-  // Valids, entry selects and events
+  // Valids, write selects and events
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        read_select_low[lane][entry] <= addend_entry[lane] == entry[4:0];
-      end
-    end
     if (!rst_n) begin
       sum_valid <= '0;
       write_select <= '0;
@@ -125,11 +118,11 @@ module fdu_merge
     end
   end
 
-  // Sum and high read select payload
+  // Sum and entry value payload
   for (genvar lane = 0; lane < LANES; lane++) begin : g_payload
     logic sum_clk;
     logic [SUM_WIDTH-1:0] sum_payload;
-    logic [ENTRIES-1:0] select_payload;
+    logic [SUM_WIDTH-1:0] value_payload;
 
     fdu_clock_gate u_gate (
       .clk         (clk),
@@ -140,13 +133,11 @@ module fdu_merge
 
     always_ff @(posedge sum_clk) begin
       sum_payload <= lane_sum[lane];
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        select_payload[entry] <= addend_entry[lane] == entry[4:0];
-      end
+      value_payload <= entry_value_next[lane];
     end
 
     assign sum[lane] = sum_payload;
-    assign read_select_high[lane] = select_payload;
+    assign entry_value[lane] = value_payload;
   end
 
 endmodule

@@ -4,7 +4,8 @@
 // stages, the merge sums same-cycle addends to one entry, and the
 // accumulator adds the result to its entry one cycle later. An update
 // sampled at edge 1 is in its accumulator after edge 7 and raises a flag
-// after edge 8. A clear sampled at edge 1 zeroes the sums and flags at edge 2.
+// after edge 8. A clear sampled at edge 1 zeroes the sums and flags at edge 2,
+// and a read sampled at edge 1 shows its entry on acc_rd_data after edge 2.
 module fdu_tile
   import fdu_pkg::*;
 (
@@ -63,9 +64,9 @@ module fdu_tile
   logic [LANES-1:0]                carrier;
   logic [LANES-1:0]                sum_valid;
   logic [LANES-1:0][ENTRIES-1:0]   write_select;
-  logic [LANES-1:0][ENTRIES-1:0]   read_select_low;
-  logic [LANES-1:0][ENTRIES-1:0]   read_select_high;
   logic [LANES-1:0][SUM_WIDTH-1:0] sum;
+  logic [LANES-1:0][SUM_WIDTH-1:0] entry_value_next;
+  logic [LANES-1:0][SUM_WIDTH-1:0] entry_value;
   logic                            merge_nan;
   logic                            merge_overflow;
 
@@ -79,12 +80,12 @@ module fdu_tile
     .addend_entry     (addend_entry),
     .nan_event        (nan_event),
     .overflow_event   (overflow_event),
+    .entry_value_next (entry_value_next),
     .carrier          (carrier),
     .sum_valid        (sum_valid),
     .write_select     (write_select),
-    .read_select_low  (read_select_low),
-    .read_select_high (read_select_high),
     .sum              (sum),
+    .entry_value      (entry_value),
     .nan_seen         (merge_nan),
     .overflow_seen    (merge_overflow)
   );
@@ -100,6 +101,22 @@ module fdu_tile
     end
   end
 
+  // Read port registers
+  // The entry select fans out to every accumulator, so the port goes into
+  // registers first and the select gets a whole cycle of its own.
+  logic       read_enable;
+  logic [4:0] read_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_enable <= 1'b0;
+      read_entry <= '0;
+    end else begin
+      read_enable <= acc_rd_en;
+      read_entry <= acc_rd_entry;
+    end
+  end
+
   // Accumulators
   logic saturated;
 
@@ -112,11 +129,11 @@ module fdu_tile
     .next_entry       (addend_entry),
     .sum_valid        (sum_valid),
     .write_select     (write_select),
-    .read_select_low  (read_select_low),
-    .read_select_high (read_select_high),
     .sum              (sum),
-    .read_enable      (acc_rd_en),
-    .read_entry       (acc_rd_entry),
+    .entry_value_next (entry_value_next),
+    .entry_value      (entry_value),
+    .read_enable      (read_enable),
+    .read_entry       (read_entry),
     .read_data        (acc_rd_data),
     .saturated        (saturated)
   );

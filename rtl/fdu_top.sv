@@ -396,9 +396,9 @@ module fdu_top
     end
   end
 
-  // Drain. Nine credits cover the loop from a read to its take and the
-  // returned credit, so the FIFO holds eight sums behind the port register.
-  localparam int DRAIN_FIFO_DEPTH = 8;
+  // Drain. Ten credits cover the loop from a read to its take and the
+  // returned credit, so the FIFO holds nine sums behind the port register.
+  localparam int DRAIN_FIFO_DEPTH = 9;
 
   logic                 drain_read_en;
   logic [4:0]           drain_read_entry;

@@ -1,4 +1,4 @@
-# Worst setup slack at each pipeline edge of the read-to-accumulate path, in the flat design at SS
+# Worst setup slack at each pipeline edge from the issue stage to the accumulate loop, in the flat design at SS
 # Run from the project root in sta with the settings of scripts/flat_timing.tcl, and FLAT_STAGES
 # naming the table (make flat-stages).
 
@@ -35,6 +35,11 @@ foreach {stage pattern} $tile_stages {
   lappend edges $edge tile $stage $pattern
   incr edge
 }
+
+# The spread covers the read-to-accumulate window of scripts/latency.py, which starts at the
+# edge where the block buffer takes its read address. That edge ends the issue stage, so the
+# issue stage is timed and printed but lies before the window.
+set window_start 0
 
 # Endpoints: data pins of the flops, enables of the clock gates, and the SRAMs' read address
 # and enable. The SRAMs' write pins belong to the copy and density load, not to this path.
@@ -77,7 +82,8 @@ progress "stage endpoints found"
 
 # Worst path into each edge
 set lines {}
-set slacks {}
+set window_slacks {}
+set outside {}
 foreach {edge level stage pattern} $edges {
   set path_end [lindex [find_timing_paths -to $ends($edge) -path_delay max -group_path_count 1 -sort_by_slack] 0]
   if {$path_end eq "" || [$path_end is_unconstrained]} {
@@ -85,22 +91,36 @@ foreach {edge level stage pattern} $edges {
   }
   set slack [expr {[$path_end slack] * 1e12}]
   set start_pin [get_full_name [[[$path_end path] start_path] pin]]
-  lappend lines [format "%4d  %-5s %-18s %6d %9.1f  %s <- %s" $edge $level $stage [llength $ends($edge)] $slack \
-    [get_full_name [$path_end pin]] $start_pin]
-  lappend slacks $slack
+  set window [expr {$edge > $window_start ? "inside" : "outside"}]
+  lappend lines [format "%4d  %-5s %-18s %-8s %6d %9.1f  %s <- %s" $edge $level $stage $window \
+    [llength $ends($edge)] $slack [get_full_name [$path_end pin]] $start_pin]
+  if {$window eq "inside"} {
+    lappend window_slacks $slack
+    set last_edge $edge
+  } else {
+    lappend outside [format "edge %d (%s) %.1f ps" $edge $stage $slack]
+  }
 }
-set best [tcl::mathfunc::max {*}$slacks]
-set worst [tcl::mathfunc::min {*}$slacks]
+if {![llength $window_slacks]} {
+  stop "no stage after edge $window_start"
+}
+set best [tcl::mathfunc::max {*}$window_slacks]
+set worst [tcl::mathfunc::min {*}$window_slacks]
+set spread [format "SPREAD %.1f ps over edges %d to %d, read to accumulate" [expr {$best - $worst}] \
+  [expr {$window_start + 1}] $last_edge]
+set extremes [format "best %.1f ps, worst %.1f ps; outside the window: %s" $best $worst [join $outside ", "]]
 
 set table [open $::env(FLAT_STAGES) w]
 puts $table "Flat setup slack at each pipeline edge, mode func, corner SS (scripts/flat_stages.tcl)"
 puts $table "Top: $::env(TOP_NETLIST), $::env(TOP_SPEF)"
 puts $table "Tile: $::env(TILE_NETLIST), $::env(TILE_SPEF)\n"
-puts $table [format "%4s  %-5s %-18s %6s %9s  %s" edge level stage ends slack_ps "worst endpoint <- startpoint"]
+puts $table [format "%4s  %-5s %-18s %-8s %6s %9s  %s" edge level stage window ends slack_ps \
+  "worst endpoint <- startpoint"]
 puts $table [join $lines "\n"]
 puts $table ""
-puts $table [format "SPREAD %.1f ps" [expr {$best - $worst}]]
-puts $table [format "best %.1f ps, worst %.1f ps" $best $worst]
+puts $table $spread
+puts $table $extremes
 close $table
 puts [join $lines "\n"]
-puts [format "SPREAD %.1f ps" [expr {$best - $worst}]]
+puts $spread
+puts $extremes

@@ -29,7 +29,7 @@ input_ns = [0.02, 0.30]
 [[timing.port]]
 name = ["acc_rd_en", "acc_rd_entry*"]
 modes = ["func"]
-input_ns = [0.02, 0.20]
+input_ns = [0.02, 0.30]
 
 [[timing.port]]
 name = ["acc_rd_data*", "flag_*"]

@@ -58,11 +58,13 @@ module fdu_tile_tb;
   //                                            zeros, denormals, infinities and NaNs mixed in
   //   +test=corners_t4, corners_t11            rounding ties, denormals, NaN, infinities, addend, merge and
   //                                            accumulator saturation, exponent range, same-cycle updates,
-  //                                            flag timing after edge 8, sums read at edge 8, zeros
+  //                                            flag timing after edge 8, sums read at edge 7, zeros
   //                                            against the largest finite partners
-  //   +test=clear_reset_t6                     upd_clear and rst_n in the middle of traffic, flags after both
+  //   +test=clear_reset_t6                     upd_clear and rst_n in the middle of traffic, flags after both,
+  //                                            reads while rst_n is low
   //   +test=workload_t2, workload_t9           the top's workload updates as issued, filtered by tile_id
-  // Every line checks that acc_rd_data holds while acc_rd_en stays low.
+  // Every line checks that acc_rd_data holds unless acc_rd_en was high two lines earlier, since the
+  // tile registers the read before its entry select.
   // A line holds the value 31:0, lane factors from 32, owners from 128, entries from 140, scales from 155,
   // valids 169:167, clear 170, read enable 171 and entry 176:172, reset 177, flag check 180:178,
   // read check 181 with its sum 237:182, tile_id 241:238 and the opcode 255:248. A random line
@@ -214,8 +216,9 @@ module fdu_tile_tb;
         fail($sformatf("entry %0d reads %014x, expected %014x", acc_rd_entry, acc_rd_data, expected));
       hold_value = expected;
       hold_known = 1'b1;
-    end else if (hold_known && read_history == 2'b00 && acc_rd_data != hold_value) begin
-      fail($sformatf("acc_rd_data moved to %014x from %014x with acc_rd_en low", acc_rd_data, hold_value));
+    end else if (hold_known && !read_history[1] && acc_rd_data != hold_value) begin
+      fail($sformatf("acc_rd_data moved to %014x from %014x with no read two edges earlier", acc_rd_data,
+                     hold_value));
       hold_value = acc_rd_data;
     end
   endtask

@@ -509,6 +509,11 @@ module fdu_top_tb;
       drain_done_seq = drain_seq;
     end
 
+    // Credits cover the whole read loop, so with drain_ready held high the sums
+    // follow the first one in every cycle
+    if (drain_active && drain_stall == 0 && rst_n && drain_taken > 0 && !drain_valid)
+      fail($sformatf("drain_valid low after sum %0d with drain_ready held high", drain_taken));
+
     drain_ready = drain_active && rst_n && (drain_stall == 0 || $urandom_range(255) >= drain_stall);
     if (drain_valid && rst_n) begin
       drain_seen = {drain_last, drain_data};
@@ -722,8 +727,8 @@ module fdu_top_tb;
   //   +test=reset_min   80-82 minimum-length resets alone and together from random starts in a task
   //   +test=random_a    90-92 random tasks, records, drops, strays, discards and back-pressure
   //   +test=random_b    90-92 the same with another seed
-  // Every run checks the ring on every cycle, the drain handshake, the reset levels of the outputs and
-  // the release edges of both resets.
+  // Every run checks the ring on every cycle, the drain handshake, one sum per cycle while drain_ready
+  // stays high, the reset levels of the outputs and the release edges of both resets.
   function automatic string case_title(input int number);
     case (number)
       1: return "sustained workload, sixteen full blocks";

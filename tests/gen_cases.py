@@ -1259,24 +1259,26 @@ class TileScenario:
         self.since_update = 0
 
     def read_all(self):
+        """Read every entry, checking its sum two edges after the read and the previous sum one edge after."""
         self.quiet(7)
-        pending = None
+        shown = None
         for entry in range(fm.ENTRIES):
-            self.line(read=entry, check_read=pending, check_flags=1)
-            self.line()
-            pending = self.tile.acc[entry]
-        self.line(check_read=pending, check_flags=1)
-        self.line(check_read=pending)
+            self.line(read=entry, check_read=shown, check_flags=1)
+            self.line(check_read=shown)
+            shown = self.tile.acc[entry]
+        self.line(check_read=shown, check_flags=1)
+        self.line(check_read=shown)
 
     def timed_update(self, value, lanes):
-        """Update, read its entry at edge 8 and check the flags just after edge 8."""
+        """Update, read its entry at edge 7, the first read that returns it, and check
+        the sum and the flags just after edge 8."""
         self.quiet(8)
         self.update(value, lanes)
-        self.idle(6)
+        self.idle(5)
         entry = lanes[0].entry
         self.line(read=entry)
-        self.line(check_flags=1)
-        self.line(check_read=self.tile.acc[entry])
+        self.line()
+        self.line(check_flags=1, check_read=self.tile.acc[entry])
 
     def clear(self):
         self.quiet(8)
@@ -1287,12 +1289,13 @@ class TileScenario:
         self.idle(8)
 
     def reset(self, cycles=4):
+        """Reset with a read on every reset cycle, which must leave acc_rd_data at 0."""
         self.quiet(8)
         self.tile.reset()
-        for _ in range(cycles):
-            self.line(reset=1)
+        for n in range(cycles):
+            self.line(reset=1, read=(self.tile_id + n) % fm.ENTRIES)
         self.idle(2)
-        self.line(check_flags=1)
+        self.line(check_flags=1, check_read=0)
         self.idle(6)
 
     def finish(self):

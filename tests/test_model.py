@@ -335,6 +335,27 @@ def test_tile_check_catches_a_changed_line():
     assert "stale" in expect_failure(check_tile_program, "corners_t4", 3, words)
 
 
+def program_cycles(words):
+    cycles = []
+    for word in words:
+        if word >> 248 == gen_cases.TILE_IDLE:
+            cycles += [0] * (word & 0xFFFF)
+        else:
+            cycles.append(word)
+    return cycles
+
+
+def test_timed_update_reads_at_edge_seven():
+    t = gen_cases.TileScenario("timed", 3, 4)
+    t.timed_update(f32(3.0), [gen_cases.own_lane(t, 9, f32(0.5))])
+    cycles = program_cycles(t.lines)
+    update = next(n for n, word in enumerate(cycles) if word >> 167 & 7)
+    read = next(n for n, word in enumerate(cycles) if word >> 171 & 1)
+    check = next(n for n, word in enumerate(cycles) if word >> 181 & 1)
+    assert (read - update, check - read) == (6, 2)
+    assert (cycles[read] >> 172 & 31, cycles[check] >> 182 & ((1 << 56) - 1)) == (9, t.tile.acc[9])
+
+
 # Tile bench helpers
 
 def test_random_segments_reach_every_lane_and_owner():

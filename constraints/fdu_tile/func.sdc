@@ -34,9 +34,11 @@ set column_inputs [get_ports {rst_n tile_id* upd_*}]
 set_input_delay {*}$outside -max 300 $column_inputs
 set_input_delay {*}$outside -min 20 $column_inputs
 
-# Accumulator read controls, whose entry select fills the rest of the cycle
+# Accumulator read controls from the column registers
+# They end in the read port registers, not in the entry select, so the top
+# gets the same 300 ps as the other column inputs.
 set read_inputs [get_ports {acc_rd_en acc_rd_entry*}]
-set_input_delay {*}$outside -max 200 $read_inputs
+set_input_delay {*}$outside -max 300 $read_inputs
 set_input_delay {*}$outside -min 20 $read_inputs
 
 # Accumulator read and flags to the drain
