@@ -172,3 +172,70 @@ Second review
        registers, which follows the tree at every corner.
      - ``constraints/fdu_tile/func.sdc`` (``at_mean_arrival``), and flat
        timing at sign-off (not run yet)
+
+Sign-off findings
+-----------------
+
+Cases found by the sign-off runs of the routed levels after the RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The tile's routed run missed setup by 60.6 ps at SS from
+       ``acc_rd_entry[0]`` into ``acc_rd_data[26]`` (56 endpoints, t-rt5 at
+       95d9b17), because the read entry went from the port straight into the
+       25-way select of 58 bits. The top's side of the same port missed by
+       16.1 ps at global route (``u_column0.read_entry_q[3]`` into
+       ``u_tile_00``, p-r6), so no split of the budget closed both.
+     - high
+     - The tile registers ``acc_rd_en`` and ``acc_rd_entry`` at its port, so
+       the entry select has a cycle of its own and the sum reaches
+       ``acc_rd_data`` two cycles after the read. The column return and the
+       drain wait one cycle more, the drain holds ten credits for a 9-entry
+       FIFO, and the top gets 300 ps of the read port's cycle.
+     - Every tile bench run checks each read two edges after it and unchanged
+       one edge after it, ``test=corners_t4`` and ``test=corners_t11`` read at
+       edge 7, and ``test=clear_reset_t6`` reads while ``rst_n`` is low. Every
+       top bench run checks one sum per cycle while ``drain_ready`` stays
+       high. The timing has not been measured on a routed run yet.
+   * - T2
+     - ``scan_in`` drove the north tiles' ``scan_in`` pins directly. Its hold
+       budget counts from the registers' mean clock arrival, the tile clock pin
+       sees the clock about 220 ps earlier and the tile's model holds its scan
+       inputs against that pin, so hold repair filled the paths with buffers
+       that broke setup: -94.3 ps at SS from ``scan_in[17]`` into
+       ``u_tile_04/scan_in[1]`` through eight hold buffers, 22 endpoints
+       (sign-off run of p-r6).
+     - medium
+     - Every chain through a column starts on a head register at the north
+       tile's scan input and ends on a tail register at the south tile's scan
+       output. Both are plain flops of the top, fixed beside their tile pins
+       before global placement, so the port budgets end at a register.
+     - The top's routed sign-off run, slack at SS, and
+       ``scripts/scan_flush.py`` on its final netlist; neither run yet on the
+       change
+   * - T3
+     - The flat stage table of p-r6 with t-rt5 (make signoff at 95d9b17) put
+       the tile's accumulate loop at -4.3 ps, from ``read_select_low[20]``
+       into ``u_accumulator.g_written[0].value_payload[57]``, and the stage
+       spread at 398.3 ps against 150. The loop read its entry through a
+       25-way select of 58 bits ahead of its 58-bit add, and the spread
+       counted the issue stage at +394.0 ps, which ends at the edge where the
+       read-to-accumulate window starts.
+     - high
+     - The merge stage selects each carrier's entry value, takes the result
+       register instead when that register writes the entry at the coming
+       edge, and registers the value beside the sum. The loop keeps only the
+       bypass of its result register, the add and the saturated alternative.
+       The spread is taken over the ten stages of edges 1 to 10, and the issue
+       stage is listed as outside the window.
+     - Every tile bench run against the model, with the tile's latency
+       assertion, and ``scripts/latency.py`` on the top. The flat stage table
+       of the next routed build, not run yet on the change.

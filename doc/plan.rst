@@ -255,10 +255,18 @@ Edge  Level  Register at the end of the stage      Work in the stage
 6     tile   lane stage 3                          last two carry-save levels, 48-bit add, first alignment step
 7     tile   lane stage 4                          remaining alignment steps and sticky, rounding flags per byte
 8     tile   lane stage 5                          nearest-even increment by bytes, sign, addend saturation
-9     tile   merge                                 same-cycle updates to one entry summed at 58 bits, entry decode
-10    tile   accumulator                           entry select or bypass, 58-bit add with its saturated
+9     tile   merge                                 same-cycle updates to one entry summed at 58 bits, entry
+                                                   decode, each carrier's entry value selected and registered
+10    tile   accumulator                           bypass of the result register, 58-bit add with its saturated
                                                    alternative, result register; the entry takes it one edge later
 ====  =====  ====================================  ===========================================================
+
+The read-to-accumulate path is made of the ten stages that end at edges 1 to
+10. It starts at edge 0, where the block buffer takes its read address and
+where ``scripts/latency.py`` starts its count, so the issue stage, which ends
+at that edge, lies outside it. The stage spread of at most 150 ps is taken over
+these ten stages. ``scripts/flat_stages.tcl`` computes its spread over them
+alone, and still lists the issue stage, marked as outside the window.
 
 The first cut had nine edges, with the triangle index and the density address
 in the same stage as the buffer access. That stage missed by 40 ps at SS before
@@ -271,11 +279,16 @@ table, which took their spread from 464 to 219 ps (``scripts/stage_slack.tcl``).
 The accumulate is a one-cycle loop. Its result register is written into the
 entry one edge later, which takes the 25-way write out of the loop, so a lane
 whose entry still sits in the result register takes it through a bypass that
-is decided a stage earlier. Each step still saturates to 56 bits exactly as
-the reference model does. The merge stage compares the lanes' entries: the
-lowest lane of each set of equal entries carries the sum, and the others go
-invalid. The stage boundaries were set from the first synthesis and are moved
-in the RTL, never by retiming.
+is decided a stage earlier. The 25-way read is kept out of the loop as well.
+The merge stage selects each carrier's entry value, takes the result register
+instead when that register writes the entry at the coming edge, and registers
+the value beside the sum. With the read inside it, the loop was the worst
+stage of the flat table of p-r6 with t-rt5 at -4.3 ps. It now holds the
+bypass, the 58-bit add and the choice of its saturated alternative. Each step
+still saturates to 56 bits exactly as the reference model does. The merge
+stage compares the lanes' entries. The lowest lane of each set of equal
+entries carries the sum, and the others go invalid. The stage boundaries were
+set from the first synthesis and are moved in the RTL, never by retiming.
 
 The ring path is four registers: the input register at the west edge, two
 registers spread across the band and the output register at the east edge.
@@ -306,11 +319,13 @@ on its left edge on M4 and is placed with that edge facing its logic. The
 broadcast spreads about 250 um each way from the centre to the six column
 registers, each of which feeds the tile above and the tile below. The ring
 enters at the west, crosses the band in four registers and leaves at the east,
-beside the drain, whose short register chain ends in an 8-entry FIFO. The
-drain reads with credits, so it gives one sum per cycle while ``drain_ready`` is
-high. The
-register port and its crossing sit at the south side of the band near the
-centre.
+beside the drain, whose short register chain ends in a 9-entry FIFO. Each
+tile registers the accumulator read at its port, because the entry select
+that follows fans out to all 25 entries and needs the whole cycle. A read
+therefore returns its credit ten cycles after it is issued. The drain holds
+ten credits, as many as the FIFO and the port register have places, so it
+gives one sum per cycle while ``drain_ready`` is high. The register port and
+its crossing sit at the south side of the band near the centre.
 
 =====================  ==========================================
 Interface              Edge
@@ -356,11 +371,55 @@ Clocks, resets, scan and power
 ------------------------------
 
 ``clk`` (1.0 ns) runs the whole datapath. ``cfg_clk`` (4.0 ns) runs only the
-port side of the register crossing and is asynchronous to ``clk``. ``clk``
-enters at the south centre and feeds a balanced trunk along the band, with a
-tap at each column for the tile clock pins and the top's registers. The SRAM
-clock pins hang on the register tree, and the top's tree is balanced against
-the tile's insertion delay from its timing model.
+port side of the register crossing and is asynchronous to ``clk``.
+
+``clk`` enters at the south centre. A buffer beside the pin drives a spine up
+the channel between the middle tiles to the band middle and then, in segments
+of 75 um, west and east to a node over columns 1 and 4, where each column's tap
+has a driver of its own. Every tap is six buffers from the port. The inner
+tap's driver stands half a column pitch down the band, so that its wires are as
+long as those of the outer taps, 100 um away. At SS on placement parasitics a
+segment costs 45 to 80 ps, and the taps, the far ones some 410 um of wire from
+the pin, come at 290 to 315 ps.
+
+Each tap feeds a driver beside each of its two tile clock pins. The tile's
+model adds its insertion delay, 224 ps at SS (the mean of its 180 and 269 ps
+clock tree paths), so the tiles' flops clock at about 570 ps. That sets the
+registers' target: clocked earlier, the broadcast into the tiles would lose
+setup, and clocked later, it would lose hold.
+
+The registers that feed a column's tiles hang on a root of their own, fed from
+that column's tap or one of its tile drivers. Their tree below the root takes
+200 to 255 ps, and the tile driver adds 35 to 45 ps, which makes up the tile's
+insertion without delay buffers. The column's registers and its tiles then
+share the path down to the tap or the driver, so the 5% derates act only on
+the last 250 ps or so. The other registers are grouped by the nearest column
+and hang on roots fed from the spine node whose arrival brings them nearest the
+target. Below each root the tree builder makes the leaves, and once it has, no
+register or gate is left further than 35 um from the buffer that drives it.
+
+The SRAMs are clocked about 155 ps before the registers at SS, each from a
+buffer beside its clock pin on a branch of its column's tap. The SRAM's model
+asks 50 ps of hold at every corner, so clocked with the registers that write
+it, it needed hold buffers on most of its write data and address bits. This
+lead leaves the write side 77 ps of hold at FF without a buffer and the read
+data 67 ps, and the read path gains the lead in setup.
+
+=============================================  =========
+Point of the tree                              SS, ps
+=============================================  =========
+root buffer beside the clock pin               32
+spine drivers at the band middle               122
+column taps                                    290 to 315
+tile clock pins                                325 to 365
+tile flops, with the model's insertion         550 to 590
+SRAM clock pins                                400 to 460
+registers, mean                                600
+=============================================  =========
+
+Every clock pin is held under 55 ps of slew at SS on placement parasitics, which
+leaves room under sign-off's 60 ps at TT for the route. The figures are those
+of p-r7j (``runs/top-clock-tree.rst``).
 
 Both resets are active low, asserted asynchronously and released through a
 two-stage synchronizer in their own domain. Every other flip-flop has a
@@ -387,13 +446,22 @@ registers have no reset, so a core reset never removes a flit from the ring.
 Each reset alone leaves the other domain's state as it is, and the handshake
 across the crossing recovers as ``interface.rst`` describes.
 
-Scan is full. Every flip-flop except the reset synchronizers is a scan flop.
-Chains are stitched by location, never mix clock domains, never start or end
-on a synchronizer's first stage and hold at most 1,600 flops. Each tile has
-four chains. The top joins the chains of the two tiles of a column, giving 24
-chains through tiles, and has three ``clk`` chains and one ``cfg_clk`` chain
-of its own, 28 in all. In the RTL the scan outputs are tied low until
-stitching.
+Scan is full. Every flip-flop except the reset synchronizers and the chain
+ends at the tiles is a scan flop. Chains never mix clock domains and never
+start or end on a synchronizer's first stage. Each tile has four chains. The
+top joins the chains of the two tiles of a column, giving 24 chains through
+tiles. Each of them starts on a head register beside the north tile's scan
+input and ends on a tail register beside the south tile's scan output. These
+are plain ``clk`` flops of the top that shift through D, so the scan ports'
+budgets end at a register and never at a tile pin, where the tile's scan
+input hold arc would call for a string of hold buffers. The top also has
+three ``clk`` chains and one ``cfg_clk`` chain of its own, 28 in all, which
+hold at most 1,600 flops each. They are stitched by location after global
+placement and again along the clock tree once it is built, leaf by leaf. A
+link between two leaves whose capture clock can come more than 10 ps after its
+launch clock gets a lock-up latch, which passes the bit half a cycle after the
+launch edge and adds no shift cycle. In the RTL the top's own scan outputs are
+tied low until stitching.
 
 The static drop limit of 3% per rail is shared as 1% for the tile and 2% for
 the top. The top's grid is fed at bump positions about 50 um apart per rail,

@@ -463,6 +463,25 @@ module fdu_top
   logic                   tile_flag_ovf   [TILES];
   logic [TILE_SCAN_CHAINS-1:0] tile_scan_out [TILES];
 
+  // Scan chain ends at the tiles
+  // Each chain through a column starts on a head register ahead of the north tile and ends on a
+  // tail register after the south tile. They stay plain flops that shift through D, and the flow
+  // places them at the tile pins, so that the scan port budgets end at a register, not a tile pin.
+  localparam int TILE_CHAINS = TILE_SCAN_CHAINS * COLUMNS;
+
+  logic [TILE_CHAINS-1:0] scan_head_q;
+  logic [TILE_CHAINS-1:0] scan_tail_q;
+
+  always_ff @(posedge clk) begin
+    scan_head_q <= scan_in[TILE_CHAINS-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      scan_tail_q[TILE_SCAN_CHAINS*c +: TILE_SCAN_CHAINS] <= tile_scan_out[c + COLUMNS];
+    end
+  end
+
   fdu_column u_column0 (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -697,7 +716,7 @@ module fdu_top
     .flag_nan     (tile_flag_nan[0]),
     .flag_ovf     (tile_flag_ovf[0]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[3:0]),
+    .scan_in      (scan_head_q[3:0]),
     .scan_out     (tile_scan_out[0])
   );
 
@@ -718,7 +737,7 @@ module fdu_top
     .flag_nan     (tile_flag_nan[1]),
     .flag_ovf     (tile_flag_ovf[1]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[7:4]),
+    .scan_in      (scan_head_q[7:4]),
     .scan_out     (tile_scan_out[1])
   );
 
@@ -739,7 +758,7 @@ module fdu_top
     .flag_nan     (tile_flag_nan[2]),
     .flag_ovf     (tile_flag_ovf[2]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[11:8]),
+    .scan_in      (scan_head_q[11:8]),
     .scan_out     (tile_scan_out[2])
   );
 
@@ -760,7 +779,7 @@ module fdu_top
     .flag_nan     (tile_flag_nan[3]),
     .flag_ovf     (tile_flag_ovf[3]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[15:12]),
+    .scan_in      (scan_head_q[15:12]),
     .scan_out     (tile_scan_out[3])
   );
 
@@ -781,7 +800,7 @@ module fdu_top
     .flag_nan     (tile_flag_nan[4]),
     .flag_ovf     (tile_flag_ovf[4]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[19:16]),
+    .scan_in      (scan_head_q[19:16]),
     .scan_out     (tile_scan_out[4])
   );
 
@@ -802,7 +821,7 @@ module fdu_top
     .flag_nan     (tile_flag_nan[5]),
     .flag_ovf     (tile_flag_ovf[5]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[23:20]),
+    .scan_in      (scan_head_q[23:20]),
     .scan_out     (tile_scan_out[5])
   );
 
@@ -934,9 +953,7 @@ module fdu_top
 
   always_comb begin
     scan_out = '0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      scan_out[TILE_SCAN_CHAINS*c +: TILE_SCAN_CHAINS] = tile_scan_out[c + COLUMNS];
-    end
+    scan_out[TILE_CHAINS-1:0] = scan_tail_q;
   end
 
   always_comb begin

@@ -245,9 +245,15 @@ def parse_instance(module, stream, position):
 
 # Chain discovery
 
+# A plain flop on a chain, such as the top's head and tail registers, shifts through D. A
+# lock-up latch passes the bit on within the cycle, so it adds no flop to the chain.
 def cell_kind(cell):
     if re.match(r"SDF", cell):
         return "scan_flop"
+    if re.match(r"DFF", cell):
+        return "plain_flop"
+    if re.match(r"DLL|DHL", cell):
+        return "latch"
     if re.match(r"(BUF|HB)", cell):
         return "buffer"
     if re.match(r"INV", cell):
@@ -333,9 +339,9 @@ class Tracer:
                     raise NetlistError("output %s of %s is not connected in %s" % (out_port, name, module.name))
                 for item in self.follow(module, parent_net, seen):
                     found.append((item[0], item[1], item[2] + flops, item[3] + inversions))
-            elif kind == "scan_flop" and pin == "SI":
+            elif (kind == "scan_flop" and pin == "SI") or (kind == "plain_flop" and pin == "D"):
                 found.append(("flop", instance, 0, 0))
-            elif kind in ("buffer", "inverter") and pin == "A":
+            elif kind in ("buffer", "inverter", "latch") and pin in ("A", "D"):
                 output = self.cell_output(module, instance)
                 for item in self.follow(module, output, seen):
                     found.append((item[0], item[1], item[2], item[3] + (kind == "inverter")))

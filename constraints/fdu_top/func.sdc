@@ -55,6 +55,8 @@ set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 # Chain 27 shifts on cfg_clk and the others on clk. Functional operation has scan_en low, and
 # holding it here keeps its shift-to-capture edge, which reaches 3,400 flops and the twelve
 # tiles, out of the 1 ns mode; the shift mode times the chains and the enable at 5 ns.
+# Chains 0 to 23 start and end on the head and tail registers beside the tile pins, so these
+# budgets end at a register of the top and never at a tile.
 set_case_analysis 0 [get_ports scan_en]
 set core_scan_in {}
 set core_scan_out {}

@@ -102,16 +102,17 @@ SCAN_ENABLE_TREE_BUFFER = BUFx12f_ASAP7_75t_L
 
 # Clock tree, estimated on its own layer
 CLOCK_WIRE_LAYER = M5
-CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_GATE_CLUSTER_SIZE = 4
 CTS_GATE_CLUSTER_UM = 60
-CTS_PORT_BUFFER = BUFx16f_ASAP7_75t_L
-CTS_TILE_BUFFER = BUFx16f_ASAP7_75t_L
-CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+CTS_SEGMENT_UM = 75
+CTS_TILE_BUFFER = BUFx12f_ASAP7_75t_L
+CTS_TILE_DRIVER_GAP_UM = 2
 CTS_SRAM_BUFFER = BUFx8_ASAP7_75t_L
-CTS_BALANCE_PS = 10
-SRAM_LEAF_RADIUS_UM = 80
+CTS_LEAF_BUFFER = BUFx8_ASAP7_75t_L
+CTS_LEAF_UM = 35
+CTS_FEED_UM = 100
 HOLD_MARGIN_PS = 10
 # Every scan link between the gated and ungated trees needs hold buffers at FF, which came
 # to about 6,000 in a band of 57,000 um2 that is 4% filled: the stock limit of 20% of the
@@ -127,9 +128,23 @@ FILL_CELLS = $(foreach flavour,L R SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP
 ROUTED_IMAGE_WIDTH = 1000
 
 # Scan
-# Chains 0 to 23 run through the tiles and are joined in the RTL. The top's own flops make
+# Chains 0 to 23 run through the tiles and are joined in the RTL, each between a head and a
+# tail register that stays a plain flop and stands at its tile pin. The top's own flops make
 # chains 24 to 26 on clk and 27 on cfg_clk, given as clock, first chain and count.
 SCAN_FLOP_PATTERN = ^SDFH
+SCAN_TILE_CHAINS = 24
+SCAN_PLAIN_FLOPS = ^scan_(head|tail)_q
 SCAN_TOP_CHAINS = clk 24 3 cfg_clk 27 1
 SCAN_MAX_LENGTH = 1600
 SCAN_SYNC_FIRST_STAGE = ^u_\w+_sync\.meta\y
+
+# Once the clock tree is built, scan_restitch.tcl takes each chain leaf by leaf, in a U
+# through rows of SCAN_LEAF_BAND_UM, and puts a lock-up latch on a link between two leaves
+# where the capture clock can come more than SCAN_LOCKUP_PS after the launch clock, shared
+# path aside. A link within one leaf holds by about 20 ps at FF (the median on the clock-tree
+# database of p-r6, 12.7 ps at worst). A capture clock 10 ps later leaves less than
+# HOLD_MARGIN_PS of that, and hold repair would buffer the link, where one latch covers any
+# lateness up to half a period.
+SCAN_LEAF_BAND_UM = 10
+SCAN_LOCKUP_PS = 10
+SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L

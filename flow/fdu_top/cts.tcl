@@ -5,10 +5,26 @@ load_top_stage placed
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Macro clock pins off the tree
-# The builder puts the tiles, the SRAMs and the clock gates on one macro tree and levels
-# the registers to it with delay buffers, which gave 575 to 831 ps of insertion. The tiles
-# and SRAMs are taken off and hung on the register tree once it is built.
+proc dbu {microns} {
+  return [expr {round($microns * $::dbu)}]
+}
+
+# Each buffer is centred on the given point and left for detailed placement to legalize
+proc add_clock_buffer {name master x y input_net} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  lappend ::trunk_nets $name
+  return $net
+}
+set trunk_nets {}
+
+# Clock pins off the port's net
 set sram_clocks {}
 foreach inst [concat [srams $::env(DENSITY_MASTER)] [srams $::env(BUFFER_MASTER)]] {
   set iterm [$inst findITerm clk]
@@ -21,94 +37,196 @@ foreach inst [tiles] {
   lappend tile_clocks $iterm
   $iterm disconnect
 }
-
-# Register tree
-# The builder treats the clock gates as macros, so their clusters are kept small: with four
-# gates across up to 173 um a leaf, their clock slew reached 120 ps.
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
-  -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_UM)
 set clock_net [[$block findBTerm clk] getNet]
-
-proc add_clock_buffer {name master x y input_net} {
-  global block
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  return $net
-}
-
-# Delays the given inputs, all on one net, by one more buffer beside the first of them
-proc add_delay {iterms} {
-  global delays
-  set net [[lindex $iterms 0] getNet]
-  lassign [[[lindex $iterms 0] getInst] getLocation] x y
-  set delayed [add_clock_buffer clk_delay_$delays $::env(CTS_DELAY_BUFFER) $x $y $net]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $delayed
-  }
-  incr delays
-}
-set delays 0
-
-# Root buffer where the clock enters the band
-# The port drives this buffer alone, over the channel between the middle tiles, so its slew
-# does not depend on the wire to the tree. Placed in the channel, it was legalized to the
-# west edge of the band.
-set band_bottom [expr {($::env(CORE_MARGIN_UM) + [um [[[ord::get_db] findMaster $::env(TILE_MASTER)] getHeight]]) * $dbu}]
-lassign [[lindex [$clock_net getBTerms] 0] getFirstPinLocation] found pin_x pin_y
-set tree_roots {}
+set register_clocks {}
 foreach iterm [$clock_net getITerms] {
-  lappend tree_roots $iterm
+  lappend register_clocks $iterm
   $iterm disconnect
 }
-set root_net [add_clock_buffer clk_root $::env(CTS_PORT_BUFFER) $pin_x [expr {$band_bottom + $dbu}] $clock_net]
-foreach iterm $tree_roots {
-  $iterm connect $root_net
+
+# Root buffer beside the clock pin
+# The port then drives one input and no wire. At the band bottom, 94 um up the channel, the
+# root's output came 87 ps after the edge at SS; beside the pin it comes at 32 ps.
+lassign [[lindex [$clock_net getBTerms] 0] getFirstPinLocation] found pin_x pin_y
+set root_net [add_clock_buffer clk_root $::env(CTS_TRUNK_BUFFER) $pin_x [expr {$pin_y + [dbu 2]}] $clock_net]
+
+# Spine
+# Up the channel between the middle tiles to the band middle, then west and east in
+# segments of CTS_SEGMENT_UM to a node over columns 1 and 4, which feeds the taps of its
+# three columns. Every tap is then the sixth buffer from the port. Each side has its own
+# driver at the middle.
+set band_middle [expr {[[$block getDieArea] yMax] / 2}]
+set column_x {}
+foreach inst [lrange [tiles] 0 5] {
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  lappend column_x $x
+}
+set centre_x [expr {([lindex $column_x 0] + [lindex $column_x 5]) / 2}]
+set lift_y [expr {min($band_middle - [dbu $::env(CTS_SEGMENT_UM)], $pin_y + [dbu $::env(CTS_SEGMENT_UM)])}]
+set lift_net [add_clock_buffer clk_lift $::env(CTS_TRUNK_BUFFER) $pin_x $lift_y $root_net]
+foreach {side column} {west 1 east 4} {
+  set x [lindex $column_x $column]
+  set centre_net($side) [add_clock_buffer clk_centre_$side $::env(CTS_TRUNK_BUFFER) $centre_x $band_middle $lift_net]
+  set half_net($side) [add_clock_buffer clk_${side}_half $::env(CTS_TRUNK_BUFFER) [expr {($centre_x + $x) / 2}] \
+    $band_middle $centre_net($side)]
 }
 
+# Column taps and tile drivers
+# Each tap stands at the middle of the band under its tiles' clock pins and feeds a driver
+# beside each pin, so that no tile clock pin hangs on a wire across the band. Each tap has a
+# driver of its own at its side's node: one buffer there for all three left 130 ps of slew
+# at the outer taps. The inner tap's driver stands half a column pitch down the band, so
+# that its wires are as long as an outer tap's: beside its tap, it clocked the column 50 ps
+# early.
+for {set column 0} {$column < 6} {incr column} {
+  set side [expr {$column < 3 ? "west" : "east"}]
+  set x [lindex $column_x [expr {$column < 3 ? 1 : 4}]]
+  set y $band_middle
+  if {$column == 1 || $column == 4} {
+    set y [expr {$band_middle - abs([lindex $column_x 1] - [lindex $column_x 0]) / 2}]
+  }
+  set side_net($column) [add_clock_buffer clk_${side}_$column $::env(CTS_TRUNK_BUFFER) $x $y $half_net($side)]
+  set tap_net($column) [add_clock_buffer clk_column$column $::env(CTS_TRUNK_BUFFER) [lindex $column_x $column] \
+    $band_middle $side_net($column)]
+}
+set driver_height [[[ord::get_db] findMaster $::env(CTS_TILE_BUFFER)] getHeight]
+foreach iterm $tile_clocks {
+  set tile [$iterm getInst]
+  regexp {(\d+)$} [$tile getName] -> index
+  set column [expr {[scan $index %d] % 6}]
+  lassign [$iterm getAvgXY] found x y
+  set box [$tile getBBox]
+  if {$y > $band_middle} {
+    set side north
+    set y [expr {[$box yMin] - [dbu $::env(CTS_TILE_DRIVER_GAP_UM)] - $driver_height}]
+  } else {
+    set side south
+    set y [expr {[$box yMax] + [dbu $::env(CTS_TILE_DRIVER_GAP_UM)]}]
+  }
+  set driver_net($column,$side) [add_clock_buffer clk_[$tile getName] $::env(CTS_TILE_BUFFER) $x $y $tap_net($column)]
+  $iterm connect $driver_net($column,$side)
+}
+
+# Register roots
+# The registers that feed a column's tiles make one root, and the others one root for each
+# column by position. A slice without a clock gate joins its column's root, where the builder
+# levels it to the column's gate; alone, six registers came 150 ps early.
+set bounds {}
+for {set column 0} {$column < 5} {incr column} {
+  lappend bounds [expr {([lindex $column_x $column] + [lindex $column_x [expr {$column + 1}]]) / 2}]
+}
+foreach iterm $register_clocks {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  if {[regexp {^u_column(\d)\.} [$inst getName] -> column] && [regexp $::env(COLUMN_REGION_CELLS) [$inst getName]]} {
+    lappend members(column${column}_registers) $iterm
+    continue
+  }
+  set column 0
+  foreach bound $bounds {
+    if {$x > $bound} {
+      incr column
+    }
+  }
+  lappend members(slice${column}_registers) $iterm
+}
+foreach key [array names members slice*] {
+  if {![llength [lsearch -all -inline [lmap iterm $members($key) {[[$iterm getInst] getMaster] getName}] ICG*]]} {
+    regexp {(\d)_} $key -> column
+    lappend members(column${column}_registers) {*}$members($key)
+    unset members($key)
+  }
+}
+set roots {}
+foreach key [lsort [array names members]] {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $members($key) {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  regexp {(\d)_} $key -> column
+  set count [llength $members($key)]
+  set net [add_clock_buffer clk_$key $::env(CTS_TRUNK_BUFFER) [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
+    $tap_net($column)]
+  foreach iterm $members($key) {
+    $iterm connect $net
+  }
+  lappend roots clk_$key
+}
+set trunk_nets [lmap net $trunk_nets {if {$net in $roots} continue; set net}]
+
+# SRAM drivers
+# Each SRAM takes a buffer outside its halo beside its clock pin, fed from a buffer beside
+# its column's tap. That clocks it about 95 ps before the registers at FF: the write data
+# and address then meet the SRAM's 50 ps hold without buffers, and the read data still holds
+# by 89 ps. Hung on the tap itself, the wires to two SRAMs made column 3's tiles 40 ps late.
+foreach iterm $sram_clocks {
+  set sram [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  set box [$sram getBBox]
+  set gap [dbu [expr {$::env(MACRO_HALO_UM) + 1.0}]]
+  set x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - $gap : [$box xMax] + $gap}]
+  set column 0
+  foreach bound $bounds {
+    if {$x > $bound} {
+      incr column
+    }
+  }
+  if {![info exists sram_tap_net($column)]} {
+    set sram_tap_net($column) [add_clock_buffer clk_column${column}_srams $::env(CTS_SRAM_BUFFER) \
+      [lindex $column_x $column] [expr {$band_middle - [dbu 1.08]}] $tap_net($column)]
+  }
+  $iterm connect [add_clock_buffer clk_[regsub -all {\W} [$sram getName] _] $::env(CTS_SRAM_BUFFER) $x $y \
+    $sram_tap_net($column)]
+}
+
+# Trees below the roots
+# The builder finds its roots from the clocks, so each root is a clock of its own while it
+# runs, and the hand-built nets above are skipped, or it would buffer them again.
+set_cts_config -skip_nets [concat clk $trunk_nets]
+foreach root $roots {
+  create_clock -name $root -period $::env(CLOCK_PERIOD_PS) [get_pins $root/Y]
+}
+clock_tree_synthesis -root_buf $::env(CTS_TRUNK_BUFFER) -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
+  -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_UM)
+foreach root $roots {
+  delete_clock [get_clocks $root]
+}
+
+# Legal places before any measure
+# The builder stacks a gate and the first buffers below it on one point. Legalized in the
+# crowded column rows, a gate's first buffer went 15 um away and its registers 40 ps later,
+# so the feeds and leaves below are chosen on legal places.
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAMs on a leaf of the register tree
-# Each SRAM takes the ungated leaf, within SRAM_LEAF_RADIUS_UM of its clock pin, whose
-# registers clock nearest to the mean of all registers. The nearest ungated leaf alone
-# clocked the block buffers 145 ps after the flops that write them (hold -98 ps at FF). A
-# leaf behind a clock gate must never be taken, since the SRAM would then miss the edges
-# that the gate holds back.
-proc register_leaves {clock_net through_gates} {
-  set leaves [dict create]
-  set nets [list $clock_net]
+# Registers below a net, through buffers and clock gates
+proc registers_below {net} {
+  set pins {}
+  set nets [list $net]
   while {[llength $nets]} {
     set next {}
     foreach net $nets {
-      set sinks {}
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
           continue
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {[string match SDFH* $master] && $pin eq "CLK"} {
-          lappend sinks [$inst getName]/CLK
-        } elseif {[regexp {^(BUF|CKINV|INV)} $master] && $pin eq "A"} {
-          lappend next [[$inst findITerm Y] getNet]
-        } elseif {$through_gates && [string match ICG* $master] && $pin eq "CLK"} {
-          lappend next [[$inst findITerm GCLK] getNet]
+        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        if {[regexp $::env(SCAN_FLOP_PATTERN) $master]} {
+          lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+        } elseif {[regexp {^(BUF|ICG)} $master] && $output ne "NULL"} {
+          lappend next [$output getNet]
         }
-      }
-      if {[llength $sinks]} {
-        dict set leaves $net $sinks
       }
     }
     set nets [lsearch -all -inline -not $next NULL]
   }
-  return $leaves
+  return $pins
 }
 
 proc mean_arrival_ps {pins} {
@@ -119,61 +237,124 @@ proc mean_arrival_ps {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-set all_sinks [concat {*}[dict values [register_leaves $root_net 1]]]
-set register_mean [mean_arrival_ps $all_sinks]
-set leaf_arrival [dict create]
-dict for {net sinks} [register_leaves $root_net 0] {
-  dict set leaf_arrival $net [mean_arrival_ps $sinks]
-}
-set radius [expr {$::env(SRAM_LEAF_RADIUS_UM) * $dbu}]
-foreach iterm $sram_clocks {
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_gap 1e18
-  dict for {net arrival} $leaf_arrival {
-    foreach other [$net getITerms] {
-      if {![$other isOutputSignal]} {
-        continue
-      }
-      lassign [[$other getInst] getLocation] leaf_x leaf_y
-      set gap [expr {abs($arrival - $register_mean)}]
-      if {abs($leaf_x - $x) + abs($leaf_y - $y) <= $radius && $gap < $best_gap} {
-        set best $net
-        set best_driver [$other getInst]
-        set best_gap $gap
-        set best_distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      }
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  if {$best eq ""} {
-    error "cts: no register leaf within $::env(SRAM_LEAF_RADIUS_UM) um of [[$iterm getInst] getName]"
-  }
-
-  # The SRAM takes a buffer of its own on the leaf buffer's input, outside its halo beside
-  # the clock pin, so that it sees the leaf's arrival with a sharp edge. Hung on the leaf
-  # itself, three SRAMs shared one BUFx8 with 133 ps of clock slew, and hold repair then
-  # strung up to 17 buffers on their address bits.
-  set sram [$iterm getInst]
-  set box [$sram getBBox]
-  set gap [expr {($::env(MACRO_HALO_UM) + 1.0) * $dbu}]
-  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-    set buffer_x [expr {[$box xMin] - $gap}]
-  } else {
-    set buffer_x [expr {[$box xMax] + $gap}]
-  }
-  set parent [[$best_driver findITerm A] getNet]
-  set sram_net [add_clock_buffer clk_sram_[regsub -all {\W} [$sram getName] _] $::env(CTS_SRAM_BUFFER) \
-    $buffer_x $y $parent]
-  $iterm connect $sram_net
-  puts [format "cts: %s clocked beside %s, %.1f um away, its registers at %.1f ps against a mean of %.1f ps" \
-    [$sram getName] [$best getName] [um $best_distance] [dict get $leaf_arrival $best] $register_mean]
+  return ""
 }
+
+proc driver_arrival_ps {net} {
+  set driver [driver_of $net]
+  return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+}
+
+# Leaf repair
+# The builder leaves some clock pins far from the buffer that drives them: a ring register
+# hung 141 um from its leaf and ended with 131 ps of clock slew at TT, and the builder moves
+# clock gates towards their registers after it has wired them. Each register or gate further
+# than CTS_LEAF_UM from its driver moves to the nearest leaf of the same root or gate that
+# drives the same kind of pin within that reach, or takes a buffer of its own beside it on
+# its leaf's input.
+proc domain_of {net} {
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst getName] in $::roots} {
+      return [$net getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc clock_pin_kind {iterm} {
+  if {![$iterm isInputSignal]} {
+    return ""
+  }
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[regexp $::env(SCAN_FLOP_PATTERN) $master]} {
+    return register
+  }
+  if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+    return gate
+  }
+  return ""
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getName] in $trunk_nets} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set kinds [lsort -unique [lmap iterm [$net getITerms] {clock_pin_kind $iterm}]]
+  foreach kind {register gate} {
+    if {$kind in $kinds} {
+      lappend leaves [list $net [domain_of $net] $driver $kind]
+    }
+  }
+}
+set reach [dbu $::env(CTS_LEAF_UM)]
+set moved 0
+set added 0
+foreach leaf $leaves {
+  lassign $leaf net domain driver kind
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[clock_pin_kind $iterm] ne $kind} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+      continue
+    }
+    set best ""
+    set best_distance $reach
+    foreach other $leaves {
+      lassign $other other_net other_domain other_driver other_kind
+      if {$other_domain ne $domain || $other_kind ne $kind || $other_net eq $net} {
+        continue
+      }
+      lassign [$other_driver getAvgXY] found other_x other_y
+      set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$distance <= $best_distance} {
+        set best $other_net
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    if {$best ne ""} {
+      $iterm connect $best
+      incr moved
+    } else {
+      set parent [[[$driver getInst] findITerm A] getNet]
+      if {[[$driver getInst] getName] in $roots} {
+        set parent $net
+      }
+      $iterm connect [add_clock_buffer clk_leaf_$added $::env(CTS_LEAF_BUFFER) $x $y $parent]
+      incr added
+    }
+  }
+}
+puts "cts: $moved clock pins moved to a nearer leaf, $added given a leaf buffer of their own"
+detailed_placement
 estimate_parasitics -placement
 
-# Gated and ungated registers
-# The builder leaves the registers behind clock gates later than the ungated ones, so the
-# early side gets one more buffer at its root, at the slow corner, until the two means are
-# within CTS_BALANCE_PS or a buffer turns the gap round.
+# Feeds by arrival
+# The tiles' flops set the target: their clock pins are as early as the spine allows, and
+# the tile's Liberty adds its insertion delay. Each root moves to the node whose arrival
+# brings its registers nearest the target, the depth of its tree being nearly independent of
+# its feed. A column's registers take their own tap or one of its tile drivers, so that they
+# share the path to their tiles that far. Other roots take any node of the spine within
+# CTS_FEED_UM.
 proc tile_insertion_ps {liberty} {
   set channel [open $liberty]
   set text [read $channel]
@@ -188,168 +369,61 @@ proc tile_insertion_ps {liberty} {
   }
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
-
-
-# The input on the root net whose branch reaches the given pin
-proc root_input {iterm} {
-  global root_net
-  while 1 {
-    set net [$iterm getNet]
-    if {[$net getName] eq [$root_net getName]} {
-      return $iterm
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq ""} {
-      error "cts: [[$iterm getInst] getName] is not below the clock root"
-    }
-    set iterm [$driver findITerm A]
-    if {$iterm eq "NULL"} {
-      set iterm [$driver findITerm CLK]
-    }
+set insertion [tile_insertion_ps [lsearch -inline $::env(MACRO_LIBS_SLOW) *$::env(TILE_MASTER)*]]
+set tile_pins [lmap iterm $tile_clocks {string cat [[$iterm getInst] getName] /clk}]
+set target [expr {[mean_arrival_ps $tile_pins] + $insertion}]
+set feeds [list $lift_net]
+foreach nodes {centre_net half_net side_net tap_net driver_net} {
+  foreach key [array names $nodes] {
+    lappend feeds [set ${nodes}($key)]
   }
 }
-
-proc balance {name early_pins late_pins early_inputs late_inputs {late_offset 0.0}} {
-  set count 0
-  while 1 {
-    set early [mean_arrival_ps $early_pins]
-    set late [expr {[mean_arrival_ps $late_pins] + $late_offset}]
-    set gap [expr {$late - $early}]
-    puts [format "cts: %s, %.1f ps against %.1f ps" $name $early $late]
-    if {abs($gap) < $::env(CTS_BALANCE_PS) || ($count > 0 && $gap * $last < 0)
-        || ($gap < 0 && ![llength $late_inputs])} {
-      break
-    }
-    if {$count >= 20} {
-      error [format "cts: %s still %.1f ps apart after %d buffers" $name $gap $count]
-    }
-    add_delay [expr {$gap > 0 ? $early_inputs : $late_inputs}]
-    estimate_parasitics -placement
-    set last $gap
-    incr count
+foreach root $roots {
+  set input [[$block findInst $root] findITerm A]
+  lassign [[[$block findInst $root] findITerm Y] getAvgXY] found root_x root_y
+  set pins [registers_below [[[$block findInst $root] findITerm Y] getNet]]
+  set depth [expr {[mean_arrival_ps $pins] - [get_property [get_pins $root/A] arrival_max_rise]}]
+  set best ""
+  set candidates $feeds
+  if {[regexp {^clk_column(\d)_registers$} $root -> column]} {
+    set candidates [list $tap_net($column) $driver_net($column,north) $driver_net($column,south)]
   }
-  return $count
-}
-
-set gated_pins {}
-set ungated_pins {}
-set ungated_input ""
-foreach inst [$block getInsts] {
-  if {![regexp $::env(SCAN_FLOP_PATTERN) [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock [[$inst findITerm CLK] getNet]
-  set driver ""
-  set behind_gate 0
-  while {$clock ne "NULL" && ![llength [$clock getBTerms]]} {
-    set driver ""
-    foreach other [$clock getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
+  foreach net $candidates {
+    lassign [[driver_of $net] getAvgXY] found x y
+    if {$candidates eq $feeds && abs($x - $root_x) + abs($y - $root_y) > [dbu $::env(CTS_FEED_UM)]} {
+      continue
     }
-    if {$driver eq ""} {
-      break
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      set behind_gate 1
-    }
-    set input [$driver findITerm A]
-    set clock [[expr {$input eq "NULL" ? [$driver findITerm CLK] : $input}] getNet]
-  }
-  if {$clock eq "NULL" || [[lindex [$clock getBTerms] 0] getName] ne "clk"} {
-    continue
-  }
-  if {$behind_gate} {
-    lappend gated_pins [$inst getName]/CLK
-  } else {
-    lappend ungated_pins [$inst getName]/CLK
-    if {$ungated_input eq ""} {
-      set ungated_input [root_input [$inst findITerm CLK]]
+    set gap [expr {abs([driver_arrival_ps $net] + $depth - $target)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $net
+      set best_gap $gap
     }
   }
-}
-set gated_inputs {}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [[$ungated_input getInst] getName]} {
-    lappend gated_inputs $iterm
-  }
-}
-set register_delays [balance "[llength $ungated_pins] ungated against [llength $gated_pins] gated registers" \
-  $ungated_pins $gated_pins [list $ungated_input] $gated_inputs]
-
-# Tile trunk
-# From the band above the clock pin to a buffer at each quarter of the band, which feeds a
-# buffer in each of its three columns. Each column buffer stands in the middle of the band
-# and drives the clock pins of the column's two tiles. The tiles' flops are to clock at the
-# registers' mean, so a column whose pins see the clock earlier than that less the tile's
-# insertion delay gets delay buffers of its own, and if the tiles are late on the whole, the
-# registers' roots do.
-set columns [dict create]
-foreach iterm $tile_clocks {
-  regexp {(\d+)$} [[$iterm getInst] getName] -> index
-  dict lappend columns [expr {[scan $index %d] % 6}] $iterm
-}
-set column_x [dict create]
-dict for {column pins} $columns {
-  lassign [[lindex $pins 0] getAvgXY] found x y
-  dict set column_x $column $x
-}
-set band_middle [expr {[[$block getDieArea] yMax] / 2.0}]
-set centre_x [expr {([dict get $column_x 0] + [dict get $column_x 5]) / 2.0}]
-set trunk_net [add_clock_buffer clk_tile_trunk $::env(CTS_PORT_BUFFER) $centre_x [expr {$band_bottom + $dbu}] $root_net]
-set column_inputs [dict create]
-foreach {side quarter} {west 1 east 4} {
-  set side_net [add_clock_buffer clk_tile_$side $::env(CTS_PORT_BUFFER) [dict get $column_x $quarter] $band_middle \
-    $trunk_net]
-  foreach column [expr {$side eq "west" ? {0 1 2} : {3 4 5}}] {
-    set column_net [add_clock_buffer clk_tile_column$column $::env(CTS_TILE_BUFFER) [dict get $column_x $column] \
-      $band_middle $side_net]
-    foreach iterm [dict get $columns $column] {
-      $iterm connect $column_net
-    }
-    dict set column_inputs $column [[$block findInst clk_tile_column$column] findITerm A]
-  }
+  $input disconnect
+  $input connect $best
+  dict set root_registers $root $pins
+  puts [format "cts: %s, %d registers %.1f ps below its input, fed from %s" $root [llength $pins] $depth [$best getName]]
 }
 estimate_parasitics -placement
 
-set insertion [tile_insertion_ps [lsearch -inline $::env(MACRO_LIBS_SLOW) *$::env(TILE_MASTER)*]]
-set register_pins [concat $ungated_pins $gated_pins]
-set tile_pins [lmap iterm $tile_clocks {string cat [[$iterm getInst] getName] /clk}]
-set register_inputs {}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_tile_trunk"} {
-    lappend register_inputs $iterm
-  }
+# Figures of the tree
+set register_pins [concat {*}[dict values $root_registers]]
+puts [format "cts: registers at %.1f ps, tile flops at %.1f ps (pins %.1f ps and %.1f ps of insertion)" \
+  [mean_arrival_ps $register_pins] [expr {[mean_arrival_ps $tile_pins] + $insertion}] [mean_arrival_ps $tile_pins] \
+  $insertion]
+for {set column 0} {$column < 6} {incr column} {
+  puts [format "cts: column %d, its registers at %.1f ps, its tiles' flops at %.1f ps" $column \
+    [mean_arrival_ps [dict get $root_registers clk_column${column}_registers]] \
+    [expr {[mean_arrival_ps [lmap tile [list $column [expr {$column + 6}]] {format u_tile_%02d/clk $tile}]] + $insertion}]]
 }
-incr register_delays [balance "registers against tile flops less their insertion delay" \
-  $register_pins $tile_pins $register_inputs {} $insertion]
 
-set tile_delays 0
-set target [expr {[mean_arrival_ps $register_pins] - $insertion}]
-dict for {column input} $column_inputs {
-  set pins [lmap iterm [dict get $columns $column] {string cat [[$iterm getInst] getName] /clk}]
-  set count 0
-  while {[set lead [expr {$target - [mean_arrival_ps $pins]}]] >= $::env(CTS_BALANCE_PS)} {
-    if {$count >= 20} {
-      error [format "cts: column %d tiles still %.1f ps early after %d buffers" $column $lead $count]
-    }
-    add_delay [list $input]
-    set input [[$block findInst clk_delay_[expr {$delays - 1}]] findITerm A]
-    estimate_parasitics -placement
-    incr count
-  }
-  incr tile_delays $count
-  puts [format "cts: column %d tile pins at %.1f ps for %.1f ps, %d delay buffers" $column [mean_arrival_ps $pins] \
-    $target $count]
+# Scan chains restitched along the tree
+# scan_restitch.tcl relinks the chains once the leaves are known. It comes before the port
+# budgets and the repair below, which time the new links.
+set restitch [file join [file dirname [info script]] scan_restitch.tcl]
+if {[file exists $restitch]} {
+  source $restitch
 }
-puts [format "cts: %d delay buffers for the registers, %d for the tiles; registers at %.1f ps, tile flops at %.1f ps" \
-  $register_delays $tile_delays [mean_arrival_ps $register_pins] [expr {[mean_arrival_ps $tile_pins] + $insertion}]]
 
 # Port budgets follow the tree's mean arrival, so the SDC is read again now that it exists
 set ::clock_tree_built 1

@@ -34,6 +34,102 @@ foreach tile [lrange [tiles] 0 5] {
     [um [$box xMin]] [um [$box xMax]] [expr {$band_middle - $half_height}] [expr {$band_middle + $half_height}]]
 }
 
+# Scan chain ends
+# Each head and tail register of a chain through the tiles is fixed in the nearest free site
+# outside the tile's halo, below or above the pin that it serves, before global placement.
+# Left to the placer, a register drawn toward the scan ports would leave its wire, and the
+# hold buffers that the tile's scan_in arc calls for, between the register and the pin.
+proc scan_end_pin {iterm} {
+  set seen {}
+  set iterms [list $iterm]
+  while {[llength $iterms]} {
+    set next {}
+    foreach from $iterms {
+      set net [$from getNet]
+      if {$net eq "NULL" || [lsearch -exact $seen [$net getName]] >= 0} {
+        continue
+      }
+      lappend seen [$net getName]
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $::env(TILE_MASTER)} {
+          return $other
+        }
+        if {[regexp {^(BUF|INV|HB)} $master] && [$other getInst] ne [$from getInst]} {
+          lappend next [$inst findITerm [expr {[$other isInputSignal] ? "Y" : "A"}]]
+        }
+      }
+    }
+    set iterms $next
+  }
+  error "scan: [[$iterm getInst] getName] reaches no tile pin"
+}
+
+proc free_site {master x y rows} {
+  global taken
+  set width [$master getWidth]
+  foreach row $rows {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set row_x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    for {set step 0} {$step < 200} {incr step} {
+      foreach candidate [list [expr {$row_x + $step * $site}] [expr {$row_x - $step * $site}]] {
+        if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+          continue
+        }
+        set free 1
+        foreach other $taken {
+          lassign $other x_min y_min x_max y_max
+          if {$x_min < $candidate + $width && $x_max > $candidate && $y_min < [$box yMax] && $y_max > [$box yMin]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          lappend taken [list $candidate [$box yMin] [expr {$candidate + $width}] [$box yMax]]
+          return [list $candidate [$box yMin] [$row getOrient]]
+        }
+      }
+    }
+  }
+  error "scan: no free site near [um $x] [um $y]"
+}
+
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set halo [expr {int($::env(MACRO_HALO_UM) * $dbu)}]
+set scan_ends 0
+foreach inst [$block getInsts] {
+  if {![regexp $::env(SCAN_PLAIN_FLOPS) [$inst getName]]} {
+    continue
+  }
+  set pin [scan_end_pin [$inst findITerm [expr {[string match *head* [$inst getName]] ? "QN" : "D"}]]]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set tile_box [[$pin getInst] getBBox]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $pin_x || [$box xMax] < $pin_x
+        || ([$box yMax] > [$tile_box yMin] - $halo && [$box yMin] < [$tile_box yMax] + $halo)} {
+      continue
+    }
+    lappend rows [list $row [expr {min(abs([$box yMin] - $pin_y), abs([$box yMax] - $pin_y))}]]
+  }
+  set rows [lmap entry [lrange [lsort -integer -index 1 $rows] 0 3] {lindex $entry 0}]
+  lassign [free_site [$inst getMaster] $pin_x $pin_y $rows] x y orientation
+  $inst setOrient $orientation
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  incr scan_ends
+}
+puts "scan: $scan_ends head and tail registers fixed at their tile pins"
+
 # Global placement
 # The band's logic fills a few percent of the core, so a high target density keeps each
 # group of registers together instead of spreading it over the whole band.

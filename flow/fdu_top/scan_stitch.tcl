@@ -1,6 +1,7 @@
 # Scan chains of fdu_top's own flops, stitched by location
 # The clk flops are split into vertical stripes of equal count, west to east, one chain
-# each, and the cfg_clk flops make one chain. A chain never starts or ends on the first
+# each, and the cfg_clk flops make one chain. The head and tail registers of the chains
+# through the tiles are plain flops, so they stay out. A chain never starts or ends on the first
 # stage of a crossing's synchronizer, so such a flop at an end trades places with the
 # nearest other flop of the chain.
 

@@ -1,7 +1,8 @@
 # Scan flops for fdu_top
 # The reset synchronizers keep their asynchronous-reset flops, which have no scan twin; they
-# are known by the reset port on RESETN. Every other flop is swapped, the first stages of the
-# crossing's synchronizers too.
+# are known by the reset port on RESETN. The head and tail registers of the chains through the
+# tiles (SCAN_PLAIN_FLOPS) shift through D and stay plain. Every other flop is swapped, the
+# first stages of the crossing's synchronizers too.
 
 set twins {}
 foreach lib [[ord::get_db] getLibs] {
@@ -14,14 +15,19 @@ foreach lib [[ord::get_db] getLibs] {
 }
 
 set enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
-set swapped [scan::swap_flops $twins $enable_net]
+set swapped [scan::swap_flops $twins $enable_net $::env(SCAN_PLAIN_FLOPS)]
 
 set kept {}
+set ends {}
 set plain {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] getType] ne "CORE" || ![[$inst getMaster] isSequential]
       || [string match SDFH* $master] || [string match ICG* $master]} {
+    continue
+  }
+  if {[regexp $::env(SCAN_PLAIN_FLOPS) [$inst getName]]} {
+    lappend ends [$inst getName]
     continue
   }
   set reset_net NULL
@@ -37,4 +43,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $plain]} {
   error "flops without a scan twin: [lrange $plain 0 9]"
 }
-puts "scan: $swapped flops swapped to SDFH, [llength $kept] reset synchronizer flops kept"
+if {[llength $ends] != $::env(SCAN_TILE_CHAINS) * 2} {
+  error "scan: [llength $ends] head and tail registers, expected [expr {$::env(SCAN_TILE_CHAINS) * 2}]"
+}
+puts "scan: $swapped flops swapped to SDFH, [llength $kept] reset synchronizer flops and [llength $ends] head and tail registers kept"

@@ -140,7 +140,7 @@ $(B)/placed.odb: $(B)/place.digest
 	@grep -E "^Standard cells|^scan:" $(LOGS)/place.log
 
 # Clock tree, then repair at both corners against the built tree
-CTS_FILES = $(B)/placed.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/cts.tcl $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
+CTS_FILES = $(B)/placed.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/cts.tcl $(TOP_DIR)/scan_restitch.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/scan_tree.tcl $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 $(B)/cts.digest: $(B)/placed.odb FORCE
 	$(call digest,$(CTS_FILES))
 

@@ -7,8 +7,9 @@
 namespace eval scan {}
 
 # Swap every instance whose master matches a key of twins (e.g. DFFHQNx1_ASAP7_75t_L
-# to SDFHx1_ASAP7_75t_L) and tie its scan enable to enable_net. Returns the count.
-proc scan::swap_flops {twins enable_net} {
+# to SDFHx1_ASAP7_75t_L) and tie its scan enable to enable_net. Instances whose names
+# match the regular expression keep stay plain. Returns the count.
+proc scan::swap_flops {twins enable_net {keep ""}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set count 0
@@ -16,6 +17,9 @@ proc scan::swap_flops {twins enable_net} {
     set old_master [$inst getMaster]
     set old_name [$old_master getName]
     if {![dict exists $twins $old_name]} {
+      continue
+    }
+    if {$keep ne "" && [regexp $keep [$inst getName]]} {
       continue
     }
     set new_master [$db findMaster [dict get $twins $old_name]]
