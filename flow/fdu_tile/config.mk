@@ -73,17 +73,27 @@ CELL_PAD_SITES = 1
 
 # Clock tree
 CLOCK_WIRE_LAYER = M5
-CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Root and branches, then leaves and the buffers in the place of a gate. The tree is in
+# SLVT, which took 5 to 6 ps off each of its five cells at SS.
+CTS_BUFFERS = BUFx24_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 HOLD_MARGIN_PS = 10
 CTS_TCL = flow/fdu_tile/cts.tcl
 
 # Routing
 # Tracks held back per layer in global route (M2 carries the rails and pin access)
 GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.15
+# Repair margins over the global route's estimate. Every pin that ended over 320 ps after
+# detailed routing of t-rt5 read at least 211 ps at global route, and the endpoints under
+# +60 ps at global route lost 28 ps in the median (runs/eco-incremental.rst).
+GRT_SLEW_MARGIN_PCT = 35
+GRT_SETUP_MARGIN_PS = 30
 DR_END_ITER = 64
 
 # ECO on the routed tile: clock drivers upsized where a clock pin's slew passes
-# ECO_CLOCK_SLEW_PS at SS, and repair with margins over the flow's extraction
+# ECO_CLOCK_SLEW_PS at SS, and repair with margins over the flow's extraction.
+# The slew margin stays small here, as the one that slew needs is taken at global route.
+# With 35% the ECO put 199 buffers into the routed tile of t-rt5, and the incremental
+# route still had 256 markers after eleven passes (runs/eco-incremental.rst).
 ECO_CLOCK_SLEW_PS = 50
 ECO_SLEW_MARGIN_PCT = 15
 ECO_SETUP_MARGIN_PS = 15

@@ -1,130 +1,170 @@
 # fdu_tile clock tree
 
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable
+# The tree is built level by level here, not by clock_tree_synthesis. The builder put the
+# clock gates on a tree of their own, moved each one beside its subtree's root buffer and
+# then levelled the ungated registers with chains of delay buffers, which gave the tile
+# 247 ps of insertion (runs/tile-clock-tree.rst). Here every register has the same cells
+# from the pin (the root, the branches, a clock gate or a buffer in its place, and a leaf),
+# each placed at the centre of what it drives.
+source $::env(FLOW_LIB)/fanout_tree.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clock_net [[$block findBTerm clk] getNet]
+lassign $::env(CTS_BUFFERS) branch_cell leaf_cell
+array set level_count {}
+
+# Loads split in halves across the longer side of their box, until a group has at most
+# max_loads loads within max_span um, half-perimeter
+proc clock_groups {loads max_loads max_span} {
+  set xs [lsort -integer -index 1 $loads]
+  set ys [lsort -integer -index 2 $loads]
+  set width [expr {[lindex $xs end 1] - [lindex $xs 0 1]}]
+  set height [expr {[lindex $ys end 2] - [lindex $ys 0 2]}]
+  set span [expr {$max_span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {[llength $loads] < 2 || ([llength $loads] <= $max_loads && $width + $height <= $span)} {
+    return [list $loads]
+  }
+  set sorted [expr {$width >= $height ? $xs : $ys}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clock_groups [lrange $sorted 0 [expr {$half - 1}]] $max_loads $max_span] \
+    [clock_groups [lrange $sorted $half end] $max_loads $max_span]]
+}
+
+# One level of buffers, each at the centre of its group; returns the buffers' inputs
+# The new nets are marked as clock nets, or estimates give them the signal wires' resistance.
+proc buffer_level {net loads max_loads max_span cell prefix} {
+  global block db level_count
+  set master [$db findMaster $cell]
+  set inputs {}
+  foreach group [clock_groups $loads $max_loads $max_span] {
+    set x 0
+    set y 0
+    foreach load $group {
+      incr x [lindex $load 1]
+      incr y [lindex $load 2]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set index [incr level_count($prefix)]
+    set branch [odb::dbNet_create $block ${prefix}_net_$index]
+    $branch setSigType CLOCK
+    set inst [odb::dbInst_create $block $master ${prefix}_$index]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm Y] connect $branch
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $branch
+    }
+    [$inst findITerm A] connect $net
+    lappend inputs [list [$inst findITerm A] $x $y]
+  }
+  return $inputs
+}
+
+# Leaves behind each clock gate
+# A leaf takes at most 20 registers within 40 um, half-perimeter. Leaves of 40 to 60 um
+# reached up to 64 ps of clock slew at SS on global-route parasitics, and those under 40 um
+# at most 34 ps.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gate_leaves {}
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  lappend gate_leaves [buffer_level $gated_net [fanout_tree::loads $gated_net] 20 40 $leaf_cell clock_leaf]
+}
+
+# Gates at the centre of their leaves, copied for every four leaves
+# ICGx8DC drives four leaves within 60 um in about 20 ps at SS, where ICGx1 in RVT took 38 ps
+# to drive a single buffer. An accumulator entry's 58 registers lie over about 40 x 60 um
+# and take eight leaves, so each entry gate gets a copy.
+set gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
+foreach gate $gates leaves $gate_leaves {
+  set driver $gate
+  foreach group [clock_groups $leaves 4 60] {
+    if {$driver eq ""} {
+      set name [$gate getName]_copy[incr level_count(copy)]
+      set driver [odb::dbInst_create $block $gate_master $name]
+      foreach pin {CLK ENA SE} {
+        [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block ${name}_net]
+      $copy_net setSigType CLOCK
+      [$driver findITerm GCLK] connect $copy_net
+      foreach leaf $group {
+        [lindex $leaf 0] disconnect
+        [lindex $leaf 0] connect $copy_net
+      }
+    }
+    set x 0
+    set y 0
+    foreach leaf $group {
+      incr x [lindex $leaf 1]
+      incr y [lindex $leaf 2]
+    }
+    $driver swapMaster $gate_master
+    $driver setLocation [expr {$x / [llength $group] - [$gate_master getWidth] / 2}] \
+      [expr {$y / [llength $group] - [$gate_master getHeight] / 2}]
+    $driver setPlacementStatus PLACED
+    set driver ""
+  }
+}
+
+# Ungated registers, four leaves to a buffer in the place of a gate
+set registers {}
+foreach load [fanout_tree::loads $clock_net] {
+  set master [[[lindex $load 0] getInst] getMaster]
+  if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    lappend registers $load
+  }
+}
+if {[llength $registers]} {
+  set leaves [buffer_level $clock_net $registers 20 40 $leaf_cell clock_leaf]
+  buffer_level $clock_net $leaves 4 60 $leaf_cell clock_free
+}
+
+# Branches of up to six loads
+# A gate's clock pin is 5.9 fF, so a branch of six gates carries up to about 40 fF.
+set loads [fanout_tree::loads $clock_net]
+set branches {}
+while {[llength $loads] > 4} {
+  set loads [buffer_level $clock_net $loads 6 1000 $branch_cell clock_branch]
+  set branches $loads
+}
+
+# Root at the clock pin, first branches a fifth of the way out
+# The port's driver in the SDC took 37 ps to reach a root at the centre of the tile. With
+# the first branches at the centre of their loads, the root drove 26 fF of wire across the
+# tile and reached the farthest with 99 ps of slew on global-route parasitics. Nearer the
+# root, each long run has a driver of its own.
+set root [[lindex [buffer_level $clock_net $loads [llength $loads] 1000 $branch_cell clock_root] 0 0] getInst]
+set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set core [$block getCoreArea]
+set root_width [[$root getMaster] getWidth]
+set root_height [[$root getMaster] getHeight]
+set root_x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - $root_width)}]
+set root_y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - $root_height)}]
+$root setLocation $root_x $root_y
+foreach branch $branches {
+  lassign [[[lindex $branch 0] getInst] getLocation] x y
+  [[lindex $branch 0] getInst] setLocation [expr {$root_x + ($x - $root_x) / 5}] [expr {$root_y + ($y - $root_y) / 5}]
+}
+puts "cts: [array get level_count]"
+
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Ungated registers ahead of the gated ones
-# The builder levels the ungated registers with the clock gates' subtrees through a chain of
-# delay buffers, which lands them a little late. The ungated merge select registers launch the
-# accumulate path, which has no other slack, so buffers are taken out of that chain as long
-# as the ungated registers then clock at most 25 ps ahead of the gated ones. That keeps
-# them within the 30 ps that port paths allow around the mean arrival.
-set max_lead_ps 25
-
-proc clock_driver {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return NULL
-}
-
-# Registers split by whether a clock gate lies on their clock path
-proc register_clock_pins {} {
-  set gated {}
-  set ungated {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [string match ICG* [$master getName]]} {
-      continue
-    }
-    set behind_gate 0
-    set driver [clock_driver [$inst findITerm CLK]]
-    while {$driver ne "NULL"} {
-      if {[string match ICG* [[$driver getMaster] getName]]} {
-        set behind_gate 1
-        break
-      }
-      set driver [clock_driver [$driver findITerm A]]
-    }
-    if {$behind_gate} {
-      lappend gated $inst
-    } else {
-      lappend ungated $inst
-    }
-  }
-  return [list $gated $ungated]
-}
-
-proc mean_arrival {registers} {
-  set sum 0.0
-  foreach inst $registers {
-    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
-  }
-  return [expr {$sum / max(1, [llength $registers])}]
-}
-
-# Delay buffers on the clock path of one ungated register, root first; the last one is taken out first
-proc ungated_delay_chain {register} {
-  set chain {}
-  set driver [clock_driver [$register findITerm CLK]]
-  while {$driver ne "NULL"} {
-    if {[string match delaybuf_* [$driver getName]]} {
-      set chain [linsert $chain 0 $driver]
-    }
-    set driver [clock_driver [$driver findITerm A]]
-  }
-  return $chain
-}
-
-proc bypass_buffer {buffer} {
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-}
-
-proc buffer_delay {buffer} {
-  set name [$buffer getName]
-  return [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-}
-
-lassign [register_clock_pins] gated ungated
-if {[llength $ungated]} {
-  set chain [ungated_delay_chain [lindex $ungated 0]]
-  while 1 {
-    set lead [expr {[mean_arrival $gated] - [mean_arrival $ungated]}]
-    puts [format "cts: ungated registers lead by %.1f ps, %d delay buffers left" $lead [llength $chain]]
-    if {![llength $chain] || $lead + [buffer_delay [lindex $chain end]] > $max_lead_ps} {
-      break
-    }
-    bypass_buffer [lindex $chain end]
-    set chain [lrange $chain 0 end-1]
-    estimate_parasitics -placement
-  }
-}
-
-# An ungated register that the lead leaves short at its input, and that has room on its
-# outputs, gets its lead back through one buffer on its own clock pin.
-set delayed 0
-foreach inst $ungated {
-  set name [$inst getName]
-  set input_slack [get_property [get_pins $name/D] slack_max]
-  set output_slack [get_property [get_pins $name/QN] slack_max]
-  if {$input_slack < 0 && $output_slack > $max_lead_ps + 30} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] -buffer_name clock_delay_$delayed
-    incr delayed
-    puts "cts: clock of $name delayed, setup slack [format %.1f $input_slack] ps at D"
-  }
-}
-estimate_parasitics -placement
-
 repair_clock_nets
 
 # Scan enable tree
 # scan_en reaches every flop and clock gate, and its chain of repair buffers missed the
 # flops' setup by 43 ps once the tree was in. It is rebuilt as a balanced tree behind
 # the port buffer.
-source $::env(FLOW_LIB)/fanout_tree.tcl
-set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+set port_net [[$block findBTerm scan_en] getNet]
 set port_buffer [[lindex [$port_net getITerms] 0] getInst]
 set scan_enable [[$port_buffer findITerm Y] getNet]
 set removed [fanout_tree::remove_old_buffers $scan_enable]

@@ -46,7 +46,6 @@ place: $(B)/placed.odb
 cts: $(B)/cts.odb
 groute: $(B)/global_routed.odb
 route: $(B)/routed.odb
-eco: $(B)/$(FINAL_SOURCE).odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
 
@@ -103,7 +102,7 @@ $(B)/cts.odb: $(B)/cts.digest
 # Global routing and repair
 GROUTE_FILES = $(B)/cts.odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/route.tcl $(FLOW_LIB)/parasitics.tcl
 GROUTE_SETTINGS = $(PLATFORM_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN_PS \
-  GRT_LAYER_ADJUSTMENTS CELL_PAD_SITES
+  GRT_LAYER_ADJUSTMENTS GRT_SLEW_MARGIN_PCT GRT_SETUP_MARGIN_PS CELL_PAD_SITES
 
 $(B)/groute.digest: $(B)/cts.odb FORCE
 	$(call digest,$(GROUTE_FILES),$(GROUTE_SETTINGS))
@@ -140,6 +139,7 @@ $(B)/eco.odb: $(B)/eco.digest
 else
 FINAL_SOURCE = routed
 endif
+eco: $(B)/$(FINAL_SOURCE).odb
 
 # Fill, netlist, DEF and extracted figures
 # Each threshold flavour in the block needs fill of its own implant.

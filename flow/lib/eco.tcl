@@ -1,10 +1,44 @@
-# ECO body shared by the levels: setup and hold repair on the routed database, timed on
-# extracted parasitics, the changed nets rerouted. The level's own eco.tcl loads the
-# routed database and sources this file.
-extract_and_annotate $stage_dir/eco_start.spef
-report_stage eco_start
+# ECO body shared by the levels: repair on the routed database in rounds, each timed on
+# extracted parasitics, with only the changed nets routed again. The level's own eco.tcl
+# loads the routed database and sources this file.
 
-# Where every signal net's pins are, so that the nets that repair touches can be rerouted
+# Parasitics of the route stage
+# Extraction rewrites every wire of the session's database and drops the router's patches
+# (65,884 on t-rt5), and a detailed route after it starts from damaged wires on nets that no
+# repair touched. So the ECO reads the route stage's SPEF, which was extracted from the same
+# database, and each round's database is extracted by a process of its own.
+proc read_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set ::eco_spef $spef
+}
+
+rename_nets_named_as_instances
+read_parasitics $stage_dir/routed.spef
+report_stage eco_start
+file delete -force $report_dir/eco.drc.rpt
+
+proc extract_saved {name} {
+  global stage_dir
+  set script [join [list \
+    {source $::env(FLOW_LIB)/platform.tcl} \
+    "read_db $stage_dir/$name.odb" \
+    {define_process_corner -ext_model_index 0 X} \
+    {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} \
+    "write_spef $stage_dir/$name.spef" \
+    exit] \n]
+  set log [exec openroad -no_init -no_splash -threads [thread_count] << $script 2>@1]
+  read_parasitics $stage_dir/$name.spef
+  set open {}
+  foreach {line name} [regexp -all -inline {RC of net \d+ (\S+) is disconnected} $log] {
+    lappend open $name
+  }
+  return $open
+}
+
+# Where every signal net's pins are, with their cells' layouts. A threshold swap keeps the
+# layout, so its nets keep their wires.
 proc pin_places {} {
   set places {}
   foreach net [[ord::get_db_block] getNets] {
@@ -13,100 +47,223 @@ proc pin_places {} {
     }
     set pins {}
     foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y [[$iterm getInst] getOrient]"
+      set inst [$iterm getInst]
+      set layout [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] ""]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] $layout [$inst getLocation] [$inst getOrient]"
     }
     dict set places [$net getName] [lsort $pins]
   }
   return $places
 }
 
-set before [pin_places]
-# Clock pins whose slew is over ECO_CLOCK_SLEW_PS at SS on the flow's extraction. Sign-off
-# holds clock pins to 60 ps at every corner; its extraction read up to 1.5 ps more than this.
+proc layouts {} {
+  set layouts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set layouts [$inst getName] [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] ""]
+  }
+  return $layouts
+}
+
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  set destroyed 0
+  set bare 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr bare
+    } else {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return "wires of $destroyed taken off, $bare without wires"
+}
+
+# Clock drivers with a pin over ECO_CLOCK_SLEW_PS at SS on the flow's extraction, and a
+# larger buffer of the tree's sizes above them. Sign-off holds clock pins to 60 ps at every
+# corner; its extraction read up to 1.5 ps more than this.
+set clock_ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
 proc slow_clock_drivers {limit_ps} {
   set drivers {}
   foreach pin [get_pins */CLK] {
     if {[get_property $pin slew_max_rise] > $limit_ps} {
       set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
       if {[llength $driver]} {
-        set cell [get_cells -of_objects $driver]
-        dict set drivers [get_full_name $cell] $cell
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set index [lsearch -exact $::clock_ladder [[$inst getMaster] getName]]
+        if {$index >= 0 && $index < [llength $::clock_ladder] - 1} {
+          dict set drivers [$inst getName] $inst
+        }
       }
     }
   }
   return [dict values $drivers]
 }
 
-# One step up the tree's buffer sizes for each such driver
-proc upsize_clock_drivers {cells} {
-  set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+proc upsize_clock_drivers {insts} {
   set db [ord::get_db]
-  set block [ord::get_db_block]
-  set resized 0
-  foreach cell $cells {
-    set inst [sta::sta_to_db_inst $cell]
-    set index [lsearch -exact $ladder [[$inst getMaster] getName]]
-    if {$index >= 0 && $index < [llength $ladder] - 1} {
-      $inst swapMaster [$db findMaster [lindex $ladder [expr {$index + 1}]]]
-      incr resized
-    }
+  foreach inst $insts {
+    set index [lsearch -exact $::clock_ladder [[$inst getMaster] getName]]
+    $inst swapMaster [$db findMaster [lindex $::clock_ladder [expr {$index + 1}]]]
   }
-  puts "eco: $resized of [llength $cells] clock drivers upsized"
+  puts "eco: [llength $insts] clock drivers upsized"
 }
 
-set clock_drivers [slow_clock_drivers $::env(ECO_CLOCK_SLEW_PS)]
-puts "eco: [llength $clock_drivers] clock drivers with a sink over $::env(ECO_CLOCK_SLEW_PS) ps"
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses [sta::max_capacitance_violation_count]
-puts "eco: $slew_misses slew and $cap_misses capacitance misses"
-set violations [expr {[sta::worst_slack -corner slow -max] < 0 || [sta::worst_slack -corner fast -min] < 0
-                      || $slew_misses > 0 || $cap_misses > 0 || [llength $clock_drivers] > 0}]
-if {$violations} {
+proc slew_pins {scene file} {
+  report_check_types -max_slew -violators -scenes $scene > $file
+  set channel [open $file]
+  set count [regexp -all {VIOLATED} [read $channel]]
+  close $channel
+  return $count
+}
+
+proc round_figures {label} {
+  global report_dir
+  set figures [list \
+    setup_ps [format %.1f [sta::worst_slack -corner slow -max]] \
+    hold_ps [format %.1f [sta::worst_slack -corner fast -min]] \
+    slew_pins_ss [slew_pins slow $report_dir/$label.electrical_slow.rpt] \
+    slew_pins_ff [slew_pins fast $report_dir/$label.electrical_fast.rpt] \
+    capacitance_pins [sta::max_capacitance_violation_count]]
+  puts "eco: $label $figures"
+  return $figures
+}
+
+# Detailed route of the nets without wires. The router can stop on a pin without access
+# point (DRT-1231) or a connectivity break on nets that no repair touched; their wires go
+# too and the route runs again.
+proc route_changed_nets {} {
+  global report_dir
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set failed [catch {tee -variable log \
+      "detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1"} message]
+    set broken {}
+    foreach line [split $log \n] {
+      if {![regexp {DRT-1231|checkConnectivity break} $line]} {
+        continue
+      }
+      foreach word [regsub -all {[,;()'"]} $line " "] {
+        set word [string trimright $word .]
+        if {[$block findNet $word] ne "NULL"} {
+          lappend broken $word
+        } elseif {[string first / $word] > 0 && [set iterm [$block findITerm $word]] ne "NULL"
+                  && [$iterm getNet] ne "NULL"} {
+          lappend broken [[$iterm getNet] getName]
+        }
+      }
+    }
+    set broken [lsort -unique $broken]
+    if {![llength $broken]} {
+      if {$failed} {
+        error "eco: detailed route stopped: $message"
+      }
+      return
+    }
+    puts "eco: route attempt $attempt left [llength $broken] nets unconnected ([lrange $broken 0 9]),\
+      [destroy_wires $broken]"
+  }
+  error "eco: detailed route still left nets unconnected after three attempts"
+}
+
+# Rounds of repair, placement of the new and resized cells, and routing of the changed nets
+# Three rounds at most; each reads the extraction of the one before.
+set figures [round_figures round0]
+set rounds 0
+for {set round 1} {$round <= 3} {incr round} {
+  set clock_drivers [slow_clock_drivers $::env(ECO_CLOCK_SLEW_PS)]
+  if {[dict get $figures setup_ps] >= 0 && [dict get $figures hold_ps] >= 0
+      && [dict get $figures slew_pins_ss] == 0 && [dict get $figures slew_pins_ff] == 0
+      && [dict get $figures capacitance_pins] == 0 && ![llength $clock_drivers]} {
+    break
+  }
+  set start [clock seconds]
+  incr rounds
+  set before [pin_places]
+  set old_layouts [layouts]
+  # Nets that repair changes are estimated from placement. The resizer still took some from
+  # the incremental global route, which missed pins of them (EST-0026).
   global_route -start_incremental
+  est::set_parasitics_src placement
   upsize_clock_drivers $clock_drivers
-  # Margins over the flow's extraction, which read 14 slew pins and -9.8 ps setup where
-  # the first ECO had left none and -8.5 ps at sign-off
+
+  # Slew first
+  # repair_design builds its trees from the global routes, and after any repair_timing in
+  # the session it stopped on a net whose route reached one pin of two (RSZ-0074).
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -max_utilization 80
+
+  # Threshold swaps before any other setup move
+  # A swap keeps the cell's layout, so its nets keep their wires. Any other move routes a
+  # net again, and a new route of a fanout net can cost tens of ps: on t-rt6g an upsized
+  # driver added 44 ps to its far sink, and a pin swap on a load of a 29-pin net added 49 ps.
+  # The resizer puts the nets of each swapped cell on estimates, which read the read entry
+  # port's fanout nets fast (+16.4 ps read, -8.6 ps on the extraction), so the extraction
+  # is read again after each pass and the swaps go on from there.
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence vt_swap \
+      -skip_pin_swap -skip_last_gasp -max_utilization 80
+    read_parasitics $::eco_spef
+    set setup [sta::worst_slack -corner slow -max]
+    puts "eco: threshold swaps, pass $pass, setup [format %.1f $setup] ps on the extraction"
+    if {$setup >= $::env(ECO_SETUP_MARGIN_PS)} {
+      break
+    }
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_pin_swap -max_utilization 80
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 80
+
+  # Only new and resized cells move
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_layouts $name]
+        && [dict get $old_layouts $name] eq [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] ""]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   global_connect
 
   # Wires of the changed nets go, and the router puts them back
-  set after [pin_places]
-  set changed 0
-  dict for {name pins} $after {
+  set changed {}
+  dict for {name pins} [pin_places] {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      set net [[ord::get_db_block] findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr changed
+      lappend changed $name
     }
   }
-  puts "eco: $changed nets changed"
+  puts "eco: round $round, [llength $changed] nets changed, [destroy_wires $changed]"
   global_route -end_incremental
+  route_changed_nets
 
-  # Every other signal wire goes too, and the router starts again from the guides. Rerouting
-  # only the changed nets stopped the tile's ECO route on connectivity breaks of untouched
-  # nets (scan_in[3] among them) and then a segmentation fault.
-  set destroyed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
+  rename_nets_named_as_instances
+  save_stage eco
+  set open [extract_saved eco]
+  if {[llength $open]} {
+    puts "eco: extraction found [llength $open] nets open ([lrange $open 0 9]), [destroy_wires $open]"
+    route_changed_nets
+    save_stage eco
+    set open [extract_saved eco]
+    if {[llength $open]} {
+      error "eco: nets still open after a second route: [lrange $open 0 9]"
     }
   }
-  puts "eco: wires of $destroyed nets taken off, routed again from the guides"
-  detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
+  set figures [round_figures round$round]
+  puts "eco: round $round took [expr {[clock seconds] - $start}] s"
 }
-save_stage eco
 
-extract_and_annotate $stage_dir/eco.spef
+if {!$rounds} {
+  save_stage eco
+  file copy -force $stage_dir/routed.spef $stage_dir/eco.spef
+}
 report_stage eco
 
 set channel [open $report_dir/eco.drc.rpt a+]

@@ -35,8 +35,12 @@ estimate_parasitics -global_routing
 report_stage global_route
 
 # Repair on global-route parasitics
-repair_design
-repair_timing -setup -max_utilization 75
+# Repair works to margins over the estimate. On t-rt5 the extraction after detailed routing
+# read the read entry port's fanout nets 10 to 30 ps slower each than global route did, with
+# far-end slews up to 1.7 times higher, while the rest of the tile read a little faster
+# (runs/eco-incremental.rst).
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN_PCT)
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -max_utilization 75
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 75
 global_route -start_incremental
 detailed_placement
