@@ -239,3 +239,62 @@ Cases found by the sign-off runs of the routed levels after the RTL freeze.
      - Every tile bench run against the model, with the tile's latency
        assertion, and ``scripts/latency.py`` on the top. The flat stage table
        of the next routed build, not run yet on the change.
+   * - T4
+     - The ECO repaired on the parasitics of the first route and then routed
+       every signal net again from the guides, and the second route moved the
+       result. The tile read +15.5 ps after repair and -53.4 ps after the
+       reroute, with slew pins at SS going from 28 to 153 (t-rt5). The top read
+       +10.5 ps before the ECO and -82.1 ps after it (p-r6). Global route was
+       optimistic by about 75 ps at the tile, most of it on the read entry
+       port's fanout.
+     - high
+     - Repair at global route works to margins over its estimate, and the ECO
+       works in rounds on the routed database, each rerouting only the nets
+       that it changed and each timed on a new extraction
+       (``runs/eco-incremental.rst``). With the read port registered (T1),
+       the tile's global route and detailed route agree within 2 ps (t-rt7).
+     - ``runs/eco-incremental.rst``: from t-rt5's clock tree with the
+       margins, the detailed route read -13.3 ps and no slew pin, and three
+       rounds of the ECO (1,761 s) ended at +15.1 / +10.0 ps with no slew pin
+       (t-rt6g, t-rt6ge4). No full build has used them yet, and the top's ECO
+       has not run with them.
+   * - T5
+     - The top's clock tree left nine pins over the clock slew limit at TT
+       (130.7 ps, the worst 141 um from its leaf buffer), hung each tile clock
+       pin on a column buffer across the band (117 ps at SS on placement
+       parasitics) and balanced with delay buffers, after which hold repair
+       added 3,606 buffers (p-r6). The tile's own insertion was 247 ps.
+     - high
+     - The top has a driver beside each tile clock pin fed from its column
+       tap, a spine of 75 um segments, the column registers on a root of their
+       own at their tap and leaf wires of at most 35 um
+       (``runs/top-clock-tree.rst``). The tile's tree is built level by level
+       with every gate beside its registers and no delay buffers
+       (``runs/tile-clock-tree.rst``, 168 ps of insertion on t-rt5's
+       placement).
+     - The top's sign-off run, clocks (p-r8). The tile's new tree has not been
+       routed yet.
+   * - T6
+     - The top's clock pin was 64 nm wide on M7, which takes only the widths
+       of its width table, so the deck flagged M7.W.3 twice (p-r6).
+     - low
+     - The pin is one minimum width (32 nm) wide, between the straps.
+     - The top's sign-off run, drc (p-r8)
+   * - T7
+     - Slew at SS over the 320 ps limit on 153 tile pins and 18 top pins
+       after the ECO's reroute (t-rt5, p-r6). Every such tile pin read at least
+       211 ps at global route, where repair saw no miss.
+     - medium
+     - Global-route repair works to a 35% slew margin, the smallest that
+       caught every pin that ended over the limit in t-rt5, and a 30 ps setup
+       margin. The ECO keeps 15%, as a 35% margin there put 199 buffers into
+       the routed tile and its route did not converge.
+     - Both sign-off runs, electrical. t-rt7 (no margin, no ECO) has 78 slew
+       pins at SS. The margins are not in a full build yet.
+   * - T8
+     - The top's static drop read 1.92% against its 2% share (p-r6), so the
+       buffers that the fixes above add in the band could take it over.
+     - medium
+     - No change yet. Straps or bumps go where the drop map shows the peak if
+       the share is lost.
+     - The top's sign-off run, ir (p-r8)

@@ -7,67 +7,82 @@ Overflow at placement is the placer's own estimate in percent. Area is the
 standard-cell area in um2 without fill. A dash is a figure that the stage does
 not give. Commits name the tree that the run was made from.
 
-======  =====  ==========  ===========  ======  =======  =====  ========  =========  =====  ====  =============================================
-Run     Level  Stage       Commit       WNS     TNS      Hold   Overflow  DRC        Area   SLVT  Record
-======  =====  ==========  ===========  ======  =======  =====  ========  =========  =====  ====  =============================================
-t-syn2  tile   synthesis   eb20761      --      --       --     --        --         2,734  --    ``tile-lanes.rst`` (LANES 2)
-t-r1    tile   placement   90af1a3\*    -56.5   -33,143  +15.3  21.1      --         4,045  5.8%  ``tile-place-adders.rst``
-t-r2    tile   placement   90af1a3\*    +0.0    0        +15.2  4.0       --         4,050  2.1%  ``tile-place-adders.rst``
-t-r3    tile   placement   90af1a3\*    -1.7    -12.1    +15.2  2.4       --         4,024  1.9%
-t-r4    tile   placement   eb20761      -4.7    -76.1    +15.1  8.7       --         4,049  1.2%
-t-r5    tile   clock tree  eb20761      -6.4    -193.5   +8.7   --        --         4,223  3.4%  first tree, before tuning
-t-sb0   tile   placement   90af1a3\*\*  -49.8   -50,499  --     --        --         4,047  --    ``tile-stage-balance.rst``
-t-sb1   tile   placement   ec2ffbc      +16.0   0        +15    --        --         4,443  0.5%  ``tile-stage-balance.rst``
-t-ci    tile   placement   cd20056      -16.6   -3,026   +15.2  --        --         4,443  0.5%  CI run; all misses on scan_en
-t-cts2  tile   clock tree  cd20056      +0.1    0        +10.0  --        --         4,698  0.4%
-t-gr2   tile   global rte  cd20056      -31.0   -60.8    +9.9   --        --         4,731  0.5%  detailed route did not finish
-p-fp    top    floorplan   d91957c      --      --       --     --        --         --     --    ``top-floorplan-ir.rst``
-p-r1    top    placement   d91957c      -287    -17,429  -15.2  --        --         2,106  1.6%  stand-in tile views
-p-r2    top    placement   fa517bf      -146.1  -1,241   -3.5   --        --         2,255  0.2%  placed-tile views; misses on scan_en
-t-rt3   tile   placement   f587275      +0.2    0        +15.1  --        --         4,430  0.0%  ``tile-route-density.rst``, 89.64 um core
-t-rt3   tile   clock tree  f587275      +4.4    0        +10.0  --        --         4,698  0.3%  --
-t-rt3   tile   global rte  f587275      +0.7    0        +5.4   0         --         4,729  0.4%  after repair
-t-rt3   tile   det. route  f587275      --      --       --     --        63 to 567  --     --    stopped after pass 20 (79 left)
-t-rt3c  tile   final       db9a67c (r)  -64.4   -1,473   +3.0   0         1,051      4,729  0.4%  five passes only; routed picture
-p-r2b   top    clock tree  f587275 (r)  -295    -16,893  -113   --        --         3,025  2.0%  placed-tile views; ``top-trial-route.rst``
-p-r3    top    global rte  f587275 (r)  -106.4  -4,226   -35.7  0         --         3,210  1.7%  clock-tree tile views; detailed route stopped
-t-rt4   tile   placement   6fd9963      +0.4    0        +15.4  --        --         4,437  0.1%  ``route-convergence.rst``, padded cells
-t-rt4   tile   clock tree  6fd9963      +20.0   0        +9.9   --        --         4,742  0.3%  --
-t-rt4   tile   global rte  6fd9963      +7.8    0        +10.0  0         --         4,765  0.3%  after repair, tree rules taken off
-t-rt4   tile   det. route  6fd9963      -55.1   -839     +7.4   --        0          4,765  0.3%  seven passes, 19 minutes
-t-rt4   tile   ECO         27775af      -9.8    -55      +8.2   --        0          4,770  0.3%  every net routed again
-t-rt4   tile   final       38d0084      +16.2   0        -12.1  --        0          4,772  0.4%  second ECO, clock drivers upsized
-p-r4    top    clock tree  6fd9963 (r)  -30.8   -775     -17.1  --        --         2,830  1.5%  new control RTL; ``route-convergence.rst``
-p-r4    top    global rte  6fd9963 (r)  -13.0   -324     -5.8   0         --         2,830  1.5%  resistance-aware, no repair (GRT-0183)
-p-r4    top    det. route  27775af (r)  -19.7   -389     -16.9  --        7,600      2,830  1.5%  stopped after three passes, kept
-p-r4    top    final       38d0084 (r)  -19.7   -389     -16.9  --        7,600      2,830  1.5%  whole sign-off run: FAIL
-t-rt4e  tile   ECO         bc65f24 (r)  -45.7   -197     +8.6   --        0          4,776  0.4%  second ECO round, not kept; ``top-route-sram-grid.rst``
-p-r5a   top    clock tree  bc65f24 (r)  -76.8   -890     -27.1  --        --         2,818  1.7%  sparse SRAM grid; ``top-route-sram-grid.rst``
-p-r5a   top    global rte  bc65f24 (r)  -55.0   -1,463   -17.1  0         --         2,818  1.7%  layer adjustments
-p-r5a   top    det. route  bc65f24 (r)  --      --       --     --        2          2,818  1.7%  5,359 to 2 in four passes, two pin markers
-p-r5b   top    placement   bc65f24      +2.3    0        -9.2   --        --         2,321  0.1%  clock pin kept clear
-p-r5b   top    clock tree  bc65f24      -25.4   -92      -17.3  --        --         2,858  0.8%  4,573 hold buffers
-p-r5b   top    global rte  bc65f24      -67.9   -354     -9.5   0         --         2,858  0.8%  SRAM address paths full of hold buffers
-p-r5b   top    det. route  bc65f24      -46.0   -152     -31.8  --        0          2,858  0.8%  0 after 7 passes, 2,441 s
-p-r5b   top    ECO         bc65f24      -36.7   -829     -37.4  --        0          2,936  1.3%  every net routed again, 0 after 7 passes
-p-r5b   top    final       bc65f24      -47.3   -1,665   -37.4  --        0          2,936  1.3%  whole sign-off run
-p-r6g   top    clock tree  62eac5f (r)  -25.4   -81      -25.6  --        --         2,810  0.8%  SRAM clock buffers, 3 threads, 3,918 hold buffers
-p-r6g   top    global rte  62eac5f (r)  -14.6   -29      -14.8  0         --         2,810  0.8%  not routed
-t-rt5   tile   synthesis   95d9b17      --      --       --     --        --         --     --    32,417 cells; ``make-signoff-first.rst``
-t-rt5   tile   placement   95d9b17      +6.2    0        +15.4  --        --         4,405  0.1%  make signoff, clean clone
-t-rt5   tile   clock tree  95d9b17      +3.6    0        +9.4   --        --         4,693  0.4%  --
-t-rt5   tile   global rte  95d9b17      +0.6    0        +9.9   0         --         4,716  0.4%  after repair
-t-rt5   tile   det. route  95d9b17      -74.7   -2,021   +5.1   --        0          4,716  0.4%  six passes, 1,524 s
-t-rt5   tile   ECO         95d9b17      -53.4   -1,199   -3.4   --        0          4,727  0.7%  every net routed again, 1,592 s
-t-rt5   tile   final       95d9b17      -53.4   -1,199   -3.4   --        0          4,727  0.7%  sign-off OPEN (slack, electrical)
-p-r6    top    placement   95d9b17      +1.8    0        -4.7   --        --         2,300  0.1%  make signoff; ``make-signoff-first.rst``
-p-r6    top    clock tree  95d9b17      -51.0   -1,994   -33.1  --        --         2,771  1.2%  SRAM clock buffers, 3,606 hold buffers
-p-r6    top    global rte  95d9b17      -16.1   -61      -11.6  0         --         2,771  1.2%  --
-p-r6    top    det. route  95d9b17      +10.5   0        -39.7  --        0          2,771  1.2%  seven passes, 2,097 s
-p-r6    top    ECO         95d9b17      -82.1   -164     -17.8  --        0          2,868  1.5%  every net routed again, 1,980 s
-p-r6    top    final       95d9b17      -82.1   -164     -17.8  --        0          2,868  1.5%  sign-off OPEN; drc at the clock pin
-p-r7c   top    clock tree  d085a5d (r)  --      --       --     --        --         --     --    sink clusters 20/50 um, not kept
-======  =====  ==========  ===========  ======  =======  =====  ========  =========  =====  ====  =============================================
+========  =====  ==========  ===========  ======  =======  =====  ========  =========  =====  ====  =============================================
+Run       Level  Stage       Commit       WNS     TNS      Hold   Overflow  DRC        Area   SLVT  Record
+========  =====  ==========  ===========  ======  =======  =====  ========  =========  =====  ====  =============================================
+t-syn2    tile   synthesis   eb20761      --      --       --     --        --         2,734  --    ``tile-lanes.rst`` (LANES 2)
+t-r1      tile   placement   90af1a3\*    -56.5   -33,143  +15.3  21.1      --         4,045  5.8%  ``tile-place-adders.rst``
+t-r2      tile   placement   90af1a3\*    +0.0    0        +15.2  4.0       --         4,050  2.1%  ``tile-place-adders.rst``
+t-r3      tile   placement   90af1a3\*    -1.7    -12.1    +15.2  2.4       --         4,024  1.9%
+t-r4      tile   placement   eb20761      -4.7    -76.1    +15.1  8.7       --         4,049  1.2%
+t-r5      tile   clock tree  eb20761      -6.4    -193.5   +8.7   --        --         4,223  3.4%  first tree, before tuning
+t-sb0     tile   placement   90af1a3\*\*  -49.8   -50,499  --     --        --         4,047  --    ``tile-stage-balance.rst``
+t-sb1     tile   placement   ec2ffbc      +16.0   0        +15    --        --         4,443  0.5%  ``tile-stage-balance.rst``
+t-ci      tile   placement   cd20056      -16.6   -3,026   +15.2  --        --         4,443  0.5%  CI run; all misses on scan_en
+t-cts2    tile   clock tree  cd20056      +0.1    0        +10.0  --        --         4,698  0.4%
+t-gr2     tile   global rte  cd20056      -31.0   -60.8    +9.9   --        --         4,731  0.5%  detailed route did not finish
+p-fp      top    floorplan   d91957c      --      --       --     --        --         --     --    ``top-floorplan-ir.rst``
+p-r1      top    placement   d91957c      -287    -17,429  -15.2  --        --         2,106  1.6%  stand-in tile views
+p-r2      top    placement   fa517bf      -146.1  -1,241   -3.5   --        --         2,255  0.2%  placed-tile views; misses on scan_en
+t-rt3     tile   placement   f587275      +0.2    0        +15.1  --        --         4,430  0.0%  ``tile-route-density.rst``, 89.64 um core
+t-rt3     tile   clock tree  f587275      +4.4    0        +10.0  --        --         4,698  0.3%  --
+t-rt3     tile   global rte  f587275      +0.7    0        +5.4   0         --         4,729  0.4%  after repair
+t-rt3     tile   det. route  f587275      --      --       --     --        63 to 567  --     --    stopped after pass 20 (79 left)
+t-rt3c    tile   final       db9a67c (r)  -64.4   -1,473   +3.0   0         1,051      4,729  0.4%  five passes only; routed picture
+p-r2b     top    clock tree  f587275 (r)  -295    -16,893  -113   --        --         3,025  2.0%  placed-tile views; ``top-trial-route.rst``
+p-r3      top    global rte  f587275 (r)  -106.4  -4,226   -35.7  0         --         3,210  1.7%  clock-tree tile views; detailed route stopped
+t-rt4     tile   placement   6fd9963      +0.4    0        +15.4  --        --         4,437  0.1%  ``route-convergence.rst``, padded cells
+t-rt4     tile   clock tree  6fd9963      +20.0   0        +9.9   --        --         4,742  0.3%  --
+t-rt4     tile   global rte  6fd9963      +7.8    0        +10.0  0         --         4,765  0.3%  after repair, tree rules taken off
+t-rt4     tile   det. route  6fd9963      -55.1   -839     +7.4   --        0          4,765  0.3%  seven passes, 19 minutes
+t-rt4     tile   ECO         27775af      -9.8    -55      +8.2   --        0          4,770  0.3%  every net routed again
+t-rt4     tile   final       38d0084      +16.2   0        -12.1  --        0          4,772  0.4%  second ECO, clock drivers upsized
+p-r4      top    clock tree  6fd9963 (r)  -30.8   -775     -17.1  --        --         2,830  1.5%  new control RTL; ``route-convergence.rst``
+p-r4      top    global rte  6fd9963 (r)  -13.0   -324     -5.8   0         --         2,830  1.5%  resistance-aware, no repair (GRT-0183)
+p-r4      top    det. route  27775af (r)  -19.7   -389     -16.9  --        7,600      2,830  1.5%  stopped after three passes, kept
+p-r4      top    final       38d0084 (r)  -19.7   -389     -16.9  --        7,600      2,830  1.5%  whole sign-off run: FAIL
+t-rt4e    tile   ECO         bc65f24 (r)  -45.7   -197     +8.6   --        0          4,776  0.4%  second ECO round, not kept; ``top-route-sram-grid.rst``
+p-r5a     top    clock tree  bc65f24 (r)  -76.8   -890     -27.1  --        --         2,818  1.7%  sparse SRAM grid; ``top-route-sram-grid.rst``
+p-r5a     top    global rte  bc65f24 (r)  -55.0   -1,463   -17.1  0         --         2,818  1.7%  layer adjustments
+p-r5a     top    det. route  bc65f24 (r)  --      --       --     --        2          2,818  1.7%  5,359 to 2 in four passes, two pin markers
+p-r5b     top    placement   bc65f24      +2.3    0        -9.2   --        --         2,321  0.1%  clock pin kept clear
+p-r5b     top    clock tree  bc65f24      -25.4   -92      -17.3  --        --         2,858  0.8%  4,573 hold buffers
+p-r5b     top    global rte  bc65f24      -67.9   -354     -9.5   0         --         2,858  0.8%  SRAM address paths full of hold buffers
+p-r5b     top    det. route  bc65f24      -46.0   -152     -31.8  --        0          2,858  0.8%  0 after 7 passes, 2,441 s
+p-r5b     top    ECO         bc65f24      -36.7   -829     -37.4  --        0          2,936  1.3%  every net routed again, 0 after 7 passes
+p-r5b     top    final       bc65f24      -47.3   -1,665   -37.4  --        0          2,936  1.3%  whole sign-off run
+p-r6g     top    clock tree  62eac5f (r)  -25.4   -81      -25.6  --        --         2,810  0.8%  SRAM clock buffers, 3 threads, 3,918 hold buffers
+p-r6g     top    global rte  62eac5f (r)  -14.6   -29      -14.8  0         --         2,810  0.8%  not routed
+t-rt5     tile   synthesis   95d9b17      --      --       --     --        --         --     --    32,417 cells; ``make-signoff-first.rst``
+t-rt5     tile   placement   95d9b17      +6.2    0        +15.4  --        --         4,405  0.1%  make signoff, clean clone
+t-rt5     tile   clock tree  95d9b17      +3.6    0        +9.4   --        --         4,693  0.4%  --
+t-rt5     tile   global rte  95d9b17      +0.6    0        +9.9   0         --         4,716  0.4%  after repair
+t-rt5     tile   det. route  95d9b17      -74.7   -2,021   +5.1   --        0          4,716  0.4%  six passes, 1,524 s
+t-rt5     tile   ECO         95d9b17      -53.4   -1,199   -3.4   --        0          4,727  0.7%  every net routed again, 1,592 s
+t-rt5     tile   final       95d9b17      -53.4   -1,199   -3.4   --        0          4,727  0.7%  sign-off OPEN (slack, electrical)
+p-r6      top    placement   95d9b17      +1.8    0        -4.7   --        --         2,300  0.1%  make signoff; ``make-signoff-first.rst``
+p-r6      top    clock tree  95d9b17      -51.0   -1,994   -33.1  --        --         2,771  1.2%  SRAM clock buffers, 3,606 hold buffers
+p-r6      top    global rte  95d9b17      -16.1   -61      -11.6  0         --         2,771  1.2%  --
+p-r6      top    det. route  95d9b17      +10.5   0        -39.7  --        0          2,771  1.2%  seven passes, 2,097 s
+p-r6      top    ECO         95d9b17      -82.1   -164     -17.8  --        0          2,868  1.5%  every net routed again, 1,980 s
+p-r6      top    final       95d9b17      -82.1   -164     -17.8  --        0          2,868  1.5%  sign-off OPEN; drc at the clock pin
+p-r7c     top    clock tree  d085a5d (r)  --      --       --     --        --         --     --    sink clusters 20/50 um, not kept
+p-r7j     top    clock tree  86362f8 (r)  -33.4   -62      +9.7   --        --         --     --    new distribution, 786 hold buffers; ``top-clock-tree.rst``
+t-ct11    tile   clock tree  d9e8730 (r)  +3.5    0        +9.9   --        --         4,650  1.4%  level-by-level tree, 939 hold buffers; ``tile-clock-tree.rst``
+t-rt6g    tile   det. route  d9e8730 (r)  -13.3   --       +1.5   --        0          4,743  1.2%  margins at global route; ``eco-incremental.rst``
+t-rt6ge4  tile   ECO         d9e8730 (r)  +15.1   --       +10.0  --        0          4,752  1.6%  incremental, three rounds, 1,761 s
+t-rt7     tile   synthesis   86362f8      --      --       --     --        --         --     --    32,900 cells; ``closure-pass1.rst``
+t-rt7     tile   placement   86362f8      +6.2    0        +15.2  --        --         4,468  0.0%  --
+t-rt7     tile   clock tree  86362f8      +31.0   0        +9.8   --        --         4,769  0.3%  --
+t-rt7     tile   global rte  86362f8      +6.2    0        +10.0  0         --         4,790  0.3%  after repair
+t-rt7     tile   det. route  86362f8      +8.2    0        +3.3   --        0          4,790  0.3%  eight passes, 1,792 s
+t-rt7     tile   final       86362f8 (r)  +8.2    0        +3.3   --        0          4,790  0.3%  no ECO; sign-off slack passes, 78 slew pins
+p-r8      top    placement   86362f8      +0.1    0        -28.8  --        --         2,368  0.2%  ``closure-pass1.rst``
+p-r8      top    clock tree  86362f8      -134.9  -4,628   +9.2   --        --         2,733  2.3%  restitch, 289 latches, 555 hold buffers
+p-r8      top    global rte  86362f8      -33.9   -44      -5.4   0         --         2,733  2.3%  no repair at the top's global route
+p-r8      top    det. route  86362f8      -26.1   -26      -16.8  --        0          2,733  2.3%  five passes, 2,647 s
+p-r8      top    final       86362f8 (r)  -26.1   -26      -16.8  --        0          2,733  2.3%  no ECO
+========  =====  ==========  ===========  ======  =======  =====  ========  =========  =====  ====  =============================================
 
 \*\* The tile RTL of 90af1a3 with the flow and port budgets of d91957c.
 
@@ -100,3 +115,10 @@ with an empty build folder. Run p-r7c was the top's clock-tree script on the
 placement of p-r6 with sink clusters of at most 20 sinks and 50 um and
 ``repair_clock_nets`` after the tree, three threads, to compare clock slews
 only.
+
+Runs p-r7j, t-ct11, t-rt6g and t-rt6ge4 ran one stage's script of the named
+commit on a copy of an earlier database: p-r7j on p-r6's placement, t-ct11 on
+t-rt5's placement, t-rt6g and t-rt6ge4 from t-rt5's clock tree with the read
+controls' 300 ps budget. Runs t-rt7 and p-r8 were made from the tree of
+86362f8 with ``ECO_TCL=`` and ``FINAL_SOURCE=routed`` on make's command line,
+so their final stage took the routed database.

@@ -11,15 +11,16 @@ kit is ASAP7 and the core clock is 1.0 GHz at SS.
 
 ![Routed top: twelve tiles in two rows, the SRAMs and logic in the band](runs/fdu_top_routed.png)
 
-The design is not signed off. `make signoff` rebuilt both levels from a clean
-checkout of the RTL freeze (95d9b17) to GDS, ran the sign-off command at each
-level and the project's own scripts. Both levels route without a violation,
-pass LVS, gate simulation, equivalence, coverage and mutants, and their scan
-flush and four-state checks pass. Both levels' whole runs are OPEN: the
-tile's on setup at its read entry port and on slew, the top's on two DRC
-markers at its clock pin (since fixed in the flow, not yet rebuilt), setup,
-hold, clock slew, data slew and the tile's open run. The open items are
-listed in `signoff/pending` and under Open below.
+The design is not signed off. After the RTL freeze, the first full pass led
+to three RTL fixes named by its sign-off reports (the tile's read port
+registered, the accumulate loop's entry select moved into the merge stage,
+head and tail registers on the scan chains through the tiles) and to a new
+clock distribution at the top. Both levels were rebuilt with them (t-rt7,
+p-r8, `runs/closure-pass1.rst`), without an ECO. The tile's sign-off run now
+passes setup and hold and is open on slew alone. The new tile clock tree, the
+global-route margins and the incremental ECO came after that build, measured
+on earlier databases, and have not been through a full build. The open items
+are listed in `signoff/pending` and under Open below.
 
 ## Documents
 
@@ -34,16 +35,16 @@ listed in `signoff/pending` and under Open below.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Tile cells at first synthesis | about 28,000 (planned size 56,000) | 27,827 | eb20761, t-r4 |
+| Tile cells at first synthesis | about 28,000 estimated (limit ceiling 56,000) | 27,827 | eb20761, t-r4 |
 | Lanes per tile | 2 or 3, nearest 28,000 cells | 3 (two lanes: 20,462 cells) | eb20761, t-syn2 |
-| Tile cells after the stage balance | planned size 56,000, 1.5 times allowed | 32,609; 32,417 at the freeze | ec2ffbc, t-sb1; 95d9b17, t-rt5 |
-| Top's own cells at synthesis | about 12,000 (planned size 24,000) | 11,346 (flow synthesis, tiles as macros); 357,659 cells at both levels | 95d9b17, p-r6 sign-off |
+| Tile cells after the stage balance | at most 56,000 (limit ceiling) | 32,609; 32,417 at the freeze; 32,900 with the read port and loop fixes | ec2ffbc, t-sb1; 95d9b17, t-rt5; 86362f8, t-rt7 |
+| Top's own cells at synthesis | about 12,000 estimated (limit ceiling 24,000) | 11,346 (flow synthesis, tiles as macros); 357,659 cells at both levels | 95d9b17, p-r6 sign-off |
 | Sustained record rate | at least 490 per 1,000 cycles | 499 | 536da3a, bench `test=workload` |
 | Ring latency | at most 4 cycles | 4 | 536da3a, bench `test=workload` |
 | Read to accumulate | at most 13 cycles | 10, every update | 80daf3d, `scripts/latency.py` |
-| Mutants, tile | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 95d9b17, CI |
-| Mutants, top | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 95d9b17, CI |
-| Coverage, lines and branches | 90% | tile 100%, 100%; top 100%, 100% (2 unreachable points excluded) | 95d9b17, CI |
+| Mutants, tile | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 86362f8, CI |
+| Mutants, top | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20; one survivor listed under Open | 86362f8, CI |
+| Coverage, lines and branches | 90% | tile 100%, 100%; top 100%, 100% (2 unreachable points excluded) | 86362f8, CI |
 | Tile placed utilization | 60% +/- 5 at placement | 55.4% (59.3% after global-route repair) | 95d9b17, t-rt5 |
 | Tile setup WNS at placement, functional mode | about -50 ps or better | +6.2 ps, TNS 0 | 95d9b17, t-rt5 |
 | Tile clock tree | built, timing repaired | setup +3.6 ps, hold +9.4 ps | 95d9b17, t-rt5 |
@@ -52,20 +53,26 @@ listed in `signoff/pending` and under Open below.
 | Tile final, extracted (flow) | setup and hold at least 0 | setup -53.4 ps (read entry port into the read data registers), hold -3.4 ps | 95d9b17, t-rt5 |
 | Tile final utilization, SLVT | 60%, SLVT at most 32% | 59.4%, 0.7% | 95d9b17, t-rt5 |
 | Tile clock latency and skew (sign-off) | clock slew at most 60 ps | latency 247 ps, skew 72 ps, port skew 41 ps, clock slew 43.9 ps | 95d9b17, t-rt5 |
-| Stage spread, flat on the routed levels | at most 150 ps | 398.3 ps: best the issue stage +394.0 ps, worst the tile's accumulate loop -4.3 ps | 95d9b17, p-r6 with t-rt5 (make signoff) |
-| Tile scan flush on the final netlist | every chain | 4 of 4 chains, longest 860 flops: PASS | 95d9b17, t-rt5 (make signoff) |
-| Tile four-state after reset | no unknown control output | flag_nan, flag_ovf known: PASS | 95d9b17, t-rt5 (make signoff) |
-| Top scan flush on the final netlist | every chain | 28 of 28 chains (24 through the tiles), longest 1,720 flops: PASS | 95d9b17, p-r6 (make signoff) |
-| Top four-state after reset | no unknown control output | seven control outputs known: PASS | 95d9b17, p-r6 (make signoff) |
+| Stage spread, flat on the routed levels | at most 150 ps over edges 1 to 10, every stage positive | 201.9 ps: every stage positive, best the density address stage +289.6 ps, worst the accumulate loop +87.7 ps and the merge +89.1 ps (398.3 ps with the loop at -4.3 ps before the fixes) | 86362f8, p-r8 with t-rt7 |
+| Tile scan flush on the final netlist | every chain | 4 of 4 chains, longest 868 flops: PASS | 86362f8, t-rt7 |
+| Tile four-state after reset | no unknown control output | flag_nan, flag_ovf known: PASS | 86362f8, t-rt7 |
+| Top scan flush on the final netlist | every chain | 28 of 28 chains (24 through the tiles between head and tail registers, 289 lock-up latches on the top's own), longest 1,738 flops: PASS | 86362f8, p-r8 |
+| Top four-state after reset | no unknown control output | seven control outputs known: PASS | 86362f8, p-r8 |
 | Tile sign-off run | SIGNOFF PASS | OPEN: 24 checks pass (routing, DRC and LVS among them); slack (setup -60.6 ps at SS on the read entry port, hold -3.4 ps at FF on two scan links) and electrical (153 slew pins at SS) open; drop 0.167%, power 2.430 mW. In make signoff the same run failed only on record (figures of t-rt4 in runs/signoff.csv) | 95d9b17, t-rt5; whole run with --record at b7dc623 |
+| Tile route with the fixes (no ECO) | setup and hold at least 0, no violation | clock tree +31.0 / +9.8 ps, global route +6.2 / +10.0 ps, detailed route +8.2 / +3.3 ps, 0 markers after 8 passes (1,792 s); 60.2% | 86362f8, t-rt7 |
+| Tile sign-off run with the fixes | SIGNOFF PASS | FAIL on a stale pending row and record, 25 checks pass; setup +13.7 ps at SS, hold +3.3 ps at FF: slack passes; electrical open (78 slew pins at SS, worst 389.1 ps, on placement buffers of 36 to 42 loads); latency 240 ps, skew 56 ps, port skew 33 ps, clock slew 39.4 ps; power 2.378 mW; drop 0.113% | 86362f8, t-rt7 (whole run, -j 3) |
+| Tile global route and ECO with margins | no slew pin, setup and hold at least 0 | detailed route -13.3 / +1.5 ps, 0 slew pins; incremental ECO +15.1 / +10.0 ps, 0 slew pins, 1,761 s (from t-rt5's clock tree, read budget 300 ps) | flow of d9e8730 on t-rt5's clock tree (RTL of 95d9b17), t-rt6g, t-rt6ge4 |
+| Tile clock tree, insertion | as low as the floorplan allows, slew at most 55 ps | 168.4 ps mean at SS, clock slew 28.4 ps, 939 hold buffers (260.6 ps, 40.9 ps, 1,156 before), on t-rt5's placement; not routed | tree script of d9e8730 on t-rt5's placement, t-ct11 |
 | Top setup WNS at placement | about -50 ps or better | +1.8 ps, hold -4.7 ps | 95d9b17, p-r6 |
 | Top after the clock tree | timing nearly met | setup -51.0 ps, hold -33.1 ps (3,606 hold buffers) | 95d9b17, p-r6 |
 | Top after global route | timing nearly met, no overflow | setup -16.1 ps, hold -11.6 ps, overflow 0 | 95d9b17, p-r6 |
 | Top detailed route | no violation | 0 after 7 passes (2,097 s); 0 after 5 passes of the ECO route | 95d9b17, p-r6 |
 | Top final, extracted (flow) | setup and hold at least 0 | setup -82.1 ps (scan_in[17] into a tile through eight hold buffers), hold -17.8 ps; 63.0%, SLVT 1.5% | 95d9b17, p-r6 |
 | Top sign-off run | SIGNOFF PASS | FAIL in make signoff: 22 checks pass; gatesim and lvs failed only on pending rows that their fixes made stale, record on p-r5b's figures; drc (M7.W.3 twice at the clock pin), slack, clocks, electrical and levels open. Whole run again with --record and the rows rewritten: OPEN, 24 checks pass, open drc, slack, clocks, electrical, levels; clock latency 515 ps, skew 73 ps, port skew 45 ps, clock slew 130.7 ps at TT; power 75.8 mW (62.3 mW in the tiles, at their run's 2.43 mW each, and the SRAMs); drop 1.92% | 95d9b17, p-r6; whole run with --record at b4076ef |
+| Top clock tree, new distribution | no clock pin over 55 ps at SS on placement parasitics | 0 pins over (worst 51.4 ps), 786 hold buffers after the tree (47 pins, 3,606 before) on p-r6's placement | tree script of 86362f8 on p-r6's placement, p-r7j |
+| Top route with the fixes (no ECO) | timing nearly met, no violation | clock tree -134.9 / +9.2 ps with 555 hold buffers, global route -33.9 / -5.4 ps, detailed route -26.1 / -16.8 ps (one setup endpoint, drain_ready into the drain's output clock gate), 0 markers after 5 passes (2,647 s); 62.9% | 86362f8, p-r8 |
 | make signoff from a clean checkout | every step passes | ran every step in 3 h 20 min; a step failed: both levels' sign-off runs (record, stale rows, and the open items), flat-timing; both scan flushes and four-state checks pass | 95d9b17, t-rt5 and p-r6 |
-| Flat timing, routed levels | setup and hold at least 0 | func SS -139.5 ps (259 endpoints), func FF hold -17.8 ps (28 endpoints), shift SS +747.6 ps, shift FF hold +3.6 ps | 95d9b17, p-r6 with t-rt5 (make signoff) |
+| Flat timing, routed levels | setup and hold at least 0 | func SS -50.2 ps (28 endpoints, drain_ready into the drain's output clock gate), func FF hold -8.4 ps (23), shift SS +774.5 ps, shift FF hold -8.4 ps (2, a column's read return register); no scan path misses; no ECO at either level (-139.5 ps and -17.8 ps before the fixes) | 86362f8, p-r8 with t-rt7 |
 | Top clock tree against the tile | tile flops at the registers' mean | registers 583.8 ps, tile flops 586.6 ps at SS (placement parasitics) | 95d9b17, p-r6 |
 | Top SLVT share | at most 32% | 1.5% at final | 95d9b17, p-r6 |
 | Top static drop at the floorplan | at most 2% per rail (tile 1%) | 0.60% VDD, 0.74% VSS with 8 mW per tile (80 um tiles) | d91957c, p-fp |
@@ -74,37 +81,46 @@ Figures not in the table have not been measured yet.
 
 ## Open
 
-Every open item is listed in `signoff/pending`; the main ones, all measured
-on the make signoff build of 95d9b17 (`runs/make-signoff-first.rst`):
+Every open item is listed in `signoff/pending`. The main ones, measured on
+t-rt7 and p-r8 (`runs/closure-pass1.rst`) unless named:
 
-- The top's clock pin is 64 nm wide on M7, which the width table does not
-  allow (M7.W.3, two DRC markers). It is one minimum width wide since fb6ca8b,
-  checked on a floorplan, not yet routed. Between the straps (5f690a0) it no
-  longer shorts to VSS: LVS passes.
-- Both levels' ECO repairs on the parasitics of the first route and then
-  routes every net again, and the new route moves the figures: the tile went
-  from +15.5 ps after repair to -53.4 ps, the top from +10.5 ps before the ECO
-  to -82.1 ps.
-- The tile misses setup by 60.6 ps at its read entry port, whose select fans
-  out to every accumulator entry; the top's side of the same port misses at
-  global route too, so the budget cannot be moved to close it. It has 153 slew
-  pins at SS.
-- The top misses setup by 94.3 ps from its scan inputs into the tiles' scan
-  inputs, through hold buffers that the scan ports' budgets call for, hold by
-  25.8 ps on column scan links, and has nine clock pins over 60 ps of slew
-  (long leaf wires, and the tile clock pins across the band) and 18 slew pins.
-- Flat timing misses by 139.5 ps of setup and 17.8 ps of hold, and the stage
-  spread is 398.3 ps against 150 ps.
-- `make signoff` ran from a clean checkout and failed on the items above.
+- Neither level had an ECO in t-rt7 and p-r8. The tile has 78 slew pins at SS.
+  The top misses setup by 26.1 ps from `drain_ready` into the drain's output
+  clock gate, whose clock pin sees the clock 189 ps before the registers'
+  mean arrival, and hold by up to 16.8 ps on input ports. The margins and the
+  incremental ECO that closed the tile on t-rt5's clock tree (t-rt6ge4) have
+  not run in a full build, nor at the top.
+- The tile's new clock tree (168 ps of insertion) has not been routed, and the
+  top's tree is balanced against the tile's views, so both levels are rebuilt
+  together once it is.
+- The stage spread is 201.9 ps against 150 ps. The merge stage took the entry
+  select and reads +89.1 ps, the loop +87.7 ps, and the top's density address
+  stage +289.6 ps.
+- The top's whole sign-off run of p-r8 stopped when the machine ran out of
+  memory (the run at twelve jobs beside an ECO trial of 21 GB), after 10
+  checks had passed (structure, equivalence, RTL, bench, gate simulation and
+  coverage among them). Run again on their own, slack reads -38.4 ps setup at
+  SS on the drain_ready path and -7.7 ps hold at FF on input ports, with no
+  scan path among the misses, and electrical 141 slew pins at SS, since the
+  top repairs slew only in its ECO. The clocks, drop and DRC checks had not ended
+  when this was written, so the clock pin fix and the routed clock slew are
+  unmeasured.
+- One mutant survives at the top (29 of 30): `wipe` stuck at 0 in the
+  accumulator's pending logic of a tile. A clear or reset that meets an
+  update on its way to the entries would show it, and no bench run makes one
+  yet.
+- `make signoff` has not run from a clean checkout since the first pass.
 
 ## RTL freeze
 
-The RTL is frozen at 95d9b17. Its last change gave the tile's latency
-assertion the first-reset guard that the top's assertions have: the top's gate
-simulation fired it at the first clock edge from random starts, before the
-top's reset register reached the tile (sign-off run of p-r5b, gatesim). A later
-change to `rtl/` needs a reason from a report, a review or a failing test,
-named in its commit.
+The RTL was frozen at 95d9b17. Changes since then, each with the report that
+gave its reason:
+
+| Commit | Change | Reason |
+|---|---|---|
+| 2fefc71 | tile read port registered, sums two edges after the read; drain FIFO of 9 with ten credits | t-rt5 sign-off setup -60.6 ps at SS from acc_rd_entry into acc_rd_data; the top's side -16.1 ps at p-r6 global route |
+| 2fefc71 | accumulate loop's entry select moved into the merge stage | flat stage table of p-r6 with t-rt5: loop at -4.3 ps |
+| 86362f8 | head and tail registers on the chains through the tiles | p-r6 sign-off setup -94.3 ps at SS from scan_in[17] into u_tile_04/scan_in[1] |
 
 ## Tools
 
@@ -140,4 +156,4 @@ coverage and mutants at both levels through `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement of the tile,
 `signoff run --early` on the placed tile and on the top's synthesized netlist
 with views of the placed tile, and the floorplan and scan check
-(`scripts/check_floorplan.py`). It took 853 s on a clean clone of 79e90f3 on this machine (1,117 s for b4076ef, with a sign-off run beside it).
+(`scripts/check_floorplan.py`). It took 1,003 s on a clean clone of 86362f8 on this machine, beside the top's build and sign-off run.
