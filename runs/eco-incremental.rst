@@ -9,9 +9,9 @@ at SS in sign-off). We looked for the first loss path by path and set repair
 margins at global route from it. Then we replaced the ECO's full reroute with
 rounds that route only the changed nets.
 
-All runs were made at six threads in scratch folders under
-``/var/cache/carballo/h_eco``, from the databases of t-rt5 (95d9b17), with
-their logs in ``logs_kept``. Figures are the flow's own (``report_stage``: SS
+All runs were made at six threads in scratch build folders outside the
+repository, from the databases of t-rt5 (95d9b17). Their logs are not
+committed. Figures are the flow's own (``report_stage``: SS
 setup, FF hold, the kit's extraction rules). Slew pins are the pins over
 320 ps in ``report_check_types -max_slew``. No sign-off run was made.
 
