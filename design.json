@@ -8,6 +8,7 @@
     "rtl/fdu_booth_recoder.sv",
     "rtl/fdu_cfg_port.sv",
     "rtl/fdu_clock_gate.sv",
+    "rtl/fdu_clone_reg.sv",
     "rtl/fdu_column.sv",
     "rtl/fdu_control.sv",
     "rtl/fdu_copy.sv",

@@ -3,6 +3,7 @@
   "files": [
     "rtl/fdu_pkg.sv",
     "rtl/fdu_clock_gate.sv",
+    "rtl/fdu_clone_reg.sv",
     "rtl/fdu_csa.sv",
     "rtl/fdu_prefix_adder.sv",
     "rtl/fdu_booth_recoder.sv",

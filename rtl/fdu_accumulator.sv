@@ -16,6 +16,7 @@ module fdu_accumulator
   input  logic                             clear,
   input  logic [LANES-1:0]                 next_valid,
   input  logic [LANES-1:0][4:0]            next_entry,
+  input  logic [LANES-1:0][4:0]            select_entry,
   input  logic [LANES-1:0]                 sum_valid,
   input  logic [LANES-1:0][ENTRIES-1:0]    write_select,
   input  logic [LANES-1:0][SUM_WIDTH-1:0]  sum,
@@ -39,12 +40,15 @@ module fdu_accumulator
     return value[ACC_WIDTH-1:0];
   endfunction
 
+  // Copies of the operand select of the accumulate loop, and the bits of each
+  localparam int SELECT_COPIES = 4;
+  localparam int SELECT_BITS = (SUM_WIDTH + SELECT_COPIES - 1) / SELECT_COPIES;
+
   logic [ENTRIES-1:0][SUM_WIDTH-1:0] total;
   logic [LANES-1:0][4:0] result_entry;
   logic [LANES-1:0][SUM_WIDTH-1:0] result;
   logic [LANES-1:0][LANES-1:0] pending_next;
-  logic [LANES-1:0][LANES-1:0] pending;
-  logic [LANES-1:0] pending_none;
+  logic [LANES-1:0][SELECT_COPIES-1:0][LANES:0] pending_select;
   logic [LANES-1:0] written_valid;
   logic [LANES-1:0][4:0] written_entry;
   logic [LANES-1:0][SUM_WIDTH-1:0] written_value;
@@ -63,10 +67,16 @@ module fdu_accumulator
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      pending[lane] <= pending_next[lane] & {LANES{~wipe}};
-      pending_none[lane] <= (pending_next[lane] == '0) & ~wipe;
+  // Each lane's select drives all 58 bits of its operand, so the register is
+  // copied and each copy drives a quarter of the bits. Bit LANES of a copy is
+  // the lane's own entry value, bits 0 to LANES-1 the registered results.
+  for (genvar lane = 0; lane < LANES; lane++) begin : pending_copy
+    for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_copy
+      fdu_clone_reg #(.WIDTH(LANES + 1)) u_reg (
+        .clk (clk),
+        .d   ({(pending_next[lane] == '0) & ~wipe, pending_next[lane] & {LANES{~wipe}}}),
+        .q   (pending_select[lane][copy])
+      );
     end
   end
 
@@ -86,13 +96,13 @@ module fdu_accumulator
 
       entry_value_next[lane] = '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        entry_value_next[lane] = entry_value_next[lane] | ({SUM_WIDTH{next_entry[lane] == entry[4:0]}} & total[entry]);
+        entry_value_next[lane] = entry_value_next[lane] | ({SUM_WIDTH{select_entry[lane] == entry[4:0]}} & total[entry]);
       end
 
       forward = 1'b0;
       written = '0;
       for (int other = 0; other < LANES; other++) begin
-        if (written_valid[other] && written_entry[other] == next_entry[lane]) begin
+        if (written_valid[other] && written_entry[other] == select_entry[lane]) begin
           forward = 1'b1;
           written = written | written_value[other];
         end
@@ -111,9 +121,13 @@ module fdu_accumulator
         end
       end
 
-      current = {SUM_WIDTH{pending_none[lane]}} & entry_value[lane];
-      for (int other = 0; other < LANES; other++) begin
-        current = current | ({SUM_WIDTH{pending[lane][other]}} & written_value[other]);
+      for (int bit_index = 0; bit_index < SUM_WIDTH; bit_index++) begin
+        logic [LANES:0] select;
+        select = pending_select[lane][bit_index / SELECT_BITS];
+        current[bit_index] = select[LANES] & entry_value[lane][bit_index];
+        for (int other = 0; other < LANES; other++) begin
+          current[bit_index] = current[bit_index] | (select[other] & written_value[other][bit_index]);
+        end
       end
     end
 

@@ -119,15 +119,21 @@ module fdu_drain_out
     end
   end
 
+  // The port register's clock is gated on a sum to move, and the register
+  // loads through its enable, since load waits for drain_ready, which comes
+  // late in the cycle: a gate enable has to settle before the gated clock,
+  // which leaves the gate ahead of the register's tree.
   fdu_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (sum_valid || stored),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    drain_data <= {{(64 - ACC_WIDTH){next_data[ACC_WIDTH-1]}}, next_data};
+    if (load) begin
+      drain_data <= {{(64 - ACC_WIDTH){next_data[ACC_WIDTH-1]}}, next_data};
+    end
   end
 
   // Returned to the centre one cycle late

@@ -25,6 +25,7 @@ module fdu_lane (
   output logic [4:0]  entry_next,
   output logic [55:0] addend,
   output logic [4:0]  addend_entry,
+  output logic [4:0]  select_entry,
   output logic        nan_event,
   output logic        overflow_event
 );
@@ -391,5 +392,13 @@ module fdu_lane (
     addend <= rounded;
     addend_entry <= stage4_entry;
   end
+
+  // A copy of the entry for the accumulator's entry value select, which fans
+  // it out to all 25 entries, apart from the merge's compares
+  fdu_clone_reg #(.WIDTH(5)) addend_entry_copy (
+    .clk (stage5_clk),
+    .d   (stage4_entry),
+    .q   (select_entry)
+  );
 
 endmodule

@@ -35,6 +35,7 @@ module fdu_tile
   logic [LANES-1:0][4:0]           entry_next;
   logic [LANES-1:0][ACC_WIDTH-1:0] addend;
   logic [LANES-1:0][4:0]           addend_entry;
+  logic [LANES-1:0][4:0]           select_entry;
   logic [LANES-1:0]                nan_event;
   logic [LANES-1:0]                overflow_event;
 
@@ -55,6 +56,7 @@ module fdu_tile
       .entry_next     (entry_next[lane]),
       .addend         (addend[lane]),
       .addend_entry   (addend_entry[lane]),
+      .select_entry   (select_entry[lane]),
       .nan_event      (nan_event[lane]),
       .overflow_event (overflow_event[lane])
     );
@@ -127,6 +129,7 @@ module fdu_tile
     .clear            (clear),
     .next_valid       (carrier),
     .next_entry       (addend_entry),
+    .select_entry     (select_entry),
     .sum_valid        (sum_valid),
     .write_select     (write_select),
     .sum              (sum),
