@@ -37,8 +37,8 @@ Port                   Dir   Width  Clock       Meaning
 ``cfg_ack``            out   1      cfg_clk     acknowledge level
 ``cfg_rdata``          out   32     cfg_clk     read data, valid while ``cfg_ack`` is high
 ``scan_en``            in    1      both        scan shift enable
-``scan_in``            in    28     both        chain inputs
-``scan_out``           out   28     both        chain outputs, low in the RTL
+``scan_in``            in    34     both        chain inputs
+``scan_out``           out   34     both        chain outputs, low in the RTL
 =====================  ====  =====  ==========  ================================================
 
 Ring
@@ -123,19 +123,17 @@ Scan
 clock gate. In the shift mode all clocks run at 5.0 ns. ``scan_en`` is 0 in
 functional operation.
 
-Chain n below 24 runs through column n / 4 (integer division) and takes tile
-chain n mod 4 of the north tile and then of the south tile. A lock-up latch on
-a chain adds no shift cycle.
+Chain n below 30 runs through column n / 5 (integer division) and takes tile
+chain n mod 5 of the north tile and then of the south tile. A lock-up latch on
+a chain adds no shift cycle. Every chain holds at most 1,600 flops.
 
 ==========  ========  ==================================================================
 Chains      Clock     Flops in shift order
 ==========  ========  ==================================================================
-0 to 23     clk       head register, north tile's chain, south tile's chain, tail
-                      register: 1,722 each for tile chains 0 to 2 and 1,720 for tile
-                      chain 3, with the tiles of t-rt5 (860, 860, 860 and 859 flops)
-24 to 26    clk       the top's own ``clk`` flops in three chains of a third each,
-                      1,140, 1,140 and 1,139 at p-r6
-27          cfg_clk   the top's own ``cfg_clk`` flops, 65 at p-r6
+0 to 29     clk       head register, north tile's chain, south tile's chain, tail
+                      register
+30 to 32    clk       the top's own ``clk`` flops in three chains of a third each
+33          cfg_clk   the top's own ``cfg_clk`` flops
 ==========  ========  ==================================================================
 
 Requests that meet
@@ -212,8 +210,8 @@ Port               Dir   Width       Meaning
 ``flag_nan``       out   1           sticky NaN flag
 ``flag_ovf``       out   1           sticky overflow flag
 ``scan_en``        in    1           scan shift enable
-``scan_in``        in    4           chain inputs
-``scan_out``       out   4           chain outputs, low in the RTL
+``scan_in``        in    5           chain inputs
+``scan_out``       out   5           chain outputs, low in the RTL
 =================  ====  ==========  ========================================================
 
 Lane n of a tile takes an update when ``upd_valid[n]`` is high and

@@ -448,14 +448,15 @@ across the crossing recovers as ``interface.rst`` describes.
 
 Scan is full. Every flip-flop except the reset synchronizers and the chain
 ends at the tiles is a scan flop. Chains never mix clock domains and never
-start or end on a synchronizer's first stage. Each tile has four chains. The
-top joins the chains of the two tiles of a column, giving 24 chains through
-tiles. Each of them starts on a head register beside the north tile's scan
+start or end on a synchronizer's first stage. Each tile has five chains. The
+top joins the chains of the two tiles of a column, giving 30 chains through
+tiles. With four chains a tile's chains held 868 flops (t-rt7), so a joined
+chain held 1,738 with its head and tail registers, over the 1,600 limit. Each of them starts on a head register beside the north tile's scan
 input and ends on a tail register beside the south tile's scan output. These
 are plain ``clk`` flops of the top that shift through D, so the scan ports'
 budgets end at a register and never at a tile pin, where the tile's scan
 input hold arc would call for a string of hold buffers. The top also has
-three ``clk`` chains and one ``cfg_clk`` chain of its own, 28 in all, which
+three ``clk`` chains and one ``cfg_clk`` chain of its own, 34 in all, which
 hold at most 1,600 flops each. They are stitched by location after global
 placement and again along the clock tree once it is built, leaf by leaf. A
 link between two leaves whose capture clock can come more than 10 ps after its

@@ -48,12 +48,17 @@ flat-stages:
 
 # Broadcast registers and their fanout, from the top's database
 clone-list: ODB ?= build/flow_top/final.odb
+clone-list: TILE_ODB ?= build/flow_tile/final.odb
 clone-list:
 	@mkdir -p $(FLAT_DIR)/clones
 	env ODB=$(ODB) CLONE_LIST=$(FLAT_DIR)/clone_list.txt SRAM_LIBS="$(FLAT_SRAM_LIBS)" VT_LIST="$(FLAT_VT_LIST)" \
 	  openroad -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/clone_list.tcl \
 	  > $(FLAT_DIR)/clones/clone_list.log 2>&1 || { tail -30 $(FLAT_DIR)/clones/clone_list.log; exit 1; }
 	@cat $(FLAT_DIR)/clone_list.txt
+	env ODB=$(TILE_ODB) CLONE_LIST=$(FLAT_DIR)/tile_clone_list.txt VT_LIST="$(FLAT_VT_LIST)" \
+	  openroad -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/tile_clone_list.tcl \
+	  > $(FLAT_DIR)/clones/tile_clone_list.log 2>&1 || { tail -30 $(FLAT_DIR)/clones/tile_clone_list.log; exit 1; }
+	@cat $(FLAT_DIR)/tile_clone_list.txt
 
 # Each check on the small flat case: the good inputs pass, and each bad input fails with its own message.
 FLAT_CASES = tests/cases/flat
@@ -111,4 +116,7 @@ flat-selftest:
 	  env ODB=$(FLAT_TEST)/one_column.odb CLONE_LIST=$(FLAT_TEST)/clone_list.txt SRAM_LIBS="$(FLAT_SRAM_LIBS)" \
 	  VT_LIST="$(FLAT_VT_LIST)" \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/clone_list.tcl)
+	$(call expect_failure,tile_clone_odb_absent,missing $(FLAT_TEST)/absent.odb,\
+	  env ODB=$(FLAT_TEST)/absent.odb CLONE_LIST=$(FLAT_TEST)/tile_clone_list.txt VT_LIST="$(FLAT_VT_LIST)" \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/tile_clone_list.tcl)
 	@echo "flat-selftest: all checks fail on their bad inputs"

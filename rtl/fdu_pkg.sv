@@ -16,8 +16,8 @@ package fdu_pkg;
   localparam int FRAC_BITS = 36;
 
   // Scan
-  localparam int TILE_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 28;
+  localparam int TILE_SCAN_CHAINS = 5;
+  localparam int TOP_SCAN_CHAINS = 34;
 
   // Record fields, record 0 in flit bits [63:0] and record 1 in [127:64]
   localparam int REC_VALUE_LSB = 0;

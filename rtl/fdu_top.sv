@@ -716,7 +716,7 @@ module fdu_top
     .flag_nan     (tile_flag_nan[0]),
     .flag_ovf     (tile_flag_ovf[0]),
     .scan_en      (scan_en),
-    .scan_in      (scan_head_q[3:0]),
+    .scan_in      (scan_head_q[TILE_SCAN_CHAINS*0 +: TILE_SCAN_CHAINS]),
     .scan_out     (tile_scan_out[0])
   );
 
@@ -737,7 +737,7 @@ module fdu_top
     .flag_nan     (tile_flag_nan[1]),
     .flag_ovf     (tile_flag_ovf[1]),
     .scan_en      (scan_en),
-    .scan_in      (scan_head_q[7:4]),
+    .scan_in      (scan_head_q[TILE_SCAN_CHAINS*1 +: TILE_SCAN_CHAINS]),
     .scan_out     (tile_scan_out[1])
   );
 
@@ -758,7 +758,7 @@ module fdu_top
     .flag_nan     (tile_flag_nan[2]),
     .flag_ovf     (tile_flag_ovf[2]),
     .scan_en      (scan_en),
-    .scan_in      (scan_head_q[11:8]),
+    .scan_in      (scan_head_q[TILE_SCAN_CHAINS*2 +: TILE_SCAN_CHAINS]),
     .scan_out     (tile_scan_out[2])
   );
 
@@ -779,7 +779,7 @@ module fdu_top
     .flag_nan     (tile_flag_nan[3]),
     .flag_ovf     (tile_flag_ovf[3]),
     .scan_en      (scan_en),
-    .scan_in      (scan_head_q[15:12]),
+    .scan_in      (scan_head_q[TILE_SCAN_CHAINS*3 +: TILE_SCAN_CHAINS]),
     .scan_out     (tile_scan_out[3])
   );
 
@@ -800,7 +800,7 @@ module fdu_top
     .flag_nan     (tile_flag_nan[4]),
     .flag_ovf     (tile_flag_ovf[4]),
     .scan_en      (scan_en),
-    .scan_in      (scan_head_q[19:16]),
+    .scan_in      (scan_head_q[TILE_SCAN_CHAINS*4 +: TILE_SCAN_CHAINS]),
     .scan_out     (tile_scan_out[4])
   );
 
@@ -821,7 +821,7 @@ module fdu_top
     .flag_nan     (tile_flag_nan[5]),
     .flag_ovf     (tile_flag_ovf[5]),
     .scan_en      (scan_en),
-    .scan_in      (scan_head_q[23:20]),
+    .scan_in      (scan_head_q[TILE_SCAN_CHAINS*5 +: TILE_SCAN_CHAINS]),
     .scan_out     (tile_scan_out[5])
   );
 

@@ -18,7 +18,7 @@ sdc = ["constraints/fdu_tile/shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become SDFH scan flops at the floorplan and the four chains are stitched after global placement, so only the layout has them"
+reason = "flops become SDFH scan flops at the floorplan and the five chains are stitched after global placement, so only the layout has them"
 
 # Port budgets, from the column registers and to the drain in the band
 [[timing.port]]

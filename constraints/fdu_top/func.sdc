@@ -52,15 +52,15 @@ set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # Scan ports, 40% of the period of each chain's clock
-# Chain 27 shifts on cfg_clk and the others on clk. Functional operation has scan_en low, and
+# Chain 33 shifts on cfg_clk and the others on clk. Functional operation has scan_en low, and
 # holding it here keeps its shift-to-capture edge, which reaches 3,400 flops and the twelve
 # tiles, out of the 1 ns mode; the shift mode times the chains and the enable at 5 ns.
-# Chains 0 to 23 start and end on the head and tail registers beside the tile pins, so these
+# Chains 0 to 29 start and end on the head and tail registers beside the tile pins, so these
 # budgets end at a register of the top and never at a tile.
 set_case_analysis 0 [get_ports scan_en]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 27} {incr chain} {
+for {set chain 0} {$chain < 33} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -70,10 +70,10 @@ set_input_delay {*}$core_outside -max 400 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 400 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$cfg_outside -max 1600 [get_ports {scan_in[27]}]
-set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[27]}]
-set_output_delay {*}$cfg_outside -max 1600 [get_ports {scan_out[27]}]
-set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[27]}]
+set_input_delay {*}$cfg_outside -max 1600 [get_ports {scan_in[33]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[33]}]
+set_output_delay {*}$cfg_outside -max 1600 [get_ports {scan_out[33]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[33]}]
 
 # Resets
 # Both assert asynchronously into their two-stage synchronizers, so each pin is bounded

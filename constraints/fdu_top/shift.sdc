@@ -29,10 +29,10 @@ set core_outside [at_mean_arrival clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
 # Every port, 40% of the period
-# Chain 27 shifts on cfg_clk, so its ports count from that clock.
+# Chain 33 shifts on cfg_clk, so its ports count from that clock.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 27} {incr chain} {
+for {set chain 0} {$chain < 33} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -43,8 +43,8 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 2000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata* scan_in[27]}]
-set cfg_outputs [get_ports {cfg_ack cfg_rdata* scan_out[27]}]
+set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata* scan_in[33]}]
+set cfg_outputs [get_ports {cfg_ack cfg_rdata* scan_out[33]}]
 set_input_delay {*}$cfg_outside -max 2000 $cfg_inputs
 set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
 set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs

@@ -53,7 +53,7 @@ PINS_TCL = flow/fdu_tile/pins.tcl
 PDN_TCL = flow/fdu_tile/pdn.tcl
 
 # Scan
-SCAN_CHAINS = 4
+SCAN_CHAINS = 5
 SCAN_MAX_LENGTH = 1600
 SCAN_FLOP_PATTERN = ^SDFH
 PLAIN_FLOP_PATTERN = ^(DFF|DHL|DLL|SDFL)

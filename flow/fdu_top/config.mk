@@ -128,13 +128,13 @@ FILL_CELLS = $(foreach flavour,L R SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP
 ROUTED_IMAGE_WIDTH = 1000
 
 # Scan
-# Chains 0 to 23 run through the tiles and are joined in the RTL, each between a head and a
+# Chains 0 to 29 run through the tiles and are joined in the RTL, each between a head and a
 # tail register that stays a plain flop and stands at its tile pin. The top's own flops make
-# chains 24 to 26 on clk and 27 on cfg_clk, given as clock, first chain and count.
+# chains 30 to 32 on clk and 33 on cfg_clk, given as clock, first chain and count.
 SCAN_FLOP_PATTERN = ^SDFH
-SCAN_TILE_CHAINS = 24
+SCAN_TILE_CHAINS = 30
 SCAN_PLAIN_FLOPS = ^scan_(head|tail)_q
-SCAN_TOP_CHAINS = clk 24 3 cfg_clk 27 1
+SCAN_TOP_CHAINS = clk 30 3 cfg_clk 33 1
 SCAN_MAX_LENGTH = 1600
 SCAN_SYNC_FIRST_STAGE = ^u_\w+_sync\.meta\y
 

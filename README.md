@@ -121,8 +121,9 @@ gave its reason:
 | 2fefc71 | tile read port registered, sums two edges after the read; drain FIFO of 9 with ten credits | t-rt5 sign-off setup -60.6 ps at SS from acc_rd_entry into acc_rd_data; the top's side -16.1 ps at p-r6 global route |
 | 2fefc71 | accumulate loop's entry select moved into the merge stage | flat stage table of p-r6 with t-rt5: loop at -4.3 ps |
 | 86362f8 | head and tail registers on the chains through the tiles | p-r6 sign-off setup -94.3 ps at SS from scan_in[17] into u_tile_04/scan_in[1] |
-| (this pass) | accumulate loop's operand select in four register copies, each driving a quarter of the 58 bits; a copy of the lane's entry register for the accumulator's entry value select | flat stage table of p-r8 with t-rt7: loop +87.7 ps (pending_none through a 35-load buffer and a 12-load BUFx2 of 204.8 ps), merge +89.1 ps (addend_entry fanout of 12 before the 25-way decode), spread 201.9 ps |
-| (this pass) | drain port register loads through its enable behind a clock gate on sum_valid or a stored sum, instead of a gate on load | p-r8 sign-off setup -38.4 ps at SS from drain_ready into u_drain_out.u_out_gate.u_icg/ENA, whose clock comes 189 ps before the mean arrival |
+| 15bf14c | accumulate loop's operand select in four register copies, each driving a quarter of the 58 bits; a copy of the lane's entry register for the accumulator's entry value select | flat stage table of p-r8 with t-rt7: loop +87.7 ps (pending_none through a 35-load buffer and a 12-load BUFx2 of 204.8 ps), merge +89.1 ps (addend_entry fanout of 12 before the 25-way decode), spread 201.9 ps |
+| 15bf14c | drain port register loads through its enable behind a clock gate on sum_valid or a stored sum, instead of a gate on load | p-r8 sign-off setup -38.4 ps at SS from drain_ready into u_drain_out.u_out_gate.u_icg/ENA, whose clock comes 189 ps before the mean arrival |
+| (next) | five scan chains a tile instead of four, 30 chains through the tiles and 34 in all | scan flush of p-r8 with t-rt7: the joined chains held 1,738 flops against the 1,600 limit of the plan |
 
 ## Tools
 
