@@ -7,7 +7,7 @@ BLOCK_MAKE = $(MAKE) --no-print-directory -f flow/lib/block.mk
 TILE_BUILD = build/flow_tile
 
 .PHONY: all ci ci-steps test signoff tile tile-synth tile-floorplan tile-place tile-cts tile-groute tile-route tile-eco tile-final \
-  tile-gds tile-views tile-bench tile-early tile-check tile-signoff tile-image top-bench
+  tile-gds tile-views tile-bench tile-early tile-check tile-signoff tile-image top-bench handoff
 
 all: tile-place
 
@@ -67,6 +67,7 @@ test: ci
 
 include flow/checks.mk
 include flow/flat.mk
+include flow/handoff.mk
 
 # Every level from the committed files to GDS, the sign-off command at each level, then the
 # project's own scripts. Three phases: the tile's build; the top's build beside the tile's
