@@ -114,6 +114,8 @@ CTS_LEAF_BUFFER = BUFx8_ASAP7_75t_L
 CTS_LEAF_UM = 35
 CTS_FEED_UM = 100
 HOLD_MARGIN_PS = 10
+CTS_SLEW_MARGIN_PCT = 35
+CTS_SETUP_MARGIN_PS = 30
 # Every scan link between the gated and ungated trees needs hold buffers at FF, which came
 # to about 6,000 in a band of 57,000 um2 that is 4% filled: the stock limit of 20% of the
 # instances stopped repair (RSZ-0060).
@@ -148,3 +150,10 @@ SCAN_SYNC_FIRST_STAGE = ^u_\w+_sync\.meta\y
 SCAN_LEAF_BAND_UM = 10
 SCAN_LOCKUP_PS = 10
 SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+
+# Final stage source
+# The ECO's incremental route did not fit the top: on p-r8's routed database its first round
+# changed 1,295 nets, and the detailed router's first pass alone had run 36 minutes at four
+# threads (4,024 markers at 90%) when it was stopped. The final stage reads the detailed
+# route, and make top-eco stays available.
+FINAL_SOURCE = routed

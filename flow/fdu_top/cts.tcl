@@ -436,7 +436,11 @@ foreach corner {slow fast} {
 }
 
 # Repair at both corners
-repair_timing -setup -setup_margin 0 -max_utilization 70
+# The routed top has no ECO (FINAL_SOURCE in config.mk), so slew and setup are repaired here
+# with margins over the placement estimate. Without them p-r8 routed with 141 slew pins over
+# the limit at SS and read -26.1 ps of setup, against -33.9 ps at global route.
+repair_design -slew_margin $::env(CTS_SLEW_MARGIN_PCT)
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -max_utilization 70
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 70 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
