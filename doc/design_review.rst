@@ -297,4 +297,19 @@ Cases found by the sign-off runs of the routed levels after the RTL freeze.
      - medium
      - No change yet. Straps or bumps go where the drop map shows the peak if
        the share is lost.
-     - The top's sign-off run, ir (p-r8)
+     - The top's sign-off run, ir: 1.71% on p-r9, so the share holds.
+   * - T9
+     - The chains through the tiles held 1,738 flops each (p-r8 with t-rt7),
+       over the 1,600-flop limit, because each joins two tiles' chains of 868.
+     - medium
+     - Five chains a tile, so 30 chains through the tiles and 34 in all.
+     - Scan flush of p-r9 with t-rt8: 34 of 34 chains, longest 1,412 flops.
+   * - T10
+     - The top's ECO did not fit in a build: its first round on p-r8 changed
+       1,295 nets, and the router's first pass had run 36 minutes at four
+       threads when it was stopped. Without it the top kept 141 slew pins.
+     - high
+     - The top repairs slew with a 35% margin and setup with a 30 ps margin
+       after its clock tree, and its final stage reads the detailed route.
+     - p-r9: 2 slew pins at sign-off. Hold on the input ports (-30.9 ps) and
+       setup on ``drain_ready`` (-34.8 ps) stay open.

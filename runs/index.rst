@@ -82,6 +82,16 @@ p-r8      top    clock tree  86362f8      -134.9  -4,628   +9.2   --        --  
 p-r8      top    global rte  86362f8      -33.9   -44      -5.4   0         --         2,733  2.3%  no repair at the top's global route
 p-r8      top    det. route  86362f8      -26.1   -26      -16.8  --        0          2,733  2.3%  five passes, 2,647 s
 p-r8      top    final       86362f8 (r)  -26.1   -26      -16.8  --        0          2,733  2.3%  no ECO
+t-rt8     tile   synthesis   02f2aae      --      --       --     --        --         --     --    33,113 cells; ``closure-pass2.rst``
+t-rt8     tile   placement   02f2aae      -1.1    -8       +15.3  --        --         4,494  0.0%  --
+t-rt8     tile   clock tree  02f2aae      +91.3   0        +10.0  --        --         4,739  1.4%  level-by-level tree
+t-rt8     tile   global rte  02f2aae      +56.1   0        +7.3   0         --         4,809  1.4%  after repair with margins
+t-rt8     tile   det. route  02f2aae      -3.2    -3       +2.3   --        0          4,809  1.4%  1,180 s
+t-rt8     tile   ECO         02f2aae      +20.0   0        +10.1  --        0          4,816  1.4%  three rounds, 1,375 s; 44 slew pins at sign-off
+p-r9      top    placement   128c524      -41.0   -349     -1.4   --        --         2,379  0.3%  ``closure-pass2.rst``
+p-r9      top    clock tree  128c524      -115.4  -1,845   +8.5   --        --         2,937  4.3%  316 latches, 1,106 hold buffers
+p-r9      top    global rte  128c524      -76.2   -1,048   +5.2   0         --         2,937  4.3%  drain_ready into the port register
+p-r9      top    final       128c524      -116.8  -7,061   -28.9  --        0          2,937  4.3%  from the detailed route, no ECO
 ========  =====  ==========  ===========  ======  =======  =====  ========  =========  =====  ====  =============================================
 
 \*\* The tile RTL of 90af1a3 with the flow and port budgets of d91957c.

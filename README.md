@@ -11,16 +11,12 @@ kit is ASAP7 and the core clock is 1.0 GHz at SS.
 
 ![Routed top: twelve tiles in two rows, the SRAMs and logic in the band](runs/fdu_top_routed.png)
 
-The design is not signed off. After the RTL freeze, the first full pass led
-to three RTL fixes named by its sign-off reports (the tile's read port
-registered, the accumulate loop's entry select moved into the merge stage,
-head and tail registers on the scan chains through the tiles) and to a new
-clock distribution at the top. Both levels were rebuilt with them (t-rt7,
-p-r8, `runs/closure-pass1.rst`), without an ECO. The tile's sign-off run now
-passes setup and hold and is open on slew alone. The new tile clock tree, the
-global-route margins and the incremental ECO came after that build, measured
-on earlier databases, and have not been through a full build. The open items
-are listed in `signoff/pending` and under Open below.
+The design is not signed off. The second closure pass (t-rt8, p-r9,
+`runs/closure-pass2.rst`) came from `make signoff` on a clean clone of
+128c524. The tile's sign-off run is open on slew alone, on nets that its ECO
+created. The top misses setup on `drain_ready`, hold on its input ports and
+port register skew, and the stage spread is 329.9 ps. The open items are
+listed in `signoff/pending` and under Open below.
 
 ## Documents
 
@@ -28,6 +24,8 @@ are listed in `signoff/pending` and under Open below.
 |---|---|
 | `doc/plan.rst` | specification: function, task sequence, register map, pipeline, floorplan, clocking |
 | `doc/interface.rst` | what is seen at every port and register, and the outcome where requests meet |
+| `doc/integration.rst` | outline, pins, supplies, clocks, resets, operation, scan and hand-off files for chip integration (`make handoff` writes the views into `build/handoff/`) |
+| `runs/flat_stages.txt`, `runs/clone_list.txt`, `runs/tile_clone_list.txt` | stage table and register clone lists of t-rt8 and p-r9 (`make flat-stages clone-list record-tables`) |
 | `doc/design_review.rst` | the faults found in the plan, their fixes and the tests that cover them |
 | `runs/index.rst` | every run with its stage, slack, area and record |
 
@@ -53,14 +51,15 @@ are listed in `signoff/pending` and under Open below.
 | Tile final, extracted (flow) | setup and hold at least 0 | setup -53.4 ps (read entry port into the read data registers), hold -3.4 ps | 95d9b17, t-rt5 |
 | Tile final utilization, SLVT | 60%, SLVT at most 32% | 59.4%, 0.7% | 95d9b17, t-rt5 |
 | Tile clock latency and skew (sign-off) | clock slew at most 60 ps | latency 247 ps, skew 72 ps, port skew 41 ps, clock slew 43.9 ps | 95d9b17, t-rt5 |
-| Stage spread, flat on the routed levels | at most 150 ps over edges 1 to 10, every stage positive | 201.9 ps: every stage positive, best the density address stage +289.6 ps, worst the accumulate loop +87.7 ps and the merge +89.1 ps (398.3 ps with the loop at -4.3 ps before the fixes) | 86362f8, p-r8 with t-rt7 |
-| Tile scan flush on the final netlist | every chain | 4 of 4 chains, longest 868 flops: PASS | 86362f8, t-rt7 |
-| Tile four-state after reset | no unknown control output | flag_nan, flag_ovf known: PASS | 86362f8, t-rt7 |
-| Top scan flush on the final netlist | every chain | 28 of 28 chains (24 through the tiles between head and tail registers, 289 lock-up latches on the top's own), longest 1,738 flops: PASS | 86362f8, p-r8 |
-| Top four-state after reset | no unknown control output | seven control outputs known: PASS | 86362f8, p-r8 |
+| Stage spread, flat on the routed levels | at most 150 ps over edges 1 to 10, every stage positive | 329.9 ps: every stage positive, best the density address +350.0 ps, worst the merge +20.0 ps and the loop +80.0 ps (`runs/flat_stages.txt`); 201.9 ps on p-r8 with t-rt7 | 128c524, p-r9 with t-rt8 |
+| Tile scan flush on the final netlist | every chain, at most 1,600 flops | 5 of 5 chains, longest 705 flops: PASS | 128c524, t-rt8 |
+| Tile four-state after reset | no unknown control output | flag_nan, flag_ovf known: PASS | 128c524, t-rt8 |
+| Top scan flush on the final netlist | every chain, at most 1,600 flops | 34 of 34 chains (30 through the tiles between head and tail registers, 316 lock-up latches on the top's own), longest 1,412 flops: PASS; 1,738 at p-r8 with four tile chains | 128c524, p-r9 |
+| Top four-state after reset | no unknown control output | seven control outputs known: PASS | 128c524, p-r9 |
 | Tile sign-off run | SIGNOFF PASS | OPEN: 24 checks pass (routing, DRC and LVS among them); slack (setup -60.6 ps at SS on the read entry port, hold -3.4 ps at FF on two scan links) and electrical (153 slew pins at SS) open; drop 0.167%, power 2.430 mW. In make signoff the same run failed only on record (figures of t-rt4 in runs/signoff.csv) | 95d9b17, t-rt5; whole run with --record at b7dc623 |
 | Tile route with the fixes (no ECO) | setup and hold at least 0, no violation | clock tree +31.0 / +9.8 ps, global route +6.2 / +10.0 ps, detailed route +8.2 / +3.3 ps, 0 markers after 8 passes (1,792 s); 60.2% | 86362f8, t-rt7 |
 | Tile sign-off run with the fixes | SIGNOFF PASS | FAIL on a stale pending row and record, 25 checks pass; setup +13.7 ps at SS, hold +3.3 ps at FF: slack passes; electrical open (78 slew pins at SS, worst 389.1 ps, on placement buffers of 36 to 42 loads); latency 240 ps, skew 56 ps, port skew 33 ps, clock slew 39.4 ps; power 2.378 mW; drop 0.113% | 86362f8, t-rt7 (whole run, -j 3) |
+| Tile sign-off run, level-by-level tree and ECO | SIGNOFF PASS | OPEN on electrical alone (44 slew pins at SS on nets of the ECO's own buffers), 26 checks pass; setup +20.0 ps at SS, hold +9.4 ps at FF, latency 164.9 ps, skew 55.5 ps, port skew 29.0 ps, clock slew 28.8 ps, power 2.994 mW, drop 0.241% | 128c524, t-rt8 (whole run with --record) |
 | Tile global route and ECO with margins | no slew pin, setup and hold at least 0 | detailed route -13.3 / +1.5 ps, 0 slew pins; incremental ECO +15.1 / +10.0 ps, 0 slew pins, 1,761 s (from t-rt5's clock tree, read budget 300 ps) | flow of d9e8730 on t-rt5's clock tree (RTL of 95d9b17), t-rt6g, t-rt6ge4 |
 | Tile clock tree, insertion | as low as the floorplan allows, slew at most 55 ps | 168.4 ps mean at SS, clock slew 28.4 ps, 939 hold buffers (260.6 ps, 40.9 ps, 1,156 before), on t-rt5's placement; not routed | tree script of d9e8730 on t-rt5's placement, t-ct11 |
 | Top setup WNS at placement | about -50 ps or better | +1.8 ps, hold -4.7 ps | 95d9b17, p-r6 |
@@ -71,8 +70,9 @@ are listed in `signoff/pending` and under Open below.
 | Top sign-off run | SIGNOFF PASS | FAIL in make signoff: 22 checks pass; gatesim and lvs failed only on pending rows that their fixes made stale, record on p-r5b's figures; drc (M7.W.3 twice at the clock pin), slack, clocks, electrical and levels open. Whole run again with --record and the rows rewritten: OPEN, 24 checks pass, open drc, slack, clocks, electrical, levels; clock latency 515 ps, skew 73 ps, port skew 45 ps, clock slew 130.7 ps at TT; power 75.8 mW (62.3 mW in the tiles, at their run's 2.43 mW each, and the SRAMs); drop 1.92% | 95d9b17, p-r6; whole run with --record at b4076ef |
 | Top clock tree, new distribution | no clock pin over 55 ps at SS on placement parasitics | 0 pins over (worst 51.4 ps), 786 hold buffers after the tree (47 pins, 3,606 before) on p-r6's placement | tree script of 86362f8 on p-r6's placement, p-r7j |
 | Top route with the fixes (no ECO) | timing nearly met, no violation | clock tree -134.9 / +9.2 ps with 555 hold buffers, global route -33.9 / -5.4 ps, detailed route -26.1 / -16.8 ps (one setup endpoint, drain_ready into the drain's output clock gate), 0 markers after 5 passes (2,647 s); 62.9% | 86362f8, p-r8 |
-| make signoff from a clean checkout | every step passes | ran every step in 3 h 20 min; a step failed: both levels' sign-off runs (record, stale rows, and the open items), flat-timing; both scan flushes and four-state checks pass | 95d9b17, t-rt5 and p-r6 |
-| Flat timing, routed levels | setup and hold at least 0 | func SS -50.2 ps (28 endpoints, drain_ready into the drain's output clock gate), func FF hold -8.4 ps (23), shift SS +774.5 ps, shift FF hold -8.4 ps (2, a column's read return register); no scan path misses; no ECO at either level (-139.5 ps and -17.8 ps before the fixes) | 86362f8, p-r8 with t-rt7 |
+| Top sign-off run, slew repair after the tree, no ECO | SIGNOFF PASS | FAIL: 24 checks pass (DRC clean, fails only on its stale pending row); slack -34.8 ps setup at SS (drain_ready), hold -30.9 ps (scan_in into the head registers); 2 slew pins (141 on p-r8); port register skew 72.4 ps against 50; levels (the tile's run) and record fail; power 84.0 mW, drop 1.71%, clock slew 49.2 ps | 128c524, p-r9 |
+| make signoff from a clean checkout | every step passes | a step failed: both levels' sign-off runs and flat-timing; both scan flushes and four-state checks pass (tile stages taken by digest from the same command at 02f2aae, `runs/closure-pass2.rst`) | 128c524, t-rt8 and p-r9 |
+| Flat timing, routed levels | setup and hold at least 0 | func SS -30.9 ps (10 endpoints, drain_ready into the drain port register), func FF hold -28.9 ps (250, input ports), shift SS +800.6 ps, shift FF hold -11.4 ps (6) | 128c524, p-r9 with t-rt8 |
 | Top clock tree against the tile | tile flops at the registers' mean | registers 583.8 ps, tile flops 586.6 ps at SS (placement parasitics) | 95d9b17, p-r6 |
 | Top SLVT share | at most 32% | 1.5% at final | 95d9b17, p-r6 |
 | Top static drop at the floorplan | at most 2% per rail (tile 1%) | 0.60% VDD, 0.74% VSS with 8 mW per tile (80 um tiles) | d91957c, p-fp |
@@ -81,35 +81,37 @@ Figures not in the table have not been measured yet.
 
 ## Open
 
-Every open item is listed in `signoff/pending`. The main ones, measured on
-t-rt7 and p-r8 (`runs/closure-pass1.rst`) unless named:
+Every open item is listed in `signoff/pending`. The main ones, on t-rt8 and
+p-r9 (`runs/closure-pass2.rst`):
 
-- Neither level had an ECO in t-rt7 and p-r8. The tile has 78 slew pins at SS.
-  The top misses setup by 26.1 ps from `drain_ready` into the drain's output
-  clock gate, whose clock pin sees the clock 189 ps before the registers'
-  mean arrival, and hold by up to 16.8 ps on input ports. The margins and the
-  incremental ECO that closed the tile on t-rt5's clock tree (t-rt6ge4) have
-  not run in a full build, nor at the top.
-- The tile's new clock tree (168 ps of insertion) has not been routed, and the
-  top's tree is balanced against the tile's views, so both levels are rebuilt
-  together once it is.
-- The stage spread is 201.9 ps against 150 ps. The merge stage took the entry
-  select and reads +89.1 ps, the loop +87.7 ps, and the top's density address
-  stage +289.6 ps.
-- The top's whole sign-off run of p-r8 stopped when the machine ran out of
-  memory (the run at twelve jobs beside an ECO trial of 21 GB), after 10
-  checks had passed (structure, equivalence, RTL, bench, gate simulation and
-  coverage among them). Run again on their own, slack reads -38.4 ps setup at
-  SS on the drain_ready path and -7.7 ps hold at FF on input ports, with no
-  scan path among the misses, and electrical 141 slew pins at SS, since the
-  top repairs slew only in its ECO. The clocks, drop and DRC checks had not ended
-  when this was written, so the clock pin fix and the routed clock slew are
-  unmeasured.
-- One mutant survives at the top (29 of 30): `wipe` stuck at 0 in the
-  accumulator's pending logic of a tile. A clear or reset that meets an
-  update on its way to the entries would show it, and no bench run makes one
-  yet.
-- `make signoff` has not run from a clean checkout since the first pass.
+- Tile slew: 44 pins at SS, all on nets that the ECO's `repair_design` made
+  on placement estimates and its router then laid with about twice the wire of
+  their box. The ECO's later rounds do not see them.
+- Top setup on `drain_ready`: -34.8 ps at SS. Two RTL forms have now missed:
+  a clock gate on `load` (-38.4 ps, p-r8) and a load enable behind a gate on a
+  sum to move (-34.8 ps, p-r9). The next form keeps `drain_ready` off the 64
+  data registers: two output registers with a registered select, so that
+  `drain_ready` reaches only the select and valid flops.
+- Top hold at FF and TT: -30.9 ps from the scan and data input ports into
+  their first registers, and port register skew of 72.4 ps at the ring's group
+  registers. The top's ECO, which would repair the hold, took more than 36
+  minutes in the first routing pass of its first round on p-r8, so the top's
+  final stage reads the detailed route.
+- Stage spread 329.9 ps. The copy of the entry register moved the merge
+  stage's limit to the forward compare from the result register (+20.0 ps),
+  and the loop's select copies brought the loop to +80.0 ps from +87.7 ps.
+- The top's whole run was not repeated with `--record`, so its record check
+  fails against the figures of p-r6.
+- One mutant of the earlier draw (`wipe` held at 0 in the loop's operand
+  select) survived at the top. No sequence at the top's ports reaches it: a
+  tile's clear comes from a task start, which needs the unit idle after a
+  drain of 300 sums, and the first update of the new task reaches the merge
+  stage at least 16 cycles after the wipe, while a reset clears `sum_valid`
+  on the same edge. A probe over all ten top bench runs saw 888 tile clears
+  with no update in flight. The tile bench keeps the same rule and does not
+  reach it either.
+- `scripts/latency.py` and the routed pictures were not run on t-rt8 and
+  p-r9. The picture above is of p-r6.
 
 ## RTL freeze
 
@@ -123,7 +125,7 @@ gave its reason:
 | 86362f8 | head and tail registers on the chains through the tiles | p-r6 sign-off setup -94.3 ps at SS from scan_in[17] into u_tile_04/scan_in[1] |
 | 15bf14c | accumulate loop's operand select in four register copies, each driving a quarter of the 58 bits; a copy of the lane's entry register for the accumulator's entry value select | flat stage table of p-r8 with t-rt7: loop +87.7 ps (pending_none through a 35-load buffer and a 12-load BUFx2 of 204.8 ps), merge +89.1 ps (addend_entry fanout of 12 before the 25-way decode), spread 201.9 ps |
 | 15bf14c | drain port register loads through its enable behind a clock gate on sum_valid or a stored sum, instead of a gate on load | p-r8 sign-off setup -38.4 ps at SS from drain_ready into u_drain_out.u_out_gate.u_icg/ENA, whose clock comes 189 ps before the mean arrival |
-| (next) | five scan chains a tile instead of four, 30 chains through the tiles and 34 in all | scan flush of p-r8 with t-rt7: the joined chains held 1,738 flops against the 1,600 limit of the plan |
+| 02f2aae | five scan chains a tile instead of four, 30 chains through the tiles and 34 in all | scan flush of p-r8 with t-rt7: the joined chains held 1,738 flops against the 1,600 limit of the plan |
 
 ## Tools
 
