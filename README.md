@@ -40,9 +40,9 @@ listed in `signoff/pending` and under Open below.
 | Sustained record rate | at least 490 per 1,000 cycles | 499 | 536da3a, bench `test=workload` |
 | Ring latency | at most 4 cycles | 4 | 536da3a, bench `test=workload` |
 | Read to accumulate | at most 13 cycles | 10, every update | 80daf3d, `scripts/latency.py` |
-| Mutants, tile | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 86362f8, CI |
-| Mutants, top | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20; one survivor listed under Open | 86362f8, CI |
-| Coverage, lines and branches | 90% | tile 100%, 100%; top 100%, 100% (2 unreachable points excluded) | 86362f8, CI |
+| Mutants, tile | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 128c524, CI |
+| Mutants, top | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 (the draw of 86362f8 left one survivor, listed under Open) | 128c524, CI |
+| Coverage, lines and branches | 90% | tile 100%, 100%; top 100%, 100% (2 unreachable points excluded) | 128c524, CI |
 | Tile placed utilization | 60% +/- 5 at placement | 55.4% (59.3% after global-route repair) | 95d9b17, t-rt5 |
 | Tile setup WNS at placement, functional mode | about -50 ps or better | +6.2 ps, TNS 0 | 95d9b17, t-rt5 |
 | Tile clock tree | built, timing repaired | setup +3.6 ps, hold +9.4 ps | 95d9b17, t-rt5 |
@@ -102,14 +102,14 @@ p-r9 (`runs/closure-pass2.rst`):
   and the loop's select copies brought the loop to +80.0 ps from +87.7 ps.
 - The top's whole run was not repeated with `--record`, so its record check
   fails against the figures of p-r6.
-- One mutant of the earlier draw (`wipe` held at 0 in the loop's operand
+- One mutant of the draw of 86362f8 (`wipe` held at 0 in the loop's operand
   select) survived at the top. No sequence at the top's ports reaches it: a
   tile's clear comes from a task start, which needs the unit idle after a
   drain of 300 sums, and the first update of the new task reaches the merge
   stage at least 16 cycles after the wipe, while a reset clears `sum_valid`
   on the same edge. A probe over all ten top bench runs saw 888 tile clears
   with no update in flight. The tile bench keeps the same rule and does not
-  reach it either.
+  reach it either. The draw of 128c524 has no survivor at either level.
 - `scripts/latency.py` and the routed pictures were not run on t-rt8 and
   p-r9. The picture above is of p-r6.
 
@@ -161,4 +161,4 @@ coverage and mutants at both levels through `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement of the tile,
 `signoff run --early` on the placed tile and on the top's synthesized netlist
 with views of the placed tile, and the floorplan and scan check
-(`scripts/check_floorplan.py`). It took 1,003 s on a clean clone of 86362f8 on this machine, beside the top's build and sign-off run.
+(`scripts/check_floorplan.py`). It took 832 s on a clean clone of 128c524 on this machine (5 passed, 0 failed), beside a sign-off run.
