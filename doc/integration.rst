@@ -352,8 +352,8 @@ is taken, and ``drain_last`` marks the 300th sum only. ``drain_data`` is the
 2^-36.
 
 Inside, a tile's read returns ten cycles after it is issued. The drain keeps
-ten credits, one for each place in its 9-entry FIFO and output register, and
-gives one sum per cycle while ``drain_ready`` is high. With ``drain_ready``
+ten credits, one for each place in its 8-entry FIFO and its two output
+register banks, and gives one sum per cycle while ``drain_ready`` is high. With ``drain_ready``
 held high the drain takes about 300 cycles. ``drain_ready`` may be low for
 any number of cycles. When the last sum is taken, ``STATUS.done`` is set and
 the unit goes idle.

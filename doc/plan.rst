@@ -319,12 +319,16 @@ on its left edge on M4 and is placed with that edge facing its logic. The
 broadcast spreads about 250 um each way from the centre to the six column
 registers, each of which feeds the tile above and the tile below. The ring
 enters at the west, crosses the band in four registers and leaves at the east,
-beside the drain, whose short register chain ends in a 9-entry FIFO. Each
+beside the drain, whose short register chain ends in an 8-entry FIFO and two
+port register banks. Each
 tile registers the accumulator read at its port, because the entry select
 that follows fans out to all 25 entries and needs the whole cycle. A read
 therefore returns its credit ten cycles after it is issued. The drain holds
-ten credits, as many as the FIFO and the port register have places, so it
-gives one sum per cycle while ``drain_ready`` is high. The register port and
+ten credits, as many as the FIFO and the two banks have places, so it gives
+one sum per cycle while ``drain_ready`` is high. The banks are loaded and
+shown in turn, so ``drain_ready`` reaches only the bank pointer, the bank
+flags and the credit registers, and ``drain_data`` leaves through one
+multiplexer after its bank register. The register port and
 its crossing sit at the south side of the band near the centre.
 
 =====================  ==========================================

@@ -1,8 +1,10 @@
-// Drain output stage at the east edge: a small FIFO behind the port registers.
-// A sum that finds the FIFO empty and the port register free goes straight to
-// the port, otherwise it waits in the FIFO. Every take returns one credit to
-// the drain sequencer, which never has more sums in flight than the FIFO and
-// the port register hold together.
+// Drain output stage at the east edge: a small FIFO behind two port register
+// banks. The banks are loaded in turn and shown at the port in turn, so that
+// drain_ready reaches only the bank pointer, the bank flags and the credit
+// flops, and no register's load waits for it. A sum that finds the FIFO empty
+// and the next bank free goes straight to that bank, otherwise it waits in the
+// FIFO. Every take returns one credit to the drain sequencer, which never has
+// more sums in flight than the FIFO and the banks hold together.
 module fdu_drain_out
   import fdu_pkg::*;
 #(
@@ -34,22 +36,30 @@ module fdu_drain_out
   logic [POINTER_WIDTH-1:0] read_ptr_q;
   logic [POINTER_WIDTH:0]   count_q;
   logic                     take;
-  logic                     port_free;
   logic                     stored;
   logic                     bypass;
   logic                     push;
   logic                     pop;
   logic                     load;
   logic                     entry_clk [DEPTH];
-  logic                     out_clk;
 
+  // Port register banks: load_bank_q is the next bank to load, show_bank_q the
+  // bank at the port, bank_full_q a flag for each bank. drain_last is a control
+  // output, so its bank bits have a reset and are cleared by the take.
+  logic                     load_bank_q;
+  logic                     show_bank_q;
+  logic [1:0]               bank_full_q;
+  logic [ACC_WIDTH-1:0]     bank_data_q [2];
+  logic [1:0]               bank_last_q;
+  logic                     bank_clk [2];
+
+  assign drain_valid = bank_full_q[show_bank_q];
   assign take = drain_valid && drain_ready;
-  assign port_free = !drain_valid || take;
   assign stored = (count_q != '0);
-  assign bypass = port_free && !stored && sum_valid;
+  assign load = (stored || sum_valid) && !bank_full_q[load_bank_q];
+  assign bypass = load && !stored;
   assign push = sum_valid && !bypass;
-  assign pop = port_free && stored;
-  assign load = pop || bypass;
+  assign pop = load && stored;
 
   // FIFO pointers, space is guaranteed by the drain credits
   function automatic logic [POINTER_WIDTH-1:0] advance(input logic [POINTER_WIDTH-1:0] pointer);
@@ -77,7 +87,7 @@ module fdu_drain_out
   end
 
   // FIFO entries. Every sum is written at the write pointer, which only moves
-  // when the sum stays, so the entry gates do not wait for drain_ready.
+  // when the sum stays.
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
     fdu_clock_gate u_entry_gate (
       .clk         (clk),
@@ -98,43 +108,52 @@ module fdu_drain_out
     assign entry_last_q[e] = last_r;
   end
 
-  // Port registers, held until taken
-  logic [ACC_WIDTH-1:0] next_data;
-  logic                 next_last;
-
-  assign next_data = stored ? entry_data_q[read_ptr_q] : sum_data;
-  assign next_last = stored ? entry_last_q[read_ptr_q] : sum_last;
-
-  // drain_last is a control output, so it has a reset and is not gated with the data
+  // Bank pointers and flags. A bank is loaded only while its flag is clear and
+  // is cleared only by a take while it is at the port, so the two never meet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_valid <= 1'b0;
-      drain_last <= 1'b0;
-    end else if (load) begin
-      drain_valid <= 1'b1;
-      drain_last <= next_last;
-    end else if (take) begin
-      drain_valid <= 1'b0;
-      drain_last <= 1'b0;
+      load_bank_q <= 1'b0;
+      show_bank_q <= 1'b0;
+      bank_full_q <= '0;
+      bank_last_q <= '0;
+    end else begin
+      if (load) begin
+        load_bank_q <= !load_bank_q;
+        bank_full_q[load_bank_q] <= 1'b1;
+        bank_last_q[load_bank_q] <= stored ? entry_last_q[read_ptr_q] : sum_last;
+      end
+      if (take) begin
+        show_bank_q <= !show_bank_q;
+        bank_full_q[show_bank_q] <= 1'b0;
+        bank_last_q[show_bank_q] <= 1'b0;
+      end
     end
   end
 
-  // The port register's clock is gated on a sum to move, and the register
-  // loads through its enable, since load waits for drain_ready, which comes
-  // late in the cycle: a gate enable has to settle before the gated clock,
-  // which leaves the gate ahead of the register's tree.
-  fdu_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (sum_valid || stored),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
+  // Bank data, clocked only on its own load, whose terms are all registers
+  logic [ACC_WIDTH-1:0] next_data;
 
-  always_ff @(posedge out_clk) begin
-    if (load) begin
-      drain_data <= {{(64 - ACC_WIDTH){next_data[ACC_WIDTH-1]}}, next_data};
+  assign next_data = stored ? entry_data_q[read_ptr_q] : sum_data;
+
+  for (genvar b = 0; b < 2; b++) begin : gen_bank
+    fdu_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (load && (load_bank_q == 1'(b))),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk[b])
+    );
+
+    always_ff @(posedge bank_clk[b]) begin
+      bank_data_q[b] <= next_data;
     end
   end
+
+  // The port shows the bank under the pointer through one multiplexer level
+  logic [ACC_WIDTH-1:0] shown_data;
+
+  assign shown_data = bank_data_q[show_bank_q];
+  assign drain_data = {{(64 - ACC_WIDTH){shown_data[ACC_WIDTH-1]}}, shown_data};
+  assign drain_last = bank_last_q[show_bank_q];
 
   // Returned to the centre one cycle late
   always_ff @(posedge clk) begin
@@ -160,6 +179,8 @@ module fdu_drain_out
 
   // Drain credits never let the FIFO overflow
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push |-> (count_q < (POINTER_WIDTH+1)'(DEPTH)) || pop);
+  // Sums leave in the order they were loaded: a take leaves the other bank at the port
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) take |=> show_bank_q != $past(show_bank_q));
 `endif
 
 endmodule

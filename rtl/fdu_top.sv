@@ -397,8 +397,9 @@ module fdu_top
   end
 
   // Drain. Ten credits cover the loop from a read to its take and the
-  // returned credit, so the FIFO holds nine sums behind the port register.
-  localparam int DRAIN_FIFO_DEPTH = 9;
+  // returned credit, so the FIFO holds eight sums behind the two port
+  // register banks.
+  localparam int DRAIN_FIFO_DEPTH = 8;
 
   logic                 drain_read_en;
   logic [4:0]           drain_read_entry;
@@ -411,7 +412,7 @@ module fdu_top
   logic                 drain_credit;
 
   fdu_drain #(
-    .CREDITS (DRAIN_FIFO_DEPTH + 1)
+    .CREDITS (DRAIN_FIFO_DEPTH + 2)
   ) u_drain (
     .clk           (clk),
     .rst_n         (core_rst_n),

@@ -1,5 +1,10 @@
 # fdu_top constraints for the flow's own timing and repair
 
+# Input hold with a margin for the route: on p-r9 the input ports held by +5.2 ps at global
+# route and missed by 28.9 ps once routed (scan_in and cfg_wdata into their first registers),
+# as the routed clock tree moved the registers against the mean arrival.
+set input_hold_margin_ps 35
+
 source constraints/fdu_top/func.sdc
 
 # The flow releases scan_en so that setup and hold repair also see the shift paths, which

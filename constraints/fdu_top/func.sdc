@@ -29,9 +29,17 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
+# Input hold counts from the mean arrival too. The flow's own SDC sets input_hold_margin_ps
+# before it reads this file, for the clock's movement between its repair and the route;
+# sign-off reads the file alone, with no margin.
+if {![info exists input_hold_margin_ps]} {
+  set input_hold_margin_ps 0
+}
+set input_min [expr {-$input_hold_margin_ps}]
+
 # Ring
 set_input_delay {*}$core_outside -max 400 [get_ports ring_in_*]
-set_input_delay {*}$core_outside -min 0 [get_ports ring_in_*]
+set_input_delay {*}$core_outside -min $input_min [get_ports ring_in_*]
 set_output_delay {*}$core_outside -max 400 [get_ports ring_out_*]
 set_output_delay {*}$core_outside -min 0 [get_ports ring_out_*]
 
@@ -39,7 +47,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports ring_out_*]
 set stream_inputs [get_ports {dens_valid dens_addr* dens_data* drain_ready}]
 set stream_outputs [get_ports {dens_ready drain_valid drain_last drain_data*}]
 set_input_delay {*}$core_outside -max 500 $stream_inputs
-set_input_delay {*}$core_outside -min 0 $stream_inputs
+set_input_delay {*}$core_outside -min $input_min $stream_inputs
 set_output_delay {*}$core_outside -max 500 $stream_outputs
 set_output_delay {*}$core_outside -min 0 $stream_outputs
 
@@ -47,7 +55,7 @@ set_output_delay {*}$core_outside -min 0 $stream_outputs
 set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata*}]
 set_input_delay {*}$cfg_outside -max 2000 $cfg_inputs
-set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
+set_input_delay {*}$cfg_outside -min $input_min $cfg_inputs
 set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
@@ -67,11 +75,12 @@ for {set chain 0} {$chain < 33} {incr chain} {
 set core_scan_inputs [get_ports [concat scan_en $core_scan_in]]
 set core_scan_outputs [get_ports $core_scan_out]
 set_input_delay {*}$core_outside -max 400 $core_scan_inputs
-set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_input_delay {*}$core_outside -min $input_min [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_output_delay {*}$core_outside -max 400 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$cfg_outside -max 1600 [get_ports {scan_in[33]}]
-set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[33]}]
+set_input_delay {*}$cfg_outside -min $input_min [get_ports {scan_in[33]}]
 set_output_delay {*}$cfg_outside -max 1600 [get_ports {scan_out[33]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[33]}]
 

@@ -417,6 +417,337 @@ for {set column 0} {$column < 6} {incr column} {
     [expr {[mean_arrival_ps [lmap tile [list $column [expr {$column + 6}]] {format u_tile_%02d/clk $tile}]] + $insertion}]]
 }
 
+# Port registers at the mean arrival
+# Sign-off holds every register on a port path within 50 ps of the clock's mean arrival at
+# every corner, and the port budgets count from that mean. The roots above are levelled as a
+# whole, so a port register keeps its place in its root's tree: on p-r9 the ring's group
+# registers came 72 ps after the mean at SS and the drain's port registers 67 ps before it,
+# which cost 35 ps of setup from drain_ready, and the scan head registers 100 ps after it at
+# FF, where the input ports missed hold by 31 ps. Each group of port registers on one clock
+# net that stands more than CTS_PORT_WINDOW_PS from the mean takes a leaf buffer of its own
+# at its centre: a late group feeds it from the earliest net above it whose arrival brings
+# the group to the mean, an early one from its own net through as many buffers as its lead
+# calls for. Nothing moves above a clock gate.
+proc port_registers {clock_port} {
+  set block [ord::get_db_block]
+  set found {}
+  set seen {}
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in [list clk cfg_clk scan_en rst_n cfg_rst_n] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward [$bterm getNet]
+    } else {
+      lappend backward [$bterm getNet]
+    }
+  }
+  # Through combinational cells only: registers end a path, and macros and clock gates too
+  while {[llength $forward]} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    if {[dict exists $seen f[$net getId]]} {
+      continue
+    }
+    dict set seen f[$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(SDF|DFF|DLL|DHL)} [$master getName]]} {
+        dict set found [$inst getName] 1
+      } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend forward [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    if {[dict exists $seen b[$net getId]]} {
+      continue
+    }
+    dict set seen b[$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(SDF|DFF|DLL|DHL)} [$master getName]]} {
+        dict set found [$inst getName] 1
+      } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ne "CLOCK"} {
+            lappend backward [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  set clock_net [[$block findBTerm $clock_port] getNet]
+  set iterms {}
+  foreach name [dict keys $found] {
+    set iterm [[$block findInst $name] findITerm CLK]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [clock_source_net [$iterm getNet]] eq $clock_net} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+# The port net at the top of a clock net's tree, through buffers and clock gates
+proc clock_source_net {net} {
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return $net
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+}
+
+# Nets above a clock net that a buffer drives, up to the first clock gate, nearest first. A
+# gate's own output is left out: an ICGx1 that fed a port buffer's wire as well as its tree
+# came 117 ps after its input.
+proc nets_above {net} {
+  set nets {}
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $nets
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [driver_of $net]
+    if {$net eq "NULL" || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $nets
+    }
+    lappend nets $net
+  }
+}
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+set all_register_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF|DLL|DHL)} [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] ne "NULL" && [clock_source_net [$iterm getNet]] eq $clock_net} {
+      lappend all_register_pins [pin_name $iterm]
+    }
+  }
+}
+set mean [mean_arrival_ps $all_register_pins]
+set window $::env(CTS_PORT_WINDOW_PS)
+set port_iterms [port_registers clk]
+# Port registers outside the window, by clock net and side, leaving out those on a port chain
+proc outside_groups {port_iterms mean window} {
+  set groups {}
+  foreach iterm $port_iterms {
+    if {[string match clk_port_* [[$iterm getNet] getName]]} {
+      continue
+    }
+    set off [expr {[get_property [get_pins [pin_name $iterm]] arrival_max_rise] - $mean}]
+    if {abs($off) > $window} {
+      dict lappend groups [list [[$iterm getNet] getName] [expr {$off > 0 ? "late" : "early"}]] $iterm
+    }
+  }
+  return $groups
+}
+set groups [outside_groups $port_iterms $mean $window]
+puts [format "cts: %d port registers on clk, mean arrival %.1f ps, %d groups outside %.0f ps" \
+  [llength $port_iterms] $mean [dict size $groups] $window]
+
+# Each group takes a chain of leaf buffers at its centre, fed from its own clock net or from
+# a net above it: a late group one buffer from the net above whose arrival brings it nearest
+# the mean, an early one as many from its own net as its lead calls for, each buffer counted
+# as CTS_PORT_BUFFER_PS at SS. The groups are then measured again, and each takes the feed
+# and chain length that its measured offset calls for, while it stands outside the window.
+proc group_offset {iterms mean} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [get_property [get_pins [pin_name $iterm]] arrival_max_rise] - $mean}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# Rewire a group to a chain of length buffers from its candidate net choice
+proc set_group_chain {group choice length} {
+  global block
+  set chain [dict get $group chain]
+  set input [[$block findInst [lindex $chain 0]] findITerm A]
+  $input disconnect
+  $input connect [lindex [dict get $group candidates] $choice]
+  while {[llength $chain] > $length} {
+    set last [lindex $chain end]
+    set chain [lrange $chain 0 end-1]
+    foreach iterm [dict get $group iterms] {
+      $iterm disconnect
+      $iterm connect [$block findNet [lindex $chain end]]
+    }
+    odb::dbInst_destroy [$block findInst $last]
+    odb::dbNet_destroy [$block findNet $last]
+  }
+  while {[llength $chain] < $length} {
+    set name clk_port_[dict get $group index]_[dict get $group serial]
+    dict incr group serial
+    set net [add_clock_buffer $name $::env(CTS_LEAF_BUFFER) [dict get $group x] [dict get $group y] \
+      [$block findNet [lindex $chain end]]]
+    lappend chain $name
+    foreach iterm [dict get $group iterms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  dict set group chain $chain
+  dict set group choice $choice
+  return $group
+}
+
+proc add_groups {groups mean} {
+  global block
+  set buffer_ps $::env(CTS_PORT_BUFFER_PS)
+  set added {}
+  dict for {key iterms} $groups {
+    lassign $key net_name side
+    set net [$block findNet $net_name]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $iterms]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set off [group_offset $iterms $mean]
+    set candidates [concat [list $net] [nets_above $net]]
+    set choice 0
+    set length [expr {max(1, round(-$off / $buffer_ps))}]
+    if {$side eq "late"} {
+      set length 1
+      set best_gap ""
+      for {set i 1} {$i < [llength $candidates]} {incr i} {
+        set gap [expr {abs($off + [driver_arrival_ps [lindex $candidates $i]] - [driver_arrival_ps $net] + $buffer_ps)}]
+        if {$best_gap eq "" || $gap < $best_gap} {
+          set choice $i
+          set best_gap $gap
+        }
+      }
+      if {$best_gap eq ""} {
+        puts [format "cts: %d port registers on %s are %.1f ps late with no net above them" $count $net_name $off]
+        continue
+      }
+    }
+    set first clk_port_${::port_group_index}_0
+    add_clock_buffer $first $::env(CTS_LEAF_BUFFER) $x $y $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect [$block findNet $first]
+    }
+    set group [dict create iterms $iterms candidates $candidates choice 0 chain [list $first] x $x y $y \
+      index $::port_group_index serial 1]
+    lappend added [set_group_chain $group $choice $length]
+    incr ::port_group_index
+  }
+  return $added
+}
+set buffer_ps $::env(CTS_PORT_BUFFER_PS)
+set port_group_index 0
+set levelled [add_groups $groups $mean]
+detailed_placement
+estimate_parasitics -placement
+
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set mean [mean_arrival_ps $all_register_pins]
+  set moved 0
+  set updated {}
+  foreach group $levelled {
+    set off [group_offset [dict get $group iterms] $mean]
+    if {abs($off) > $window} {
+      # The feed and chain length whose arrival, counted from the present one, is nearest
+      set candidates [dict get $group candidates]
+      set now [expr {[driver_arrival_ps [lindex $candidates [dict get $group choice]]] \
+        + [llength [dict get $group chain]] * $buffer_ps}]
+      set best [list [dict get $group choice] [llength [dict get $group chain]]]
+      set best_gap [expr {abs($off)}]
+      for {set i 0} {$i < [llength $candidates]} {incr i} {
+        for {set length 1} {$length <= 6} {incr length} {
+          set gap [expr {abs($off + [driver_arrival_ps [lindex $candidates $i]] + $length * $buffer_ps - $now)}]
+          if {$gap < $best_gap - 2.0} {
+            set best [list $i $length]
+            set best_gap $gap
+          }
+        }
+      }
+      if {$best ne [list [dict get $group choice] [llength [dict get $group chain]]]} {
+        set group [set_group_chain $group {*}$best]
+        incr moved
+      }
+    }
+    lappend updated $group
+  }
+  set levelled $updated
+  puts "cts: port levelling pass $pass, $moved groups moved"
+  if {!$moved} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set mean [mean_arrival_ps $all_register_pins]
+set worst 0.0
+set over {}
+foreach iterm $port_iterms {
+  set off [expr {[get_property [get_pins [pin_name $iterm]] arrival_max_rise] - $mean}]
+  if {abs($off) > abs($worst)} {
+    set worst $off
+  }
+  if {abs($off) > $window} {
+    lappend over [format "%s %+.1f" [pin_name $iterm] $off]
+  }
+}
+puts [format "cts: port registers levelled in %d groups; mean %.1f ps, worst %+.1f ps from it, %d outside %.0f ps" \
+  [llength $levelled] $mean $worst [llength $over] $window]
+foreach line [lrange [lsort -real -decreasing -index 1 [lmap l $over {list [lindex $l 0] [expr {abs([lindex $l 1])}] $l}]] 0 9] {
+  puts "cts:   [lindex $line 2]"
+  if {[info exists ::env(CTS_DEBUG)]} {
+    set full [lindex $line 2]
+    set full [string range $full 0 [expr {[string last / $full] - 1}]]
+    set net [[[$block findInst $full] findITerm CLK] getNet]
+    for {set k 0} {$k < 6 && $net ne "NULL"} {incr k} {
+      set d [driver_of $net]
+      if {$d eq ""} break
+      puts [format "cts:     %s %.1f" [[$d getInst] getName] [driver_arrival_ps $net]]
+      set in [[$d getInst] findITerm A]
+      if {$in eq "NULL"} { set in [[$d getInst] findITerm CLK] }
+      set net [$in getNet]
+    }
+  }
+}
+
+if {[info exists ::env(CTS_DEBUG)]} {
+  exit
+}
+
 # Scan chains restitched along the tree
 # scan_restitch.tcl relinks the chains once the leaves are known. It comes before the port
 # budgets and the repair below, which time the new links.

@@ -128,8 +128,11 @@ $(B)/ir_placed/%.voltage.csv: $(B)/placed.odb $(IR_FILES)
 top-sources: $(B)/floorplan.odb $(TOP_DIR)/sources.tcl $(TOP_DIR)/bumps.tcl
 	$(call run,env SIGNOFF_CONFIG=signoff/fdu_top.toml $(OPENROAD) $(TOP_DIR)/sources.tcl,sources)
 
+# The stages below read the functional SDC through the flow's SDC, so it counts in their digests
+STAGE_INPUTS = $(SDC_FILES) constraints/fdu_top/func.sdc
+
 # Global placement, scan stitch, detailed placement, repair
-PLACE_FILES = $(B)/floorplan.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/place.tcl $(TOP_DIR)/scan_stitch.tcl \
+PLACE_FILES = $(B)/floorplan.odb $(COMMON_TCL) $(STAGE_INPUTS) $(TOP_DIR)/place.tcl $(TOP_DIR)/scan_stitch.tcl \
   $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/fanout_tree.tcl $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 $(B)/place.digest: $(B)/floorplan.odb FORCE
 	$(call digest,$(PLACE_FILES))
@@ -140,7 +143,7 @@ $(B)/placed.odb: $(B)/place.digest
 	@grep -E "^Standard cells|^scan:" $(LOGS)/place.log
 
 # Clock tree, then repair at both corners against the built tree
-CTS_FILES = $(B)/placed.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/cts.tcl $(TOP_DIR)/scan_restitch.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/scan_tree.tcl $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
+CTS_FILES = $(B)/placed.odb $(COMMON_TCL) $(STAGE_INPUTS) $(TOP_DIR)/cts.tcl $(TOP_DIR)/scan_restitch.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/scan_tree.tcl $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 $(B)/cts.digest: $(B)/placed.odb FORCE
 	$(call digest,$(CTS_FILES))
 
@@ -149,7 +152,7 @@ $(B)/cts.odb: $(B)/cts.digest
 	@cat $(B)/reports/cts.figures | tr '\n' ' '; echo
 
 # Global route and repair
-GROUTE_FILES = $(B)/cts.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/route.tcl $(FLOW_LIB)/parasitics.tcl
+GROUTE_FILES = $(B)/cts.odb $(COMMON_TCL) $(STAGE_INPUTS) $(TOP_DIR)/route.tcl $(FLOW_LIB)/parasitics.tcl
 $(B)/groute.digest: $(B)/cts.odb FORCE
 	$(call digest,$(GROUTE_FILES))
 
@@ -174,7 +177,7 @@ $(B)/routed.odb: $(B)/route.digest
 ECO_CLOCK_SLEW_PS ?= 50
 ECO_SLEW_MARGIN_PCT ?= 15
 ECO_SETUP_MARGIN_PS ?= 15
-ECO_FILES = $(B)/routed.odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/eco.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/parasitics.tcl \
+ECO_FILES = $(B)/routed.odb $(COMMON_TCL) $(STAGE_INPUTS) $(TOP_DIR)/eco.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/parasitics.tcl \
   $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 $(B)/eco.digest: $(B)/routed.odb FORCE
 	$(call digest,$(ECO_FILES),ECO_CLOCK_SLEW_PS ECO_SLEW_MARGIN_PCT ECO_SETUP_MARGIN_PS)
@@ -187,7 +190,7 @@ $(B)/eco.odb: $(B)/eco.digest
 # The final stage reads the detailed route (routed) or the ECO on it (eco). The ECO routes
 # every signal again from its guides, which at the top takes about as long as the first route.
 FINAL_SOURCE ?= eco
-FINAL_FILES = $(B)/$(FINAL_SOURCE).odb $(COMMON_TCL) $(SDC_FILES) $(TOP_DIR)/final.tcl $(FLOW_LIB)/parasitics.tcl
+FINAL_FILES = $(B)/$(FINAL_SOURCE).odb $(COMMON_TCL) $(STAGE_INPUTS) $(TOP_DIR)/final.tcl $(FLOW_LIB)/parasitics.tcl
 $(B)/final.digest: $(B)/$(FINAL_SOURCE).odb FORCE
 	$(call digest,$(FINAL_FILES),FINAL_SOURCE)
 

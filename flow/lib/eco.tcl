@@ -134,6 +134,57 @@ proc round_figures {label} {
   return $figures
 }
 
+# Pins over the slew limit in the last round's reports, read on the extraction at both
+# corners: {net {pin slew_ps limit_ps}} with the worst pin of each net
+proc extracted_slew_misses {round} {
+  global report_dir
+  set label round[expr {$round - 1}]
+  set misses {}
+  foreach corner {slow fast} {
+    set file $report_dir/$label.electrical_$corner.rpt
+    if {![file exists $file]} {
+      error "eco: $file is missing"
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    foreach line [split $text \n] {
+      if {![string match *VIOLATED* $line]} {
+        continue
+      }
+      if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin limit slew]} {
+        error "eco: unparsed line in $file: $line"
+      }
+      set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+      if {![dict exists $misses $net] || [lindex [dict get $misses $net] 1] < $slew} {
+        dict set misses $net [list $pin $slew $limit]
+      }
+    }
+  }
+  return $misses
+}
+
+# Repair each missed net with a margin of its own: the estimate E and the extraction X of its
+# worst pin give 1 - (1 - ECO_SLEW_MARGIN_PCT) * E / X, between ECO_SLEW_MARGIN_PCT and 95%.
+# Placement estimates must be in force.
+proc repair_extracted_slew {misses} {
+  set base [expr {$::env(ECO_SLEW_MARGIN_PCT) / 100.0}]
+  set repaired 0
+  dict for {name miss} $misses {
+    lassign $miss pin extracted limit
+    set net [get_nets $name]
+    set pin [get_pins $pin]
+    set estimated [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set margin [expr {100.0 * (1.0 - (1.0 - $base) * $estimated / $extracted)}]
+    set margin [expr {min(95.0, max(100.0 * $base, $margin))}]
+    puts [format "eco: slew of %s at %s, %.1f ps extracted and %.1f ps estimated, repaired with a %.0f%% margin" \
+      $name [get_full_name $pin] $extracted $estimated $margin]
+    rsz::repair_net_cmd $net 0 $margin 0
+    incr repaired
+  }
+  puts "eco: $repaired nets over the slew limit on the extraction repaired"
+}
+
 # Detailed route of the nets without wires. The router can stop on a pin without access
 # point (DRT-1231) or a connectivity break on nets that no repair touched; their wires go
 # too and the route runs again.
@@ -184,6 +235,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set start [clock seconds]
   incr rounds
+  set slew_misses [extracted_slew_misses $round]
   set before [pin_places]
   set old_layouts [layouts]
   # Nets that repair changes are estimated from placement. The resizer still took some from
@@ -192,10 +244,19 @@ for {set round 1} {$round <= 3} {incr round} {
   est::set_parasitics_src placement
   upsize_clock_drivers $clock_drivers
 
-  # Slew first
-  # repair_design builds its trees from the global routes, and after any repair_timing in
-  # the session it stopped on a net whose route reached one pin of two (RSZ-0074).
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
+  # Slew first, on the nets that the extraction finds over the limit
+  # The resizer can only estimate, and its placement estimate reads routed nets far fast: on
+  # t-rt8's route a 36 um net from a scan flop read 126 ps there and 346 ps extracted. A
+  # repair_design over the whole block on that estimate (128c524) buffered 12 nets that the
+  # extraction passed and routed their new wires over the read select, which took the round
+  # from 2 slew pins to 32 and then 44 at SS, while the two real misses stayed below its
+  # sight. Each net over the limit on the extraction is repaired alone, with the margin that
+  # makes its estimate stand for its extracted slew, so that the repaired net lands
+  # ECO_SLEW_MARGIN_PCT inside the limit if the two keep their ratio. Repair comes before
+  # any repair_timing in the session, after which the resizer stopped on a net whose route
+  # reached one pin of two (RSZ-0074).
+  estimate_parasitics -placement
+  repair_extracted_slew $slew_misses
 
   # Threshold swaps before any other setup move
   # A swap keeps the cell's layout, so its nets keep their wires. Any other move routes a
