@@ -143,9 +143,13 @@ module fdu_drain_out
       .gated_clk   (bank_clk[b])
     );
 
+    logic [ACC_WIDTH-1:0] data_r;
+
     always_ff @(posedge bank_clk[b]) begin
-      bank_data_q[b] <= next_data;
+      data_r <= next_data;
     end
+
+    assign bank_data_q[b] = data_r;
   end
 
   // The port shows the bank under the pointer through one multiplexer level
