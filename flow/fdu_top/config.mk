@@ -112,11 +112,6 @@ CTS_TILE_DRIVER_GAP_UM = 2
 CTS_SRAM_BUFFER = BUFx8_ASAP7_75t_L
 CTS_LEAF_BUFFER = BUFx8_ASAP7_75t_L
 CTS_LEAF_UM = 35
-# Port registers stand within CTS_PORT_WINDOW_PS of the mean arrival after the tree (sign-off
-# allows 50 ps at every corner); CTS_PORT_BUFFER_PS is a leaf buffer's delay at SS, by which
-# an early group's chain is counted.
-CTS_PORT_WINDOW_PS = 20
-CTS_PORT_BUFFER_PS = 25
 CTS_FEED_UM = 100
 HOLD_MARGIN_PS = 10
 CTS_SLEW_MARGIN_PCT = 35
