@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was read against the requirements before any design work, by
-reviewers who had no part in it. They worked concrete cases through it and
-reported only faults that they could show. A second reading of the plan added
-cases S1 to S6. Each row gives the failing case, its severity, the fix now in
+The plan was read against the requirements before any design work: concrete
+cases were worked through it, and only faults that a case could show are
+listed. A second reading of the plan added cases S1 to S6. Each row gives the failing case, its severity, the fix now in
 the specification and the test or run that covers it. Bench runs are the
 plusargs of ``tb/fdu_top_tb.sv`` (``test=NAME``) and of ``tb/fdu_tile_tb.sv``.
 
@@ -313,3 +312,41 @@ Cases found by the sign-off runs of the routed levels after the RTL freeze.
        after its clock tree, and its final stage reads the detailed route.
      - p-r9: 2 slew pins at sign-off. Hold on the input ports (-30.9 ps) and
        setup on ``drain_ready`` (-34.8 ps) stay open.
+   * - T11
+     - The tile's ECO made the slew misses that it ended with: its
+       ``repair_design`` worked on the placement estimate, which read a 36 um
+       net from a scan flop at 126 ps against 346 ps extracted. It buffered 12
+       nets that the extraction passed, and their new wires over the read
+       select took the tile from 2 slew pins at SS to 44 (t-rt8).
+     - high
+     - The ECO repairs slew only on the nets that the extraction finds over
+       the limit, each alone with the margin that makes its estimate stand for
+       its extracted slew (``flow/lib/eco.tcl``, ee21597).
+     - t-rt9: two rounds (1,019 s), 0 slew pins at SS and FF, setup +27.7 ps,
+       hold +10.0 ps in the flow; the tile's whole sign-off run passes every
+       check (``runs/closure-pass3.rst``).
+   * - T12
+     - ``drain_ready`` reached the drain port register's load enable across
+       64 data bits: -34.8 ps at SS in the top's sign-off run (p-r9), the last
+       of three forms of the same path (15bf14c moved it off a gate enable).
+     - high
+     - Two port register banks, loaded and shown in turn; ``drain_ready``
+       reaches only the bank pointer, the bank flags and the credit registers,
+       and ``drain_data`` leaves through one multiplexer (ee21597). The FIFO
+       has eight places, so the ten credits still cover the loop.
+     - Top bench (one sum per cycle while ``drain_ready`` is high, data held
+       while it is low) and the top's sign-off run, slack
+       (``runs/closure-pass3.rst``).
+   * - T13
+     - Registers on port paths stand up to 72.4 ps from the mean clock
+       arrival at SS (ring group registers late, the drain's port registers
+       early), and the input ports missed hold by 30.9 ps at FF after the
+       detailed route moved the tree, where global route read +5.2 ps (p-r9).
+     - high
+     - The flow times input hold with a 35 ps margin over the sign-off
+       budget (``constraints/fdu_top/flow.sdc``). Levelling the port registers
+       in the tree script was tried in three forms on the placement of 001b301:
+       two left them further from the mean (worst +66.9 ps before, +101.7 ps
+       and +103.2 ps after) and the third moved the worst to +64.9 ps
+       (``runs/closure-pass3.rst``), so the tree is 128c524's.
+     - The top's sign-off run, slack and clocks (``runs/closure-pass3.rst``).

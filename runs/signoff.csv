@@ -1,17 +1,17 @@
 name,figure,value
 fdu_tile,bench_cycles,1625
-fdu_tile,cell_area_um2,4832.21
+fdu_tile,cell_area_um2,4829.46
 fdu_tile,core_area_um2,8035.33
 fdu_tile,die_area_um2,8427.24
 fdu_tile,excepted_endpoints,0
 fdu_tile,exceptions,2
-fdu_tile,hold_slack_ns,0.00939
+fdu_tile,hold_slack_ns,0.009906
 fdu_tile,period_ns,1
-fdu_tile,power_mw,2.99428
-fdu_tile,setup_slack_ns,0.020034
+fdu_tile,power_mw,2.99238
+fdu_tile,setup_slack_ns,0.027707
 fdu_tile,synth_cells,33113
 fdu_tile,timed_endpoints,14396
-fdu_tile,wire_length_um,245625
+fdu_tile,wire_length_um,244917
 fdu_top,bench_cycles,17641
 fdu_top,bench_records_per_kcycle,499
 fdu_top,bench_ring_latency_cycles,4

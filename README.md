@@ -40,9 +40,9 @@ listed in `signoff/pending` and under Open below.
 | Sustained record rate | at least 490 per 1,000 cycles | 499 | 536da3a, bench `test=workload` |
 | Ring latency | at most 4 cycles | 4 | 536da3a, bench `test=workload` |
 | Read to accumulate | at most 13 cycles | 10, every update | 80daf3d, `scripts/latency.py` |
-| Mutants, tile | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 128c524, CI |
-| Mutants, top | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 (the draw of 86362f8 left one survivor, listed under Open) | 128c524, CI |
-| Coverage, lines and branches | 90% | tile 100%, 100%; top 100%, 100% (2 unreachable points excluded) | 128c524, CI |
+| Mutants, tile | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 001b301, CI |
+| Mutants, top | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 (the draw of 86362f8 left one survivor, listed under Open) | 001b301, CI |
+| Coverage, lines and branches | 90% | tile 100%, 100%; top 100%, 100% (2 unreachable points excluded) | 001b301, CI |
 | Tile placed utilization | 60% +/- 5 at placement | 55.4% (59.3% after global-route repair) | 95d9b17, t-rt5 |
 | Tile setup WNS at placement, functional mode | about -50 ps or better | +6.2 ps, TNS 0 | 95d9b17, t-rt5 |
 | Tile clock tree | built, timing repaired | setup +3.6 ps, hold +9.4 ps | 95d9b17, t-rt5 |
@@ -60,6 +60,7 @@ listed in `signoff/pending` and under Open below.
 | Tile route with the fixes (no ECO) | setup and hold at least 0, no violation | clock tree +31.0 / +9.8 ps, global route +6.2 / +10.0 ps, detailed route +8.2 / +3.3 ps, 0 markers after 8 passes (1,792 s); 60.2% | 86362f8, t-rt7 |
 | Tile sign-off run with the fixes | SIGNOFF PASS | FAIL on a stale pending row and record, 25 checks pass; setup +13.7 ps at SS, hold +3.3 ps at FF: slack passes; electrical open (78 slew pins at SS, worst 389.1 ps, on placement buffers of 36 to 42 loads); latency 240 ps, skew 56 ps, port skew 33 ps, clock slew 39.4 ps; power 2.378 mW; drop 0.113% | 86362f8, t-rt7 (whole run, -j 3) |
 | Tile sign-off run, level-by-level tree and ECO | SIGNOFF PASS | OPEN on electrical alone (44 slew pins at SS on nets of the ECO's own buffers), 26 checks pass; setup +20.0 ps at SS, hold +9.4 ps at FF, latency 164.9 ps, skew 55.5 ps, port skew 29.0 ps, clock slew 28.8 ps, power 2.994 mW, drop 0.241% | 128c524, t-rt8 (whole run with --record) |
+| Tile sign-off run, ECO on the extraction's own slew misses | SIGNOFF PASS | PASS: 28 checks pass, 6 not applicable; setup +27.7 ps at SS, hold +9.9 ps at FF, no slew pin, latency 165.0 ps, skew 54.1 ps, port skew 27.7 ps, clock slew 28.8 ps, power 2.992 mW, drop 0.241%, 0 DRC markers; ECO 2 rounds, 1,019 s (`runs/closure-pass3.rst`) | 5e917e4, t-rt9 (make signoff; whole run again with --record) |
 | Tile global route and ECO with margins | no slew pin, setup and hold at least 0 | detailed route -13.3 / +1.5 ps, 0 slew pins; incremental ECO +15.1 / +10.0 ps, 0 slew pins, 1,761 s (from t-rt5's clock tree, read budget 300 ps) | flow of d9e8730 on t-rt5's clock tree (RTL of 95d9b17), t-rt6g, t-rt6ge4 |
 | Tile clock tree, insertion | as low as the floorplan allows, slew at most 55 ps | 168.4 ps mean at SS, clock slew 28.4 ps, 939 hold buffers (260.6 ps, 40.9 ps, 1,156 before), on t-rt5's placement; not routed | tree script of d9e8730 on t-rt5's placement, t-ct11 |
 | Top setup WNS at placement | about -50 ps or better | +1.8 ps, hold -4.7 ps | 95d9b17, p-r6 |
@@ -126,6 +127,7 @@ gave its reason:
 | 15bf14c | accumulate loop's operand select in four register copies, each driving a quarter of the 58 bits; a copy of the lane's entry register for the accumulator's entry value select | flat stage table of p-r8 with t-rt7: loop +87.7 ps (pending_none through a 35-load buffer and a 12-load BUFx2 of 204.8 ps), merge +89.1 ps (addend_entry fanout of 12 before the 25-way decode), spread 201.9 ps |
 | 15bf14c | drain port register loads through its enable behind a clock gate on sum_valid or a stored sum, instead of a gate on load | p-r8 sign-off setup -38.4 ps at SS from drain_ready into u_drain_out.u_out_gate.u_icg/ENA, whose clock comes 189 ps before the mean arrival |
 | 02f2aae | five scan chains a tile instead of four, 30 chains through the tiles and 34 in all | scan flush of p-r8 with t-rt7: the joined chains held 1,738 flops against the 1,600 limit of the plan |
+| ee21597, 001b301 | drain port in two register banks loaded and shown in turn, FIFO of 8 for the same ten credits | p-r9 sign-off setup -34.8 ps at SS from drain_ready through the port register's load enable into drain_data[62] |
 
 ## Tools
 
