@@ -21,9 +21,10 @@ function and register map are given in ``plan.rst`` and the behaviour at the
 ports in ``interface.rst``. These notes add what a chip team needs around
 them.
 
-The design is not signed off. The layout figures below come from the routed
-runs t-rt7 (tile) and p-r8 (top) unless another run is named. Neither had an
-ECO, and the misses they leave are listed under Status at the end.
+The design is not signed off: the tile is, the top is not. The layout figures
+below come from the routed runs t-rt7 (tile) and p-r8 (top) unless another
+run is named; rows of t-rt9 and p-r10 give the latest build. The misses are
+listed under Status at the end.
 
 Outline and pins
 ----------------
@@ -130,6 +131,9 @@ Level                  Power        Basis                                       
                                     (t-rt5)
 ``fdu_top``, the unit  76.3 mW      ``test=workload``, tiles at 2.378 mW each     p-r8
                                     (t-rt7)
+``fdu_tile``           2.992 mW     ``test=workload_t2``; the clock takes 1.351   t-rt9
+                                    mW
+``fdu_top``, the unit  84.4 mW      ``test=workload``, tiles and SRAMs 69.1 mW    p-r10
 =====================  ===========  ============================================  ======
 
 The figure of p-r8 is the total that its drop check fed to the grid. That
@@ -151,12 +155,14 @@ Level                  Share  VDD              VSS              Run
 ``fdu_top``            2%     1.92% (13.5 mV)  1.61%            p-r6, sign-off
 ``fdu_top``            2%     1.78% (12.5 mV)  not measured     p-r8, VDD solved before the check
                                                                 stopped
+``fdu_tile``           1%     0.23% (1.6 mV)   0.24% (1.7 mV)   t-rt9, sign-off
+``fdu_top``            2%     1.72% (12.1 mV)  1.80% (12.6 mV)  p-r10, sign-off
 ``fdu_top`` floorplan  2%     0.60%            0.74%            p-fp, 80 um tiles at an estimate of
                                                                 8 mW each
 =====================  =====  ===============  ===============  ======================================
 
-Taken together, the worst measured figures come to about 2.0% against the 3%
-limit (0.11% in the tile and 1.92% in the top). The top's figures are
+Taken together, the figures of the latest builds come to about 2.0% against
+the 3% limit (0.24% in the tile, t-rt9, and 1.80% in the top, p-r10). The top's figures are
 estimates, because the SRAMs' power comes from their models (see Figures
 resting on the SRAM models).
 
@@ -197,14 +203,18 @@ top registers from the ``clk`` pin, mean       492 ps                           
 top registers from the ``clk`` pin, mean       515 ps           377 ps         299 ps         p-r6, sign-off, old tree
 top ``cfg_clk`` registers, earliest to latest  136 to 168 ps                   76 to 100 ps   p-r8, flow's extraction
 top ``cfg_clk`` registers, mean                143 ps           104 ps         83 ps          p-r6, sign-off
+tile flops from the tile's ``clk`` pin, mean   165 ps           134 ps         118 ps         t-rt9, sign-off
+tile skew and clock slew                       54 ps, 28.8 ps                                 t-rt9, sign-off
+top registers from the ``clk`` pin, mean       481 ps           375 ps         316 ps         p-r10, sign-off
+top skew, port skew and clock slew             130 ps, 51 ps    72.8 ps slew                  p-r10, sign-off
+top ``cfg_clk`` registers, mean                154 ps           112 ps         89 ps          p-r10, sign-off
 =============================================  ===============  =============  =============  ==========================
 
-The clock check of p-r8's sign-off run had not ended when these notes were
-written. The new tree's latency, skew and clock slew at sign-off are
-therefore not measured, and neither are the empty cells of the table. The
-tile's next clock tree (t-ct11) brings its mean insertion at SS to about
-168 ps on placement parasitics. It has not been routed. Once it is, both
-levels are rebuilt and the top's insertion will drop by about the same amount.
+The rows of t-rt9 and p-r10 come from their sign-off runs in ``make signoff``
+at 5e917e4 (``runs/closure-pass3.rst``). The empty cells were not measured.
+The top's clock slew of 72.8 ps at TT, over the 60 ps limit, is on six scan
+tail registers that hang on a leaf of the column 5 register root up to 95 um
+from its driver; the tree is still open there.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -465,10 +475,10 @@ These figures rest on it and are therefore estimates:
   67 ps on the read data at FF (p-r7j, placement parasitics).
 * The top's stages from edge 0 to edge 3 of the pipeline (block buffer read,
   density address and density read) in the flat stage table, whose spread is
-  201.9 ps on p-r8 with t-rt7.
-* The unit's power (75.8 mW on p-r6, 76.3 mW on p-r8) and the top's static
-  drop (1.92% and 1.61% on p-r6, 1.78% for VDD on p-r8, 0.60% and 0.74% on
-  p-fp).
+  201.9 ps on p-r8 with t-rt7 and 168.9 ps on p-r10 with t-rt9.
+* The unit's power (75.8 mW on p-r6, 76.3 mW on p-r8, 84.4 mW on p-r10) and
+  the top's static drop (1.92% and 1.61% on p-r6, 1.78% for VDD on p-r8,
+  1.72% and 1.80% on p-r10, 0.60% and 0.74% on p-fp).
 
 The tile contains no SRAM. Its timing, power and drop do not depend on these
 models.
@@ -476,11 +486,13 @@ models.
 Status
 ------
 
-The unit is not signed off. The last full build, ``make signoff`` at 128c524
-(t-rt8 and p-r9, ``runs/closure-pass2.rst``), leaves the tile open on 44 slew
-pins, and the top open on setup from ``drain_ready`` (-34.8 ps at SS), hold on
-its input ports (-30.9 ps) and port register skew (72.4 ps against 50 ps).
-The figures of the sections above come from t-rt7 and p-r8 unless a section
-names another run, and the views of t-rt8 and p-r9 differ from them in the
-tile's clock tree, its five scan chains and the drain port register.
+The unit is not signed off. The last full build, ``make signoff`` at 5e917e4
+(t-rt9 and p-r10, ``runs/closure-pass3.rst``), signs the tile off (SIGNOFF
+PASS) and leaves the top open on hold at FF (-5.4 ps on ten internal
+endpoints), port register skew (51.2 ps against 50 ps) and clock slew at TT
+(72.8 ps against 60 ps on six scan tail registers). The tile's views in
+``build/flow_tile/views`` from that build are signed off. The figures of the
+sections above come from t-rt7 and p-r8 unless a row or a section names
+another run; the views of t-rt9 and p-r10 differ from them in the tile's clock
+tree, its five scan chains and the drain port's two register banks.
 ``signoff/pending`` lists every open item with its figure.

@@ -5,9 +5,10 @@ Third closure pass: t-rt9 and p-r10
 with the tile's stages of t-rt8 (``runs/closure-pass2.rst``), which the digests
 kept up to the detailed route, since no input of theirs changed; the tile's
 ECO and every later stage were made again (t-rt9), and the top was built from
-synthesis (p-r10). A first ``make signoff`` at 001b301 had built the same tile
-and the top up to its clock tree, where the port register levelling below was
-found to fail, and was stopped.
+synthesis (p-r10). A first ``make signoff``, started at ee21597 and moved to
+001b301 before the top's synthesis, had built the same tile, run its sign-off
+and built the top up to its global route; it was stopped there, as the port
+register levelling below had left the top's clock tree worse.
 
 What changed since t-rt8 and p-r9
 ---------------------------------
@@ -61,17 +62,20 @@ Stage (SS setup/hold)  t-rt9              p-r10
 Placement              -1.1 / +15.3       +2.4 / -32.8
 Clock tree             +91.3 / +10.0      -7.5 / +9.6
 Global route           +56.1 / +7.3       +13.5 / -10.9
-Detailed route         -3.2 / +2.3        TOP_ROUTE
+Detailed route         -3.2 / +2.3        +13.9 / -22.2
 ECO                    +27.7 / +10.0      not run
-Utilization            60.5%              TOP_UTIL
+Utilization            60.5%              63.1%
 =====================  =================  =================
 
 The tile's stages up to the detailed route are t-rt8's. Its ECO took two
 rounds in 1,019 s: the first repaired the one net over the slew limit
 (345.5 ps extracted, 125.8 ps estimated, a 69% margin), swapped thresholds to
 +26.8 ps and added hold buffers; it changed 108 nets. The second fixed the last
-hold endpoints (4 nets). Top hold at global route is read with the flow's
-35 ps input margin.
+hold endpoints (4 nets). The top's hold at global route and after the detailed
+route is read against the flow's 35 ps input margin: its worst internal path
+read -5.4 ps routed. The top's clock tree added 1,687 hold buffers (1,106 on
+p-r9, without the input margin) and 306 lock-up latches (3,074 scan links
+restitched). Its detailed route took 2,816 s in seven passes to 0 markers.
 
 Sign-off
 --------
@@ -82,10 +86,63 @@ not applicable: frozen, macros, antenna, rebuilt, levels, faults``. Setup
 165.0 ps, skew 54.1 ps, port skew 27.7 ps, clock slew 28.8 ps, power
 2.992 mW, drop 0.241%, 0 DRC markers. The first run at 001b301 had failed
 only on the stale pending row of its electrical check, which 5e917e4 removed.
+The tile's whole run was made again with ``--record`` at three cores on the
+same build: ``SIGNOFF PASS fdu_tile: 27 passed`` (record is not judged in a
+recording run), and its figures replaced t-rt8's in ``runs/signoff.csv``.
 
-TOP_SIGNOFF
+The top's run in ``make signoff`` ends ``SIGNOFF FAIL fdu_top (not signed
+off): 26 passed; failed: electrical; open: slack, clocks, record``. Electrical
+failed only on its stale pending row: no pin is over the slew limit now (the
+worst at SS is 306.9 ps at ``u_column5.entry_q[11]``, against 320 ps). Setup
+passes at +24.9 ps at SS, so the drain banks closed the path from
+``drain_ready``. Hold misses at FF by 5.4 ps on 10 of 10,181 endpoints
+(``tap_data[13]`` into ``u_ring.gen_stage[2].data_r[13]``, the density write
+data into an SRAM; -27.3 ps in all), in both modes. The input ports now hold.
+Port register skew reads 51.2 ps against 50 ps (``scan_head_q[16]`` at
+532.5 ps, mean 481.2 ps, 1 of 656 over; 72.4 ps and 26 over on p-r9). Clock
+slew reads 72.8 ps at TT against 60 ps on six pins: the scan tail registers of
+chains 24 to 29 sit at y = 95 um beside the tile pins and hang on a leaf of the
+column 5 register root at (525, 131), up to 95 um away. Levels and DRC pass.
+Latency 481 ps at SS, skew 130 ps, power 84.4 mW (tiles and SRAMs 69.1 mW),
+drop 1.72% VDD and 1.80% VSS. The rows were then rewritten and the whole run
+made again with ``--record`` (below).
 
 Project checks
 --------------
 
-CHECKS
+* Scan flush: tile 5 of 5 chains, longest 705 flops; top 34 of 34, longest
+  1,412 flops. Four-state passes at both levels.
+* Flat timing: func setup -1.8 ps at SS (one endpoint, ``u_drain_out.show_bank_q``
+  into ``drain_data[0]`` through the new output multiplexer; the top's own run
+  passes this path), func hold -5.4 ps at FF (10 endpoints), shift hold
+  -4.7 ps (1), shift setup +798.1 ps.
+* Stage table (``runs/flat_stages.txt``): spread 168.9 ps over edges 1 to 10
+  (329.9 ps on p-r9 with t-rt8), every stage positive. Best the tile's lane
+  stage 2 at +249.3 ps, worst the accumulate loop at +80.4 ps (an entry
+  payload into an entry gate's enable); the merge stage is back at +106.2 ps
+  now that the ECO no longer buffers the read select, and the density address
+  stage reads +220.1 ps.
+* Clone lists: ``runs/clone_list.txt`` and ``runs/tile_clone_list.txt``.
+* ``scripts/latency.py`` at 5e917e4: 10 cycles from read to accumulate for all
+  44,875 writes of 16 full blocks. The top bench's workload run reads 499
+  records per 1,000 cycles and a ring latency of 4 cycles.
+* Routed pictures: ``runs/fdu_tile_routed.png`` and ``runs/fdu_top_routed.png``
+  of t-rt9 and p-r10.
+
+The top's ECO, tried on p-r10's route
+-------------------------------------
+
+The top's ECO stage (``flow/fdu_top/eco.tcl`` with the shared ECO of ee21597)
+was run on a copy of p-r10's routed database at six threads, beside the
+sign-off runs. Its first round found no slew pin, swapped thresholds to
++26.2 ps and added hold buffers, and changed 220 nets. The router's first pass
+took about 30 minutes and left 902 markers, the second 397. ECO_RESULT
+
+A note on the build folder: the routed pictures, made from a second clone
+beside the build, ran the tile's view rules again, which followed file dates
+(``flow/lib/block.mk``): the tile's Liberty, LEF and GDS were written again
+from the same final database at 18:51, while the top's ``--record`` run read
+them. Made a third time from that database into a copy of the build, the SS
+Liberty and the LEF came out byte for byte the same. The GDS and the views
+now have digests like the stages; with them, a second ``make views`` and one
+after touching every input file did nothing.

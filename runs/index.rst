@@ -92,6 +92,15 @@ p-r9      top    placement   128c524      -41.0   -349     -1.4   --        --  
 p-r9      top    clock tree  128c524      -115.4  -1,845   +8.5   --        --         2,937  4.3%  316 latches, 1,106 hold buffers
 p-r9      top    global rte  128c524      -76.2   -1,048   +5.2   0         --         2,937  4.3%  drain_ready into the port register
 p-r9      top    final       128c524      -116.8  -7,061   -28.9  --        0          2,937  4.3%  from the detailed route, no ECO
+t-ec9     tile   ECO         ee21597 (r)  +27.7   0        +10.0  --        0          4,813  1.4%  on t-rt8's route; slew on the extraction's misses
+p-ct10    top    clock tree  ee21597 (r)  --      --       --     --        --         --     --    port levelling on p-r9's placement, worst +42 ps
+t-rt9     tile   ECO         5e917e4      +27.7   0        +10.0  --        0          4,813  1.4%  two rounds, 1,019 s; ``closure-pass3.rst``
+t-rt9     tile   final       5e917e4      +27.7   0        +10.0  --        0          4,813  1.4%  sign-off PASS
+p-r10     top    placement   5e917e4      +2.4    0        -32.8  --        --         2,378  0.1%  drain banks; ``closure-pass3.rst``
+p-r10     top    clock tree  5e917e4      -7.5    -33      +9.6   --        --         2,975  3.1%  1,687 hold buffers, 306 latches
+p-r10     top    global rte  5e917e4      +13.5   0        -10.9  0         --         2,975  3.1%  hold against the flow's 35 ps input margin
+p-r10     top    det. route  5e917e4      +13.9   0        -22.2  --        0          2,975  3.1%  seven passes, 2,816 s
+p-r10     top    final       5e917e4      +13.9   0        -22.2  --        0          2,975  3.1%  no ECO; sign-off open (hold, clocks)
 ========  =====  ==========  ===========  ======  =======  =====  ========  =========  =====  ====  =============================================
 
 \*\* The tile RTL of 90af1a3 with the flow and port budgets of d91957c.
@@ -132,3 +141,10 @@ t-rt5's placement, t-rt6g and t-rt6ge4 from t-rt5's clock tree with the read
 controls' 300 ps budget. Runs t-rt7 and p-r8 were made from the tree of
 86362f8 with ``ECO_TCL=`` and ``FINAL_SOURCE=routed`` on make's command line,
 so their final stage took the routed database.
+
+Run t-ec9 ran the ECO stage of ee21597 on a copy of t-rt8's routed database,
+and p-ct10 the clock-tree script of ee21597 (port register levelling, since
+withdrawn) on p-r9's placement; ``closure-pass3.rst`` gives both. Runs t-rt9
+and p-r10 were made by ``make signoff`` on a clean clone of 5e917e4, in a build
+folder that held t-rt8's tile stages; the digests kept them up to the tile's
+detailed route.

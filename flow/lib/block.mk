@@ -155,7 +155,12 @@ $(B)/final.odb: $(B)/final.digest
 	@cat $(B)/reports/final.figures | tr '\n' ' '; echo
 
 # GDS, streamed from the final DEF
-$(B)/final.gds: $(B)/final.odb $(FLOW_LIB)/gds.py
+# The GDS and the views, like the stages, are redone when their inputs' content changes, not
+# their dates, so that a fresh checkout beside a build does not write them again.
+$(B)/gds.digest: $(B)/final.odb FORCE
+	$(call digest,$(B)/final.def $(FLOW_LIB)/gds.py,DESIGN)
+
+$(B)/final.gds: $(B)/gds.digest
 	$(call run,$(PYTHON_EXE) $(FLOW_LIB)/gds.py $(DESIGN) $(B)/final.def $(B)/final.partial.gds,gds)
 	@mv -f $(B)/final.partial.gds $@
 
@@ -166,7 +171,10 @@ VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(shell echo $(c
 
 VIEW_SDC_FILES ?= $(SDC_FILES)
 VIEW_RELEASED_PORTS ?=
-$(VIEWS)/$(DESIGN)_%.lib: $(B)/final.odb $(FLOW_LIB)/views.tcl $(FLOW_LIB)/platform.tcl $(VIEW_SDC_FILES)
+$(B)/views.digest: $(B)/final.odb FORCE
+	$(call digest,$(B)/final.odb $(FLOW_LIB)/views.tcl $(FLOW_LIB)/platform.tcl $(VIEW_SDC_FILES),VIEW_RELEASED_PORTS VIEW_CORNERS)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(B)/views.digest
 	@mkdir -p $(VIEWS)
 	$(call run,env VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) $(FLOW_LIB)/views.tcl,views_$*)
 

@@ -11,12 +11,25 @@ kit is ASAP7 and the core clock is 1.0 GHz at SS.
 
 ![Routed top: twelve tiles in two rows, the SRAMs and logic in the band](runs/fdu_top_routed.png)
 
-The design is not signed off. The second closure pass (t-rt8, p-r9,
-`runs/closure-pass2.rst`) came from `make signoff` on a clean clone of
-128c524. The tile's sign-off run is open on slew alone, on nets that its ECO
-created. The top misses setup on `drain_ready`, hold on its input ports and
-port register skew, and the stage spread is 329.9 ps. The open items are
-listed in `signoff/pending` and under Open below.
+The design is not signed off: the tile is, the top is not. The third closure
+pass (t-rt9, p-r10, `runs/closure-pass3.rst`) came from `make signoff` on a
+clean clone of 5e917e4. The tile's sign-off run ends SIGNOFF PASS. The top
+misses hold at FF by 5.4 ps on ten internal endpoints, port register skew by
+1.2 ps and clock slew at TT by 12.8 ps on six scan tail registers, and the
+stage spread is 168.9 ps against 150. The open items are listed in
+`signoff/pending` and under Open below. The picture is p-r10.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and flow are
+those of 5e917e4; later commits change only documents, run records and
+`signoff/pending`. It comes from the best routed build, t-rt9 and p-r10,
+made by `make signoff` on a clean clone of 5e917e4 (`runs/closure-pass3.rst`,
+figures in `runs/signoff.csv`), and it is not signed off: the tile passes its
+sign-off run, the top does not (hold at FF, port register skew, clock slew at
+TT and the stage spread, listed under Open). `signoff run --release` was
+therefore not run at either level. `make handoff` builds the views of that
+build into `build/handoff/`.
 
 ## Documents
 
@@ -25,7 +38,7 @@ listed in `signoff/pending` and under Open below.
 | `doc/plan.rst` | specification: function, task sequence, register map, pipeline, floorplan, clocking |
 | `doc/interface.rst` | what is seen at every port and register, and the outcome where requests meet |
 | `doc/integration.rst` | outline, pins, supplies, clocks, resets, operation, scan and hand-off files for chip integration (`make handoff` writes the views into `build/handoff/`) |
-| `runs/flat_stages.txt`, `runs/clone_list.txt`, `runs/tile_clone_list.txt` | stage table and register clone lists of t-rt8 and p-r9 (`make flat-stages clone-list record-tables`) |
+| `runs/flat_stages.txt`, `runs/clone_list.txt`, `runs/tile_clone_list.txt` | stage table and register clone lists of t-rt9 and p-r10 (`make flat-stages clone-list record-tables`) |
 | `doc/design_review.rst` | the faults found in the plan, their fixes and the tests that cover them |
 | `runs/index.rst` | every run with its stage, slack, area and record |
 
@@ -37,9 +50,9 @@ listed in `signoff/pending` and under Open below.
 | Lanes per tile | 2 or 3, nearest 28,000 cells | 3 (two lanes: 20,462 cells) | eb20761, t-syn2 |
 | Tile cells after the stage balance | at most 56,000 (limit ceiling) | 32,609; 32,417 at the freeze; 32,900 with the read port and loop fixes | ec2ffbc, t-sb1; 95d9b17, t-rt5; 86362f8, t-rt7 |
 | Top's own cells at synthesis | about 12,000 estimated (limit ceiling 24,000) | 11,346 (flow synthesis, tiles as macros); 357,659 cells at both levels | 95d9b17, p-r6 sign-off |
-| Sustained record rate | at least 490 per 1,000 cycles | 499 | 536da3a, bench `test=workload` |
-| Ring latency | at most 4 cycles | 4 | 536da3a, bench `test=workload` |
-| Read to accumulate | at most 13 cycles | 10, every update | 80daf3d, `scripts/latency.py` |
+| Sustained record rate | at least 490 per 1,000 cycles | 499 | 5e917e4, bench `test=workload` in the top's sign-off run of make signoff |
+| Ring latency | at most 4 cycles | 4 | 5e917e4, bench `test=workload` in the top's sign-off run of make signoff |
+| Read to accumulate | at most 13 cycles | 10, every one of 44,875 writes | 5e917e4, `scripts/latency.py` |
 | Mutants, tile | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 001b301, CI |
 | Mutants, top | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 (the draw of 86362f8 left one survivor, listed under Open) | 001b301, CI |
 | Coverage, lines and branches | 90% | tile 100%, 100%; top 100%, 100% (2 unreachable points excluded) | 001b301, CI |
@@ -51,11 +64,12 @@ listed in `signoff/pending` and under Open below.
 | Tile final, extracted (flow) | setup and hold at least 0 | setup -53.4 ps (read entry port into the read data registers), hold -3.4 ps | 95d9b17, t-rt5 |
 | Tile final utilization, SLVT | 60%, SLVT at most 32% | 59.4%, 0.7% | 95d9b17, t-rt5 |
 | Tile clock latency and skew (sign-off) | clock slew at most 60 ps | latency 247 ps, skew 72 ps, port skew 41 ps, clock slew 43.9 ps | 95d9b17, t-rt5 |
-| Stage spread, flat on the routed levels | at most 150 ps over edges 1 to 10, every stage positive | 329.9 ps: every stage positive, best the density address +350.0 ps, worst the merge +20.0 ps and the loop +80.0 ps (`runs/flat_stages.txt`); 201.9 ps on p-r8 with t-rt7 | 128c524, p-r9 with t-rt8 |
-| Tile scan flush on the final netlist | every chain, at most 1,600 flops | 5 of 5 chains, longest 705 flops: PASS | 128c524, t-rt8 |
-| Tile four-state after reset | no unknown control output | flag_nan, flag_ovf known: PASS | 128c524, t-rt8 |
-| Top scan flush on the final netlist | every chain, at most 1,600 flops | 34 of 34 chains (30 through the tiles between head and tail registers, 316 lock-up latches on the top's own), longest 1,412 flops: PASS; 1,738 at p-r8 with four tile chains | 128c524, p-r9 |
-| Top four-state after reset | no unknown control output | seven control outputs known: PASS | 128c524, p-r9 |
+| Stage spread, flat on the routed levels | at most 150 ps over edges 1 to 10, every stage positive | 168.9 ps: every stage positive, best the tile's lane stage 2 +249.3 ps, worst the accumulate loop +80.4 ps, merge +106.2 ps (`runs/flat_stages.txt`) | 5e917e4, p-r10 with t-rt9 |
+| Stage spread, earlier | as above | 329.9 ps: every stage positive, best the density address +350.0 ps, worst the merge +20.0 ps and the loop +80.0 ps (`runs/flat_stages.txt`); 201.9 ps on p-r8 with t-rt7 | 128c524, p-r9 with t-rt8 |
+| Tile scan flush on the final netlist | every chain, at most 1,600 flops | 5 of 5 chains, longest 705 flops: PASS | 5e917e4, t-rt9 |
+| Tile four-state after reset | no unknown control output | flag_nan, flag_ovf known: PASS | 5e917e4, t-rt9 |
+| Top scan flush on the final netlist | every chain, at most 1,600 flops | 34 of 34 chains (30 through the tiles between head and tail registers, 316 lock-up latches on the top's own), longest 1,412 flops: PASS; 1,738 at p-r8 with four tile chains | 5e917e4, p-r10 |
+| Top four-state after reset | no unknown control output | seven control outputs known: PASS | 5e917e4, p-r10 |
 | Tile sign-off run | SIGNOFF PASS | OPEN: 24 checks pass (routing, DRC and LVS among them); slack (setup -60.6 ps at SS on the read entry port, hold -3.4 ps at FF on two scan links) and electrical (153 slew pins at SS) open; drop 0.167%, power 2.430 mW. In make signoff the same run failed only on record (figures of t-rt4 in runs/signoff.csv) | 95d9b17, t-rt5; whole run with --record at b7dc623 |
 | Tile route with the fixes (no ECO) | setup and hold at least 0, no violation | clock tree +31.0 / +9.8 ps, global route +6.2 / +10.0 ps, detailed route +8.2 / +3.3 ps, 0 markers after 8 passes (1,792 s); 60.2% | 86362f8, t-rt7 |
 | Tile sign-off run with the fixes | SIGNOFF PASS | FAIL on a stale pending row and record, 25 checks pass; setup +13.7 ps at SS, hold +3.3 ps at FF: slack passes; electrical open (78 slew pins at SS, worst 389.1 ps, on placement buffers of 36 to 42 loads); latency 240 ps, skew 56 ps, port skew 33 ps, clock slew 39.4 ps; power 2.378 mW; drop 0.113% | 86362f8, t-rt7 (whole run, -j 3) |
@@ -72,6 +86,10 @@ listed in `signoff/pending` and under Open below.
 | Top clock tree, new distribution | no clock pin over 55 ps at SS on placement parasitics | 0 pins over (worst 51.4 ps), 786 hold buffers after the tree (47 pins, 3,606 before) on p-r6's placement | tree script of 86362f8 on p-r6's placement, p-r7j |
 | Top route with the fixes (no ECO) | timing nearly met, no violation | clock tree -134.9 / +9.2 ps with 555 hold buffers, global route -33.9 / -5.4 ps, detailed route -26.1 / -16.8 ps (one setup endpoint, drain_ready into the drain's output clock gate), 0 markers after 5 passes (2,647 s); 62.9% | 86362f8, p-r8 |
 | Top sign-off run, slew repair after the tree, no ECO | SIGNOFF PASS | FAIL: 24 checks pass (DRC clean, fails only on its stale pending row); slack -34.8 ps setup at SS (drain_ready), hold -30.9 ps (scan_in into the head registers); 2 slew pins (141 on p-r8); port register skew 72.4 ps against 50; levels (the tile's run) and record fail; power 84.0 mW, drop 1.71%, clock slew 49.2 ps | 128c524, p-r9 |
+| Top route with the drain banks and a 35 ps input hold margin (no ECO) | timing nearly met, no violation | placement +2.4 / -32.8 ps, clock tree -7.5 / +9.6 ps, global route +13.5 / -10.9 ps, detailed route +13.9 / -22.2 ps (hold on scan_in[9] against the flow's input margin; -5.4 ps on internal paths), 0 markers (2,816 s); 63.1% | 5e917e4, p-r10 |
+| Top sign-off run, drain banks | SIGNOFF PASS | FAIL in make signoff on a stale pending row (electrical, where no pin is over the slew limit now), open: slack (hold -5.4 ps at FF, 10 endpoints; setup +24.9 ps at SS passes), clocks (port register skew 51.2 ps against 50, clock slew 72.8 ps at TT against 60 on six scan tail registers), record; 26 checks pass, levels and DRC among them; latency 481 ps, skew 130 ps, power 84.4 mW, drop 1.80% | 5e917e4, p-r10 |
+| Flat timing, routed levels, drain banks | setup and hold at least 0 | func SS -1.8 ps (1 endpoint, show_bank_q into drain_data[0]), func FF hold -5.4 ps (10), shift SS +798.1 ps, shift FF hold -4.7 ps (1) | 5e917e4, p-r10 with t-rt9 |
+| make signoff from a clean checkout, third pass | every step passes | a step failed: the top's sign-off run and flat-timing; the tile's run, both scan flushes and four-state checks pass (tile stages up to the detailed route kept from t-rt8 by their digests, `runs/closure-pass3.rst`) | 5e917e4, t-rt9 and p-r10 |
 | make signoff from a clean checkout | every step passes | a step failed: both levels' sign-off runs and flat-timing; both scan flushes and four-state checks pass (tile stages taken by digest from the same command at 02f2aae, `runs/closure-pass2.rst`) | 128c524, t-rt8 and p-r9 |
 | Flat timing, routed levels | setup and hold at least 0 | func SS -30.9 ps (10 endpoints, drain_ready into the drain port register), func FF hold -28.9 ps (250, input ports), shift SS +800.6 ps, shift FF hold -11.4 ps (6) | 128c524, p-r9 with t-rt8 |
 | Top clock tree against the tile | tile flops at the registers' mean | registers 583.8 ps, tile flops 586.6 ps at SS (placement parasitics) | 95d9b17, p-r6 |
@@ -82,27 +100,26 @@ Figures not in the table have not been measured yet.
 
 ## Open
 
-Every open item is listed in `signoff/pending`. The main ones, on t-rt8 and
-p-r9 (`runs/closure-pass2.rst`):
+Every open item is listed in `signoff/pending`. The main ones, on t-rt9 and
+p-r10 (`runs/closure-pass3.rst`):
 
-- Tile slew: 44 pins at SS, all on nets that the ECO's `repair_design` made
-  on placement estimates and its router then laid with about twice the wire of
-  their box. The ECO's later rounds do not see them.
-- Top setup on `drain_ready`: -34.8 ps at SS. Two RTL forms have now missed:
-  a clock gate on `load` (-38.4 ps, p-r8) and a load enable behind a gate on a
-  sum to move (-34.8 ps, p-r9). The next form keeps `drain_ready` off the 64
-  data registers: two output registers with a registered select, so that
-  `drain_ready` reaches only the select and valid flops.
-- Top hold at FF and TT: -30.9 ps from the scan and data input ports into
-  their first registers, and port register skew of 72.4 ps at the ring's group
-  registers. The top's ECO, which would repair the hold, took more than 36
-  minutes in the first routing pass of its first round on p-r8, so the top's
-  final stage reads the detailed route.
-- Stage spread 329.9 ps. The copy of the entry register moved the merge
-  stage's limit to the forward compare from the result register (+20.0 ps),
-  and the loop's select copies brought the loop to +80.0 ps from +87.7 ps.
-- The top's whole run was not repeated with `--record`, so its record check
-  fails against the figures of p-r6.
+- Top hold at FF: -5.4 ps on ten internal endpoints (ring tap registers into
+  the ring stages, density write data into an SRAM), -4.7 ps on one shift path.
+  The top's final stage reads the detailed route, without an ECO. The ECO
+  with its new slew repair was tried on p-r10's route: its first round changed
+  220 nets, and its router's first pass alone took about half an hour at six
+  threads (902 markers after it), so it is not in the build.
+- Top clock slew at TT: 72.8 ps against 60 ps on the six scan tail registers
+  of chains 24 to 29, which the tree script hangs on a leaf of the column 5
+  register root up to 95 um from its driver. Port register skew: 51.2 ps
+  against 50 ps (scan_head_q[16]). Levelling the port registers in the tree
+  script was tried in three forms and withdrawn (`runs/closure-pass3.rst`).
+- Stage spread 168.9 ps against 150: the accumulate loop (+80.4 ps) against
+  the tile's lane stage 2 (+249.3 ps). Flat setup misses by 1.8 ps from the
+  drain's bank pointer into `drain_data[0]`, through the new output
+  multiplexer.
+- The tile's stages up to its detailed route were kept from t-rt8 by their
+  digests, not rebuilt in this pass.
 - One mutant of the draw of 86362f8 (`wipe` held at 0 in the loop's operand
   select) survived at the top. No sequence at the top's ports reaches it: a
   tile's clear comes from a task start, which needs the unit idle after a
@@ -110,10 +127,7 @@ p-r9 (`runs/closure-pass2.rst`):
   stage at least 16 cycles after the wipe, while a reset clears `sum_valid`
   on the same edge. A probe over all ten top bench runs saw 888 tile clears
   with no update in flight. The tile bench keeps the same rule and does not
-  reach it either. The draw of 128c524 has no survivor at either level.
-- `scripts/latency.py` and the routed pictures were not run on t-rt8 and
-  p-r9. The picture above is of p-r6.
-
+  reach it either. The draws since 128c524 have no survivor at either level.
 ## RTL freeze
 
 The RTL was frozen at 95d9b17. Changes since then, each with the report that
