@@ -126,6 +126,10 @@ Project checks
 * ``scripts/latency.py`` at 5e917e4: 10 cycles from read to accumulate for all
   44,875 writes of 16 full blocks. The top bench's workload run reads 499
   records per 1,000 cycles and a ring latency of 4 cycles.
+* ``make handoff`` on a copy of the build (the views then had no digest
+  yet, so the tile's were made once more): 24 files into ``build/handoff``
+  with a manifest, each LEF and Liberty read back (tile 254 pins, 91.8 um
+  square; top 569 pins, 592.38 x 296.19 um), 2 min 48 s.
 * Routed pictures: ``runs/fdu_tile_routed.png`` and ``runs/fdu_top_routed.png``
   of t-rt9 and p-r10.
 
@@ -136,13 +140,24 @@ The top's ECO stage (``flow/fdu_top/eco.tcl`` with the shared ECO of ee21597)
 was run on a copy of p-r10's routed database at six threads, beside the
 sign-off runs. Its first round found no slew pin, swapped thresholds to
 +26.2 ps and added hold buffers, and changed 220 nets. The router's first pass
-took about 30 minutes and left 902 markers, the second 397. ECO_RESULT
+took about 30 minutes and left 902 markers, the second 397. The third
+reached 60% (402 markers) at 19:02 and had written nothing more by 19:37,
+when the run was stopped. The top's final stage stays on the detailed route.
 
 A note on the build folder: the routed pictures, made from a second clone
 beside the build, ran the tile's view rules again, which followed file dates
 (``flow/lib/block.mk``): the tile's Liberty, LEF and GDS were written again
 from the same final database at 18:51, while the top's ``--record`` run read
 them. Made a third time from that database into a copy of the build, the SS
-Liberty and the LEF came out byte for byte the same. The GDS and the views
+Liberty and the LEF came out byte for byte the same. The GDS did not keep the
+one that the tile's run had judged, so that ``--record`` run failed the
+top's levels check ("no run of its own has judged this GDS"), and it read a
+power of 48.5 mW against 84.4 mW in ``make signoff``'s run, with the same
+slack; its figures were not kept. The tile's run was made again on the new
+GDS (SIGNOFF PASS, 28 passed) and then the top's ``--record`` run. That run
+had not ended when this record was written (20:50, 49 minutes in): 26 checks
+had reported, electrical passing and slack and clocks open as above, and
+routing, levels and the last checks were still running. Its figures are not
+in ``runs/signoff.csv``, whose top rows stay those of p-r6. The GDS and the views
 now have digests like the stages; with them, a second ``make views`` and one
 after touching every input file did nothing.

@@ -29,7 +29,8 @@ figures in `runs/signoff.csv`), and it is not signed off: the tile passes its
 sign-off run, the top does not (hold at FF, port register skew, clock slew at
 TT and the stage spread, listed under Open). `signoff run --release` was
 therefore not run at either level. `make handoff` builds the views of that
-build into `build/handoff/`.
+build into `build/handoff/`: on a copy of it, 24 files in 2 min 48 s, each
+LEF and Liberty read back by OpenROAD (`runs/closure-pass3.rst`).
 
 ## Documents
 
@@ -107,8 +108,9 @@ p-r10 (`runs/closure-pass3.rst`):
   the ring stages, density write data into an SRAM), -4.7 ps on one shift path.
   The top's final stage reads the detailed route, without an ECO. The ECO
   with its new slew repair was tried on p-r10's route: its first round changed
-  220 nets, and its router's first pass alone took about half an hour at six
-  threads (902 markers after it), so it is not in the build.
+  220 nets; its router's first pass took about half an hour at six threads
+  (902 markers after it), the second left 397, and the third stood at 60% for
+  35 minutes until it was stopped, so it is not in the build.
 - Top clock slew at TT: 72.8 ps against 60 ps on the six scan tail registers
   of chains 24 to 29, which the tree script hangs on a leaf of the column 5
   register root up to 95 um from its driver. Port register skew: 51.2 ps
