@@ -88,7 +88,7 @@ LEF and Liberty read back by OpenROAD (`runs/closure-pass3.rst`).
 | Top route with the fixes (no ECO) | timing nearly met, no violation | clock tree -134.9 / +9.2 ps with 555 hold buffers, global route -33.9 / -5.4 ps, detailed route -26.1 / -16.8 ps (one setup endpoint, drain_ready into the drain's output clock gate), 0 markers after 5 passes (2,647 s); 62.9% | 86362f8, p-r8 |
 | Top sign-off run, slew repair after the tree, no ECO | SIGNOFF PASS | FAIL: 24 checks pass (DRC clean, fails only on its stale pending row); slack -34.8 ps setup at SS (drain_ready), hold -30.9 ps (scan_in into the head registers); 2 slew pins (141 on p-r8); port register skew 72.4 ps against 50; levels (the tile's run) and record fail; power 84.0 mW, drop 1.71%, clock slew 49.2 ps | 128c524, p-r9 |
 | Top route with the drain banks and a 35 ps input hold margin (no ECO) | timing nearly met, no violation | placement +2.4 / -32.8 ps, clock tree -7.5 / +9.6 ps, global route +13.5 / -10.9 ps, detailed route +13.9 / -22.2 ps (hold on scan_in[9] against the flow's input margin; -5.4 ps on internal paths), 0 markers (2,816 s); 63.1% | 5e917e4, p-r10 |
-| Top sign-off run, drain banks | SIGNOFF PASS | FAIL in make signoff on a stale pending row (electrical, where no pin is over the slew limit now), open: slack (hold -5.4 ps at FF, 10 endpoints; setup +24.9 ps at SS passes), clocks (port register skew 51.2 ps against 50, clock slew 72.8 ps at TT against 60 on six scan tail registers), record; 26 checks pass, levels and DRC among them; latency 481 ps, skew 130 ps, power 84.4 mW, drop 1.80% | 5e917e4, p-r10 |
+| Top sign-off run, drain banks | SIGNOFF PASS | FAIL in make signoff on a stale pending row (electrical, where no pin is over the slew limit now), open: slack (hold -5.4 ps at FF, 10 endpoints; setup +24.9 ps at SS passes), clocks (port register skew 51.2 ps against 50, clock slew 72.8 ps at TT against 60 on six scan tail registers), record; 26 checks pass, levels and DRC among them; latency 481 ps, skew 130 ps, power 84.4 mW, drop 1.80% The whole run again with --record had not ended at landing, so the top's rows of runs/signoff.csv are still p-r6's | 5e917e4, p-r10 |
 | Flat timing, routed levels, drain banks | setup and hold at least 0 | func SS -1.8 ps (1 endpoint, show_bank_q into drain_data[0]), func FF hold -5.4 ps (10), shift SS +798.1 ps, shift FF hold -4.7 ps (1) | 5e917e4, p-r10 with t-rt9 |
 | make signoff from a clean checkout, third pass | every step passes | a step failed: the top's sign-off run and flat-timing; the tile's run, both scan flushes and four-state checks pass (tile stages up to the detailed route kept from t-rt8 by their digests, `runs/closure-pass3.rst`) | 5e917e4, t-rt9 and p-r10 |
 | make signoff from a clean checkout | every step passes | a step failed: both levels' sign-off runs and flat-timing; both scan flushes and four-state checks pass (tile stages taken by digest from the same command at 02f2aae, `runs/closure-pass2.rst`) | 128c524, t-rt8 and p-r9 |
