@@ -112,8 +112,19 @@ CTS_TILE_DRIVER_GAP_UM = 2
 CTS_SRAM_BUFFER = BUFx8_ASAP7_75t_L
 CTS_LEAF_BUFFER = BUFx8_ASAP7_75t_L
 CTS_LEAF_UM = 35
+# Flops whose clock pins the leaf repair and the arrival means count: scan flops, the plain
+# scan head and tail registers, and the reset synchronizers
+CTS_REGISTER_PATTERN = ^(SDFH|DFF)
+# A scan head or tail register later than the mean of them all by CTS_PLAIN_LATE_PS moves to
+# a leaf within CTS_PLAIN_MOVE_UM
+CTS_PLAIN_LATE_PS = 20
+CTS_PLAIN_MOVE_UM = 75
 CTS_FEED_UM = 100
-HOLD_MARGIN_PS = 10
+# Hold margin at the tree: at 10 ps, p-r10 read +9.6 ps here and -5.4 ps routed at FF
+# (ring stage data across the two halves of the tree, density write data into an SRAM). At
+# 22 ps the repair stops at +16 ps and the global route reads +11.9 ps on internal paths
+# (trial on p-r10's placement).
+HOLD_MARGIN_PS = 22
 CTS_SLEW_MARGIN_PCT = 35
 CTS_SETUP_MARGIN_PS = 30
 # Every scan link between the gated and ungated trees needs hold buffers at FF, which came

@@ -217,7 +217,7 @@ proc registers_below {net} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-        if {[regexp $::env(SCAN_FLOP_PATTERN) $master]} {
+        if {[regexp $::env(CTS_REGISTER_PATTERN) $master]} {
           lappend pins [$inst getName]/[[$iterm getMTerm] getName]
         } elseif {[regexp {^(BUF|ICG)} $master] && $output ne "NULL"} {
           lappend next [$output getNet]
@@ -257,7 +257,10 @@ proc driver_arrival_ps {net} {
 # clock gates towards their registers after it has wired them. Each register or gate further
 # than CTS_LEAF_UM from its driver moves to the nearest leaf of the same root or gate that
 # drives the same kind of pin within that reach, or takes a buffer of its own beside it on
-# its leaf's input.
+# its leaf's input. Registers are every flop of CTS_REGISTER_PATTERN, plain ones too: taken
+# as scan flops alone, the leaf repair of p-r10 passed over the scan head and tail registers
+# beside the tile pins, which hung up to 94 um from their leaves and read 72.8 ps of clock
+# slew at TT in sign-off.
 proc domain_of {net} {
   while 1 {
     set driver [driver_of $net]
@@ -277,7 +280,7 @@ proc clock_pin_kind {iterm} {
     return ""
   }
   set master [[[$iterm getInst] getMaster] getName]
-  if {[regexp $::env(SCAN_FLOP_PATTERN) $master]} {
+  if {[regexp $::env(CTS_REGISTER_PATTERN) $master]} {
     return register
   }
   if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
@@ -334,6 +337,8 @@ foreach leaf $leaves {
     if {$best ne ""} {
       $iterm connect $best
       incr moved
+    } elseif {[regexp $::env(SCAN_PLAIN_FLOPS) [[$iterm getInst] getName]]} {
+      dict lappend far_plain [$net getName] $iterm
     } else {
       set parent [[[$driver getInst] findITerm A] getNet]
       if {[[$driver getInst] getName] in $roots} {
@@ -345,6 +350,35 @@ foreach leaf $leaves {
   }
 }
 puts "cts: $moved clock pins moved to a nearer leaf, $added given a leaf buffer of their own"
+
+# The scan head and tail registers meet the scan ports, so they count in the port register
+# skew and in the scan output budgets. A buffer of their own on the leaf's input each clocked
+# them up to 48 ps later than their leaf, and one buffer for them all below the leaf 20 to
+# 31 ps later (trials on p-r10's placement). The far ones of a leaf take one buffer at their
+# centroid, on the leaf's input like the leaf itself.
+set grouped 0
+foreach {name iterms} [expr {[info exists far_plain] ? $far_plain : {}}] {
+  set leaf_driver [[driver_of [$block findNet $name]] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  if {[$leaf_driver getName] in $roots} {
+    set parent [$block findNet $name]
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  set net [add_clock_buffer clk_plain_$grouped $::env(CTS_LEAF_BUFFER) [expr {$sum_x / $count}] \
+    [expr {$sum_y / $count}] $parent]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  incr grouped
+}
+puts "cts: $grouped leaf buffers for the far scan head and tail registers of a leaf"
 detailed_placement
 estimate_parasitics -placement
 
@@ -404,6 +438,71 @@ foreach root $roots {
   dict set root_registers $root $pins
   puts [format "cts: %s, %d registers %.1f ps below its input, fed from %s" $root [llength $pins] $depth [$best getName]]
 }
+estimate_parasitics -placement
+
+# Late scan head and tail registers
+# A head or tail register whose clock comes more than CTS_PLAIN_LATE_PS after the mean of
+# them all moves to the register leaf within CTS_PLAIN_MOVE_UM, of any root, whose registers'
+# mean arrival is nearest that mean, among the leaves of the roots: a leaf behind a clock
+# gate would gate the register. On p-r10, scan_head_q[16] hung on a leaf 30 ps later than
+# its neighbours' and set the port register skew (51.2 ps at SS, against 50 ps).
+set plain_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp $::env(SCAN_PLAIN_FLOPS) [$inst getName]]} {
+    lappend plain_pins [$inst getName]/CLK
+  }
+}
+set plain_mean [mean_arrival_ps $plain_pins]
+set register_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getName] in $trunk_nets} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [domain_of $net] ni $roots} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[clock_pin_kind $iterm] eq "register"} {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {[llength $pins]} {
+    lassign [$driver getAvgXY] found x y
+    lappend register_leaves [list $net $x $y [mean_arrival_ps $pins]]
+  }
+}
+set relinked 0
+foreach pin $plain_pins {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  if {$arrival - $plain_mean <= $::env(CTS_PLAIN_LATE_PS)} {
+    continue
+  }
+  set iterm [[$block findInst [file dirname $pin]] findITerm CLK]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_gap [expr {$arrival - $plain_mean - 10}]
+  foreach leaf $register_leaves {
+    lassign $leaf net leaf_x leaf_y leaf_arrival
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > [dbu $::env(CTS_PLAIN_MOVE_UM)] || $net eq [$iterm getNet]} {
+      continue
+    }
+    if {abs($leaf_arrival - $plain_mean) < $best_gap} {
+      set best $net
+      set best_gap [expr {abs($leaf_arrival - $plain_mean)}]
+      set best_arrival $leaf_arrival
+    }
+  }
+  if {$best ne ""} {
+    puts [format "cts: %s at %.1f ps, %.1f ps after the mean of the head and tail registers, moved to %s at %.1f ps" \
+      $pin $arrival [expr {$arrival - $plain_mean}] [$best getName] $best_arrival]
+    $iterm disconnect
+    $iterm connect $best
+    incr relinked
+  }
+}
+puts [format "cts: %d late scan head and tail registers moved to an earlier leaf (mean %.1f ps)" $relinked $plain_mean]
 estimate_parasitics -placement
 
 # Figures of the tree
