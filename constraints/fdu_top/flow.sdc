@@ -10,11 +10,15 @@ source constraints/fdu_top/func.sdc
 # Output setup with a margin for flat timing, which counts the budgets from the mean arrival
 # over every register, the tiles' flops too: on p-r10 with t-rt9 that mean came 26.7 ps
 # before the top's own, and drain_data[0] met the top's sign-off by 24.9 ps and missed flat
-# timing by 1.8 ps. Sign-off reads func.sdc alone, with the budgets as specified.
-set output_setup_margin_ps 30
-set_output_delay {*}$core_outside -max [expr {400 + $output_setup_margin_ps}] [get_ports ring_out_*]
-set_output_delay {*}$core_outside -max [expr {500 + $output_setup_margin_ps}] $stream_outputs
-set_output_delay {*}$core_outside -max [expr {400 + $output_setup_margin_ps}] $core_scan_outputs
+# timing by 1.8 ps. Only the repair after the clock tree sets ::output_setup_margin_ps
+# before it reads this file; placement, the other stages and sign-off read the budgets as
+# specified. (Read at placement too, the margin moved the placement, and the tree built on it
+# read -51.5 ps of setup after its repair, against -7.5 ps on p-r10's placement.)
+if {[info exists ::output_setup_margin_ps]} {
+  set_output_delay {*}$core_outside -max [expr {400 + $::output_setup_margin_ps}] [get_ports ring_out_*]
+  set_output_delay {*}$core_outside -max [expr {500 + $::output_setup_margin_ps}] $stream_outputs
+  set_output_delay {*}$core_outside -max [expr {400 + $::output_setup_margin_ps}] $core_scan_outputs
+}
 
 # The flow releases scan_en so that setup and hold repair also see the shift paths, which
 # the functional mode holds off. Sign-off times each mode alone.

@@ -127,6 +127,8 @@ CTS_FEED_UM = 100
 HOLD_MARGIN_PS = 22
 CTS_SLEW_MARGIN_PCT = 35
 CTS_SETUP_MARGIN_PS = 30
+# Outputs are repaired this far inside their budgets after the tree (flow.sdc)
+CTS_OUTPUT_MARGIN_PS = 30
 # Every scan link between the gated and ungated trees needs hold buffers at FF, which came
 # to about 6,000 in a band of 57,000 um2 that is 4% filled: the stock limit of 20% of the
 # instances stopped repair (RSZ-0060).

@@ -524,8 +524,10 @@ if {[file exists $restitch]} {
   source $restitch
 }
 
-# Port budgets follow the tree's mean arrival, so the SDC is read again now that it exists
+# Port budgets follow the tree's mean arrival, so the SDC is read again now that it exists.
+# The repair below times the outputs CTS_OUTPUT_MARGIN_PS inside their budgets (flow.sdc).
 set ::clock_tree_built 1
+set ::output_setup_margin_ps $::env(CTS_OUTPUT_MARGIN_PS)
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -545,6 +547,10 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# The stage's figures are read against the budgets as specified, like every other stage's
+unset ::output_setup_margin_ps
+read_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach corner {slow fast} {
   report_clock_skew -scenes $corner > $report_dir/cts.skew_$corner.rpt
