@@ -525,7 +525,8 @@ if {[file exists $restitch]} {
 }
 
 # Port budgets follow the tree's mean arrival, so the SDC is read again now that it exists.
-# The repair below times the outputs CTS_OUTPUT_MARGIN_PS inside their budgets (flow.sdc).
+# The repair below times the outputs CTS_OUTPUT_MARGIN_PS inside their budgets (flow.sdc),
+# and the stage's figures with them.
 set ::clock_tree_built 1
 set ::output_setup_margin_ps $::env(CTS_OUTPUT_MARGIN_PS)
 read_constraints
@@ -547,10 +548,9 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# The stage's figures are read against the budgets as specified, like every other stage's
-unset ::output_setup_margin_ps
-read_constraints
-set_propagated_clock [all_clocks]
+# The stage's figures keep the output margin. The SDC is not read a third time: its port
+# budgets take the register nearest the mean arrival as their reference, which the repair
+# has moved, and a second reference on a port is added to the first (a trial read -420.5 ps).
 estimate_parasitics -placement
 foreach corner {slow fast} {
   report_clock_skew -scenes $corner > $report_dir/cts.skew_$corner.rpt
