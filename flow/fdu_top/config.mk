@@ -115,10 +115,12 @@ CTS_LEAF_UM = 35
 # Flops whose clock pins the leaf repair and the arrival means count: scan flops, the plain
 # scan head and tail registers, and the reset synchronizers
 CTS_REGISTER_PATTERN = ^(SDFH|DFF)
-# A scan head or tail register later than the mean of them all by CTS_PLAIN_LATE_PS moves to
-# a leaf within CTS_PLAIN_MOVE_UM
-CTS_PLAIN_LATE_PS = 20
-CTS_PLAIN_MOVE_UM = 75
+# A scan head or tail register further than CTS_PLAIN_LEAF_UM from its leaf gets a buffer,
+# and one later than the mean of them all by CTS_PLAIN_LATE_PS moves to a leaf within
+# CTS_PLAIN_MOVE_UM (cts.tcl)
+CTS_PLAIN_LEAF_UM = 75
+CTS_PLAIN_LATE_PS = 30
+CTS_PLAIN_MOVE_UM = 40
 CTS_FEED_UM = 100
 # Hold margin at the tree: at 10 ps, p-r10 read +9.6 ps here and -5.4 ps routed at FF
 # (ring stage data across the two halves of the tree, density write data into an SRAM). At

@@ -316,7 +316,8 @@ foreach leaf $leaves {
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+    set plain [regexp $::env(SCAN_PLAIN_FLOPS) [[$iterm getInst] getName]]
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= ($plain ? [dbu $::env(CTS_PLAIN_LEAF_UM)] : $reach)} {
       continue
     }
     set best ""
@@ -337,7 +338,7 @@ foreach leaf $leaves {
     if {$best ne ""} {
       $iterm connect $best
       incr moved
-    } elseif {[regexp $::env(SCAN_PLAIN_FLOPS) [[$iterm getInst] getName]]} {
+    } elseif {$plain} {
       dict lappend far_plain [$net getName] $iterm
     } else {
       set parent [[[$driver getInst] findITerm A] getNet]
@@ -352,10 +353,13 @@ foreach leaf $leaves {
 puts "cts: $moved clock pins moved to a nearer leaf, $added given a leaf buffer of their own"
 
 # The scan head and tail registers meet the scan ports, so they count in the port register
-# skew and in the scan output budgets. A buffer of their own on the leaf's input each clocked
-# them up to 48 ps later than their leaf, and one buffer for them all below the leaf 20 to
-# 31 ps later (trials on p-r10's placement). The far ones of a leaf take one buffer at their
-# centroid, on the leaf's input like the leaf itself.
+# skew and in the scan output budgets, and they move only beyond CTS_PLAIN_LEAF_UM: on p-r10
+# those 28 to 74 um from their leaves read at most 60 ps of clock slew at TT in sign-off,
+# and p-r11, which gave every head beyond 35 um a buffer, clocked the heads of slice 2 up to
+# 66 ps after the registers' mean once routed. A buffer of their own on the leaf's input each
+# clocked them up to 48 ps later than their leaf, and one buffer for them all below the leaf
+# 20 to 31 ps later (trials on p-r10's placement). The far ones of a leaf take one buffer at
+# their centroid, on the leaf's input like the leaf itself.
 set grouped 0
 foreach {name iterms} [expr {[info exists far_plain] ? $far_plain : {}}] {
   set leaf_driver [[driver_of [$block findNet $name]] getInst]
@@ -443,9 +447,12 @@ estimate_parasitics -placement
 # Late scan head and tail registers
 # A head or tail register whose clock comes more than CTS_PLAIN_LATE_PS after the mean of
 # them all moves to the register leaf within CTS_PLAIN_MOVE_UM, of any root, whose registers'
-# mean arrival is nearest that mean, among the leaves of the roots: a leaf behind a clock
-# gate would gate the register. On p-r10, scan_head_q[16] hung on a leaf 30 ps later than
-# its neighbours' and set the port register skew (51.2 ps at SS, against 50 ps).
+# mean arrival is nearest that mean, among the leaves of the roots (a leaf behind a clock
+# gate would gate the register) that carry no head or tail register yet. On p-r10,
+# scan_head_q[16] hung on a leaf 30 ps later than its neighbours' and set the port register
+# skew (51.2 ps at SS, against 50 ps). On p-r11, with a reach of 75 um and a threshold of
+# 20 ps, two heads moved onto slice 2's leaf of three other heads, whose wire then clocked
+# all five 66 ps after the registers' mean once routed.
 set plain_pins {}
 foreach inst [$block getInsts] {
   if {[regexp $::env(SCAN_PLAIN_FLOPS) [$inst getName]]} {
@@ -468,7 +475,13 @@ foreach net [$block getNets] {
       lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
   }
-  if {[llength $pins]} {
+  set carries_plain 0
+  foreach pin $pins {
+    if {[regexp $::env(SCAN_PLAIN_FLOPS) $pin]} {
+      set carries_plain 1
+    }
+  }
+  if {[llength $pins] && !$carries_plain} {
     lassign [$driver getAvgXY] found x y
     lappend register_leaves [list $net $x $y [mean_arrival_ps $pins]]
   }
