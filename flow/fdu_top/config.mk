@@ -120,7 +120,7 @@ CTS_REGISTER_PATTERN = ^(SDFH|DFF)
 # CTS_PLAIN_MOVE_UM (cts.tcl)
 CTS_PLAIN_LEAF_UM = 75
 CTS_PLAIN_LATE_PS = 30
-CTS_PLAIN_MOVE_UM = 40
+CTS_PLAIN_MOVE_UM = 75
 CTS_FEED_UM = 100
 # Hold margin at the tree: at 10 ps, p-r10 read +9.6 ps here and -5.4 ps routed at FF
 # (ring stage data across the two halves of the tree, density write data into an SRAM). At

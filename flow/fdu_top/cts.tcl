@@ -450,9 +450,10 @@ estimate_parasitics -placement
 # mean arrival is nearest that mean, among the leaves of the roots (a leaf behind a clock
 # gate would gate the register) that carry no head or tail register yet. On p-r10,
 # scan_head_q[16] hung on a leaf 30 ps later than its neighbours' and set the port register
-# skew (51.2 ps at SS, against 50 ps). On p-r11, with a reach of 75 um and a threshold of
-# 20 ps, two heads moved onto slice 2's leaf of three other heads, whose wire then clocked
-# all five 66 ps after the registers' mean once routed.
+# skew (51.2 ps at SS, against 50 ps). On p-r11, with a threshold of 20 ps, two heads moved
+# onto slice 2's leaf of three other heads, whose wire then clocked all five 66 ps after the
+# registers' mean once routed, while heads 16 to 18, moved up to 75 um onto leaves of their
+# own, came 37 to 43 ps after it. Within 40 um, every leaf near them carried a head.
 set plain_pins {}
 foreach inst [$block getInsts] {
   if {[regexp $::env(SCAN_PLAIN_FLOPS) [$inst getName]]} {
