@@ -190,9 +190,11 @@ $(B)/eco.odb: $(B)/eco.digest
 # The final stage reads the detailed route (routed) or the ECO on it (eco). The ECO routes
 # every signal again from its guides, which at the top takes about as long as the first route.
 FINAL_SOURCE ?= eco
+# The final stage swaps the drivers of slew misses to SLVT where their pin holds by this much
+FINAL_SWAP_HOLD_PS ?= 15
 FINAL_FILES = $(B)/$(FINAL_SOURCE).odb $(COMMON_TCL) $(STAGE_INPUTS) $(TOP_DIR)/final.tcl $(FLOW_LIB)/parasitics.tcl
 $(B)/final.digest: $(B)/$(FINAL_SOURCE).odb FORCE
-	$(call digest,$(FINAL_FILES),FINAL_SOURCE)
+	$(call digest,$(FINAL_FILES),FINAL_SOURCE FINAL_SWAP_HOLD_PS)
 
 $(B)/final.odb: $(B)/final.digest
 	$(call run,$(OPENROAD) $(TOP_DIR)/final.tcl,final)
