@@ -22,8 +22,13 @@ rename_nets_named_as_instances
 # it on placement parasitics: on p-r11, a NOR2x1 drove two buffers 40 and 47 um away with
 # 333.9 ps at SS against 320 ps. Each such net's driver takes its SLVT flavour, whose
 # layout differs from the others only in the threshold implant, so that no wire changes. A
-# driver whose own pin holds by less than FINAL_SWAP_HOLD_PS at FF keeps its cell.
-extract_and_annotate $stage_dir/final_unswapped.spef
+# driver whose own pin holds by less than FINAL_SWAP_HOLD_PS at FF keeps its cell. The
+# slews come from the route stage's own extraction: extracting here, before the database and
+# DEF are written, dropped three M2 patches of the router from the GDS (p-r12's sign-off
+# run, lvs).
+foreach corner {slow fast} {
+  read_spef -corner $corner $stage_dir/$::env(FINAL_SOURCE).spef
+}
 report_check_types -max_slew -violators -scenes slow > $report_dir/final.slew_unswapped.rpt
 set channel [open $report_dir/final.slew_unswapped.rpt]
 set swapped 0

@@ -192,7 +192,7 @@ $(B)/eco.odb: $(B)/eco.digest
 FINAL_SOURCE ?= eco
 # The final stage swaps the drivers of slew misses to SLVT where their pin holds by this much
 FINAL_SWAP_HOLD_PS ?= 15
-FINAL_FILES = $(B)/$(FINAL_SOURCE).odb $(COMMON_TCL) $(STAGE_INPUTS) $(TOP_DIR)/final.tcl $(FLOW_LIB)/parasitics.tcl
+FINAL_FILES = $(B)/$(FINAL_SOURCE).odb $(B)/$(FINAL_SOURCE).spef $(COMMON_TCL) $(STAGE_INPUTS) $(TOP_DIR)/final.tcl $(FLOW_LIB)/parasitics.tcl
 $(B)/final.digest: $(B)/$(FINAL_SOURCE).odb FORCE
 	$(call digest,$(FINAL_FILES),FINAL_SOURCE FINAL_SWAP_HOLD_PS)
 
