@@ -350,3 +350,48 @@ Cases found by the sign-off runs of the routed levels after the RTL freeze.
        and +103.2 ps after) and the third moved the worst to +64.9 ps
        (``runs/closure-pass3.rst``), so the tree is 128c524's.
      - The top's sign-off run, slack and clocks (``runs/closure-pass3.rst``).
+   * - T14
+     - The tree script's leaf repair took only scan flops as registers, so the
+       plain scan head and tail registers beside the tile pins hung up to
+       94 um from their leaves: clock slew 72.8 ps at TT on six tails, and
+       ``scan_head_q[16]`` 51.2 ps from the port registers' mean at SS (p-r10).
+     - high
+     - Every flop counts in the leaf repair; heads and tails beyond 75 um
+       from their leaf take one buffer at their centroid on the leaf's input,
+       and those more than 30 ps after their mean move to a root leaf within
+       75 um that carries none of them (``flow/fdu_top/cts.tcl``). p-r11,
+       with a 35 um reach and moves onto leaves that already carried heads,
+       clocked slice 2's heads 60.7 ps from the mean, and was not kept.
+     - The top's sign-off run of p-r12, clocks: port register skew 38.8 ps
+       at SS, clock slew 41.4 ps at TT (``runs/closure-pass4.rst``).
+   * - T15
+     - Hold at FF missed by 5.4 ps on ten internal paths once routed, where
+       the tree's repair had stopped at +9.6 ps against its 10 ps margin
+       (p-r10).
+     - high
+     - Hold margin of 22 ps at the tree. p-r11 held every internal path by at
+       least 22 ps once routed and its sign-off slack passed.
+     - The top's sign-off run of p-r12, slack: hold +6.2 ps at FF; flat
+       timing, hold +6.2 ps (``runs/closure-pass4.rst``).
+   * - T16
+     - Flat timing counts port budgets from a mean over every register with
+       the tiles' flops, 26.7 ps earlier than the top's own mean, and missed
+       ``drain_data[0]`` by 1.8 ps where the top's run met it by 24.9 ps (p-r10).
+     - medium
+     - The repair after the tree times the outputs 30 ps inside their
+       budgets; placement and sign-off read the budgets as specified
+       (``constraints/fdu_top/flow.sdc``).
+     - Flat timing, func setup: +26.7 ps on p-r11, +10.5 ps on p-r12.
+   * - T17
+     - A pin over the slew limit on the extracted route, which the repair
+       after the tree read under its margin on placement parasitics (p-r11:
+       333.9 ps at SS against 320 ps, one NOR2x1 into two buffers 40 and 47 um
+       away).
+     - medium
+     - The final stage swaps each such net's driver to its SLVT flavour,
+       whose layout differs only in the implant, so that no wire changes.
+     - On a copy of p-r11's route: 333.86 ps before, no pin over after. p-r12:
+       one driver swapped, and its sign-off run finds no slew pin. Extracting
+       before the DEF was written dropped the router's patches (lvs failed on
+       three M2 shapes), so the swap reads the route stage's extraction
+       (8352620).

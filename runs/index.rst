@@ -101,6 +101,16 @@ p-r10     top    clock tree  5e917e4      -7.5    -33      +9.6   --        --  
 p-r10     top    global rte  5e917e4      +13.5   0        -10.9  0         --         2,975  3.1%  hold against the flow's 35 ps input margin
 p-r10     top    det. route  5e917e4      +13.9   0        -22.2  --        0          2,975  3.1%  seven passes, 2,816 s
 p-r10     top    final       5e917e4      +13.9   0        -22.2  --        0          2,975  3.1%  no ECO; sign-off open (hold, clocks)
+p-ct11    top    clock tree  4346643 (r)  -7.5    -33      +16.0  --        --         3,183  2.8%  trials A to H on p-r10's placement; ``closure-pass4.rst``
+p-r11a    top    clock tree  4346643      -51.5   -2,458   +18.2  --        --         3,292  2.6%  output margin at every stage; 5,867 hold buffers
+p-r11a    top    global rte  4346643      -54.3   -1,433   +16.4  0         --         3,292  2.6%  stopped at the detailed route
+p-r11     top    clock tree  459204c      -7.5    -33      +16.0  --        --         3,183  2.8%  p-r10's placement; 1,264 hold buffers, 309 latches
+p-r11     top    global rte  459204c      +2.9    0        -26.9  0         --         3,183  2.8%  hold on scan_in[9] against the 35 ps input margin
+p-r11     top    det. route  459204c      +11.8   0        -36.7  --        0          3,183  2.8%  2,680 s; sign-off: port skew 60.7 ps, 2 slew pins
+p-r12     top    clock tree  6457a21      -7.5    -33      +16.0  --        --         3,179  2.7%  1,251 hold buffers, 305 latches
+p-r12     top    global rte  6457a21      +15.8   0        +3.6   0         --         3,179  2.7%  --
+p-r12     top    det. route  6457a21      +15.1   0        -14.9  --        0          3,179  2.7%  2,926 s; hold on input ports against the 35 ps margin
+p-r12     top    final       8352620      +15.1   0        -14.9  --        0          3,179  2.7%  one slew driver swapped to SLVT; ``closure-pass4.rst``
 ========  =====  ==========  ===========  ======  =======  =====  ========  =========  =====  ====  =============================================
 
 \*\* The tile RTL of 90af1a3 with the flow and port budgets of d91957c.
@@ -148,3 +158,12 @@ withdrawn) on p-r9's placement; ``closure-pass3.rst`` gives both. Runs t-rt9
 and p-r10 were made by ``make signoff`` on a clean clone of 5e917e4, in a build
 folder that held t-rt8's tile stages; the digests kept them up to the tile's
 detailed route.
+
+Runs p-ct11 (trials A to H) ran the tree stage of the working tree between
+4346643 and 1108a00 on copies of p-r10's placement at three to seven threads;
+the row gives trial E, built as p-r11. Runs p-r11a, p-r11 and p-r12 were made
+by ``make signoff`` on clean clones of 4346643, 459204c and 6457a21 in build
+folders that held t-rt9 and p-r10 with their digests; p-r12's make was
+stopped after its detailed route was killed for memory, and its steps were run
+one at a time in the same clone, the final stage at 8352620.
+``closure-pass4.rst`` gives all of them.

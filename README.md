@@ -11,26 +11,29 @@ kit is ASAP7 and the core clock is 1.0 GHz at SS.
 
 ![Routed top: twelve tiles in two rows, the SRAMs and logic in the band](runs/fdu_top_routed.png)
 
-The design is not signed off: the tile is, the top is not. The third closure
-pass (t-rt9, p-r10, `runs/closure-pass3.rst`) came from `make signoff` on a
-clean clone of 5e917e4. The tile's sign-off run ends SIGNOFF PASS. The top
-misses hold at FF by 5.4 ps on ten internal endpoints, port register skew by
-1.2 ps and clock slew at TT by 12.8 ps on six scan tail registers, and the
-stage spread is 168.9 ps against 150. The open items are listed in
-`signoff/pending` and under Open below. The picture is p-r10.
+Both levels pass their sign-off runs: the tile (t-rt9) and the top (p-r12)
+end SIGNOFF PASS (`runs/closure-pass4.rst`, commit 8352620, figures in
+`runs/signoff.csv`). Flat timing passes in both modes, and scan flush,
+four-state and the latency script pass at both levels. The design is still
+not signed off as a whole: the stage spread is 170.6 ps against 150 after
+three passes of stage moves, the `make signoff` of this pass was interrupted
+and finished step by step, and the top's release run was not made. These
+stand in `signoff/pending` and under Open below. The picture is p-r12.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and flow are
-those of 5e917e4; later commits change only documents, run records and
-`signoff/pending`. It comes from the best routed build, t-rt9 and p-r10,
-made by `make signoff` on a clean clone of 5e917e4 (`runs/closure-pass3.rst`,
-figures in `runs/signoff.csv`), and it is not signed off: the tile passes its
-sign-off run, the top does not (hold at FF, port register skew, clock slew at
-TT and the stage spread, listed under Open). `signoff run --release` was
-therefore not run at either level. `make handoff` builds the views of that
-build into `build/handoff/`: on a copy of it, 24 files in 2 min 48 s, each
-LEF and Liberty read back by OpenROAD (`runs/closure-pass3.rst`).
+Release 1.0 is the commit tagged `v1.0` (b4a263b). It came from the best
+routed build of the third closure pass, t-rt9 and p-r10 (RTL, constraints and
+flow of 5e917e4, `runs/closure-pass3.rst`), and it is not signed off: the top
+missed hold at FF, port register skew and clock slew at TT. `make handoff`
+builds the views of a build into `build/handoff/` (24 files in 2 min 48 s on
+a copy of that build, each LEF and Liberty read back by OpenROAD).
+
+The fourth closure pass (8352620, p-r12 with t-rt9) signs off both levels,
+with the RTL of release 1.0 and a new top clock tree script, hold margin,
+output margin and final stage. `signoff run --release` passes at the tile;
+at the top it was not run before this landing, so no release has been made
+from the build that signs off.
 
 ## Documents
 
@@ -39,7 +42,7 @@ LEF and Liberty read back by OpenROAD (`runs/closure-pass3.rst`).
 | `doc/plan.rst` | specification: function, task sequence, register map, pipeline, floorplan, clocking |
 | `doc/interface.rst` | what is seen at every port and register, and the outcome where requests meet |
 | `doc/integration.rst` | outline, pins, supplies, clocks, resets, operation, scan and hand-off files for chip integration (`make handoff` writes the views into `build/handoff/`) |
-| `runs/flat_stages.txt`, `runs/clone_list.txt`, `runs/tile_clone_list.txt` | stage table and register clone lists of t-rt9 and p-r10 (`make flat-stages clone-list record-tables`) |
+| `runs/flat_stages.txt`, `runs/clone_list.txt`, `runs/tile_clone_list.txt` | stage table and register clone lists of t-rt9 and p-r12 (`make flat-stages clone-list record-tables`) |
 | `doc/design_review.rst` | the faults found in the plan, their fixes and the tests that cover them |
 | `runs/index.rst` | every run with its stage, slack, area and record |
 
@@ -51,8 +54,8 @@ LEF and Liberty read back by OpenROAD (`runs/closure-pass3.rst`).
 | Lanes per tile | 2 or 3, nearest 28,000 cells | 3 (two lanes: 20,462 cells) | eb20761, t-syn2 |
 | Tile cells after the stage balance | at most 56,000 (limit ceiling) | 32,609; 32,417 at the freeze; 32,900 with the read port and loop fixes | ec2ffbc, t-sb1; 95d9b17, t-rt5; 86362f8, t-rt7 |
 | Top's own cells at synthesis | about 12,000 estimated (limit ceiling 24,000) | 11,346 (flow synthesis, tiles as macros); 357,659 cells at both levels | 95d9b17, p-r6 sign-off |
-| Sustained record rate | at least 490 per 1,000 cycles | 499 | 5e917e4, bench `test=workload` in the top's sign-off run of make signoff |
-| Ring latency | at most 4 cycles | 4 | 5e917e4, bench `test=workload` in the top's sign-off run of make signoff |
+| Sustained record rate | at least 490 per 1,000 cycles | 499 | 8352620, bench `test=workload` in the top's sign-off run of p-r12 |
+| Ring latency | at most 4 cycles | 4 | 8352620, bench `test=workload` in the top's sign-off run of p-r12 |
 | Read to accumulate | at most 13 cycles | 10, every one of 44,875 writes | 5e917e4, `scripts/latency.py` |
 | Mutants, tile | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | 001b301, CI |
 | Mutants, top | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 (the draw of 86362f8 left one survivor, listed under Open) | 001b301, CI |
@@ -89,6 +92,17 @@ LEF and Liberty read back by OpenROAD (`runs/closure-pass3.rst`).
 | Top sign-off run, slew repair after the tree, no ECO | SIGNOFF PASS | FAIL: 24 checks pass (DRC clean, fails only on its stale pending row); slack -34.8 ps setup at SS (drain_ready), hold -30.9 ps (scan_in into the head registers); 2 slew pins (141 on p-r8); port register skew 72.4 ps against 50; levels (the tile's run) and record fail; power 84.0 mW, drop 1.71%, clock slew 49.2 ps | 128c524, p-r9 |
 | Top route with the drain banks and a 35 ps input hold margin (no ECO) | timing nearly met, no violation | placement +2.4 / -32.8 ps, clock tree -7.5 / +9.6 ps, global route +13.5 / -10.9 ps, detailed route +13.9 / -22.2 ps (hold on scan_in[9] against the flow's input margin; -5.4 ps on internal paths), 0 markers (2,816 s); 63.1% | 5e917e4, p-r10 |
 | Top sign-off run, drain banks | SIGNOFF PASS | FAIL in make signoff on a stale pending row (electrical, where no pin is over the slew limit now), open: slack (hold -5.4 ps at FF, 10 endpoints; setup +24.9 ps at SS passes), clocks (port register skew 51.2 ps against 50, clock slew 72.8 ps at TT against 60 on six scan tail registers), record; 26 checks pass, levels and DRC among them; latency 481 ps, skew 130 ps, power 84.4 mW, drop 1.80% The whole run again with --record had not ended at landing, so the top's rows of runs/signoff.csv are still p-r6's | 5e917e4, p-r10 |
+| Top clock tree at the tile pins, trials | no clock pin over 55 ps at SS on placement parasitics | heads and tails at 68.7 ps at most (102.1 ps on p-r10), the latest head at 600.4 ps against 612.8 ps, 1,264 hold buffers; tree -7.5 / +16.0 ps (`runs/closure-pass4.rst`) | 4346643 working tree on p-r10's placement, p-ct11 (trial E) |
+| Top route, leaf repair of every flop, hold margin 22 ps | timing nearly met, no violation | clock tree -7.5 / +16.0 ps (1,264 hold buffers), global route +2.9 / -26.9 ps, detailed route +11.8 / -36.7 ps (hold on scan_in[9] against the flow's 35 ps input margin), 0 markers (2,680 s) | 459204c, p-r11 |
+| Top sign-off run, leaf repair of every flop | SIGNOFF PASS | slack passes (failed only on its stale pending row), clock slew passes; open: port register skew 60.7 ps at SS (five heads of slice 2), electrical (2 pins of one net at 333.9 ps against 320); the run was killed for memory during its routing check, so it wrote no report | 459204c, p-r11 |
+| Flat timing, routed levels, leaf repair of every flop | setup and hold at least 0 | func SS +26.7 ps, func FF hold +1.1 ps, shift SS +794.0 ps, shift FF hold +6.4 ps: all pass | 459204c, p-r11 with t-rt9 |
+| Top route, heads and tails moved only onto their own leaves, slew swap at final | timing nearly met, no violation | clock tree -7.5 / +16.0 ps (1,251 hold buffers, 305 latches), global route +15.8 / +3.6 ps, detailed route +15.1 / -14.9 ps (input ports against the 35 ps margin; internal paths +23 ps or more), 0 markers (2,926 s); one driver swapped to SLVT at final | 6457a21, p-r12 |
+| Top sign-off run, fourth closure pass | SIGNOFF PASS | PASS: 29 checks pass, 5 not applicable; setup +7.1 ps at SS, hold +6.2 ps at FF, port register skew 38.8 ps, clock slew 41.4 ps at TT, no slew pin (worst 313.9 ps at SS), DRC, LVS and levels pass; power 84.8 mW, drop 1.76% VDD and 1.85% VSS (whole run with --record) | 8352620, p-r12 |
+| Tile sign-off run, fourth closure pass | SIGNOFF PASS | PASS: 28 checks pass; the same figures as t-rt9 above; `--release` PASS | 6457a21 and 459204c, t-rt9 |
+| Flat timing, routed levels, fourth closure pass | setup and hold at least 0 | func SS +10.5 ps, func FF hold +6.2 ps, shift SS +791.6 ps, shift FF hold +7.7 ps: all pass | 8352620, p-r12 with t-rt9 |
+| Stage spread, fourth closure pass | at most 150 ps over edges 1 to 10, every stage positive | 170.6 ps: every stage positive, best the density address +251.0 ps and the tile's lane stage 2 +249.3 ps, worst the accumulate loop +80.4 ps (`runs/flat_stages.txt`) | 8352620, p-r12 with t-rt9 |
+| Scan flush and four-state, fourth closure pass | every chain, at most 1,600 flops; no unknown control output | tile 5 of 5 chains (705 flops), top 34 of 34 (1,412 flops): PASS; four-state PASS at both levels | 8352620, p-r12 with t-rt9 |
+| make signoff from a clean checkout, fourth pass | every step passes | interrupted: the kernel killed the top's detailed route for memory (another clone's sign-off run beside it); every step then run one at a time in the same clone passed, the final stage at 8352620 | 6457a21 and 8352620, p-r12 |
 | Flat timing, routed levels, drain banks | setup and hold at least 0 | func SS -1.8 ps (1 endpoint, show_bank_q into drain_data[0]), func FF hold -5.4 ps (10), shift SS +798.1 ps, shift FF hold -4.7 ps (1) | 5e917e4, p-r10 with t-rt9 |
 | make signoff from a clean checkout, third pass | every step passes | a step failed: the top's sign-off run and flat-timing; the tile's run, both scan flushes and four-state checks pass (tile stages up to the detailed route kept from t-rt8 by their digests, `runs/closure-pass3.rst`) | 5e917e4, t-rt9 and p-r10 |
 | make signoff from a clean checkout | every step passes | a step failed: both levels' sign-off runs and flat-timing; both scan flushes and four-state checks pass (tile stages taken by digest from the same command at 02f2aae, `runs/closure-pass2.rst`) | 128c524, t-rt8 and p-r9 |
@@ -101,27 +115,23 @@ Figures not in the table have not been measured yet.
 
 ## Open
 
-Every open item is listed in `signoff/pending`. The main ones, on t-rt9 and
-p-r10 (`runs/closure-pass3.rst`):
+Every open item is listed in `signoff/pending`. On t-rt9 and p-r12
+(`runs/closure-pass4.rst`):
 
-- Top hold at FF: -5.4 ps on ten internal endpoints (ring tap registers into
-  the ring stages, density write data into an SRAM), -4.7 ps on one shift path.
-  The top's final stage reads the detailed route, without an ECO. The ECO
-  with its new slew repair was tried on p-r10's route: its first round changed
-  220 nets; its router's first pass took about half an hour at six threads
-  (902 markers after it), the second left 397, and the third stood at 60% for
-  35 minutes until it was stopped, so it is not in the build.
-- Top clock slew at TT: 72.8 ps against 60 ps on the six scan tail registers
-  of chains 24 to 29, which the tree script hangs on a leaf of the column 5
-  register root up to 95 um from its driver. Port register skew: 51.2 ps
-  against 50 ps (scan_head_q[16]). Levelling the port registers in the tree
-  script was tried in three forms and withdrawn (`runs/closure-pass3.rst`).
-- Stage spread 168.9 ps against 150: the accumulate loop (+80.4 ps) against
-  the tile's lane stage 2 (+249.3 ps). Flat setup misses by 1.8 ps from the
-  drain's bank pointer into `drain_data[0]`, through the new output
-  multiplexer.
-- The tile's stages up to its detailed route were kept from t-rt8 by their
-  digests, not rebuilt in this pass.
+- Stage spread 170.6 ps against 150: the accumulate loop (+80.4 ps, an
+  entry payload into an entry clock gate's enable) against the top's density
+  address stage (+251.0 ps) and the tile's lane stage 2 (+249.3 ps). Three
+  passes of stage moves (2fefc71, 15bf14c, ee21597) took it from 398.3 ps
+  to 168.9 ps; a fourth needs the tile built again.
+- `make signoff` on a clean clone of 6457a21 was stopped when the kernel
+  killed the top's detailed route for memory (a sign-off run of another clone
+  ran beside it). Its steps were then run one at a time in the same clone and
+  build folder, with the final stage of 8352620; an uninterrupted `make
+  signoff` from a clean checkout has not been run on this pass.
+- `signoff run --release` passes at the tile and was not run at the top.
+- The top's ECO stage (`make top-eco`) is not in the build: on p-r10's route
+  its router's third pass stalled (`runs/closure-pass3.rst`). The final stage
+  repairs slew misses by threshold swaps that keep every wire.
 - One mutant of the draw of 86362f8 (`wipe` held at 0 in the loop's operand
   select) survived at the top. No sequence at the top's ports reaches it: a
   tile's clear comes from a task start, which needs the unit idle after a
@@ -130,6 +140,7 @@ p-r10 (`runs/closure-pass3.rst`):
   on the same edge. A probe over all ten top bench runs saw 888 tile clears
   with no update in flight. The tile bench keeps the same rule and does not
   reach it either. The draws since 128c524 have no survivor at either level.
+
 ## RTL freeze
 
 The RTL was frozen at 95d9b17. Changes since then, each with the report that
@@ -166,7 +177,9 @@ its netlist checks; the top's sign-off run beside its netlist checks and the
 flat scripts (`flow/checks.mk`, `flow/flat.mk`). It runs on after a failed
 step and fails if any step did. On this machine it took 3 h 20 min
 (the tile's route and ECO about 26 minutes each at seven threads, the top's
-35 and 33 minutes at twelve).
+35 and 33 minutes at twelve). The top's detailed route holds about 17 GB and
+its sign-off run up to 15 GB: with a second build beside it on this 48 GB
+machine, the kernel killed the route for memory (`runs/closure-pass4.rst`).
 
 ## Test command
 
@@ -179,4 +192,4 @@ coverage and mutants at both levels through `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement of the tile,
 `signoff run --early` on the placed tile and on the top's synthesized netlist
 with views of the placed tile, and the floorplan and scan check
-(`scripts/check_floorplan.py`). It took 832 s on a clean clone of 128c524 on this machine (5 passed, 0 failed), beside a sign-off run.
+(`scripts/check_floorplan.py`). It took 1,067 s on a clean clone of 6457a21 on this machine (5 passed, 0 failed), beside the top's detailed route.
