@@ -2,7 +2,10 @@
 // A rise of cfg_req is captured with its command and raised as the internal
 // request level. The acknowledge level that returns from the clk side raises
 // cfg_ack with the read data, which the clk side holds while its acknowledge is
-// high. A request held high through a reset is sent on as a replay.
+// high. A request held high through a reset is sent on as a replay. A request
+// that the host lowers before its acknowledge returns (only a replay can be
+// lowered so) is withdrawn: the port completes it with the clk side without
+// raising cfg_ack, and takes the next request once that acknowledge has cleared.
 module fdu_cfg_port (
   input  logic        cfg_clk,
   input  logic        rst_n,
@@ -28,18 +31,24 @@ module fdu_cfg_port (
 
   logic       request_q;
   logic       ack_q;
+  logic       withdrawn_q;
   logic       seen_low_q;
+  logic       low_before_q;
   logic       in_reset_q;
   logic       stale;
   logic idle;
   logic capture;
   logic respond;
+  logic answer;
+  logic drop;
   logic finish;
   logic command_clk;
 
   assign idle = !request_q && !ack_q && !acknowledge;
   assign capture = idle && cfg_req;
   assign respond = request_q && acknowledge && !ack_q;
+  assign answer = respond && cfg_req && !withdrawn_q;
+  assign drop = respond && !answer;
   assign finish = ack_q && !cfg_req;
 
   // Handshake
@@ -47,19 +56,26 @@ module fdu_cfg_port (
     if (!rst_n) begin
       request_q <= 1'b0;
       ack_q <= 1'b0;
+      withdrawn_q <= 1'b0;
       cfg_rdata <= '0;
     end else begin
       if (capture) begin
         request_q <= 1'b1;
-      end else if (finish) begin
+      end else if (finish || drop) begin
         request_q <= 1'b0;
       end
 
-      if (respond) begin
+      if (answer) begin
         ack_q <= 1'b1;
         cfg_rdata <= acknowledge_rdata;
       end else if (finish) begin
         ack_q <= 1'b0;
+      end
+
+      if (drop) begin
+        withdrawn_q <= 1'b0;
+      end else if (request_q && !ack_q && !cfg_req) begin
+        withdrawn_q <= 1'b1;
       end
     end
   end
@@ -67,14 +83,17 @@ module fdu_cfg_port (
   // A request counts only once cfg_req has been low since the reset began. The
   // check keeps running through the reset, so a request raised in the first
   // cycle after cfg_rst_n rises is a fresh one although the internal reset
-  // still lasts a few cycles.
+  // still lasts a few cycles. rst_n here is one cfg_clk edge later than the
+  // reset synchronizer's output, so the first edge in reset also takes the
+  // sample of the edge before it, the first edge after cfg_rst_n fell.
   always_ff @(posedge cfg_clk) begin
     in_reset_q <= !rst_n;
+    low_before_q <= !cfg_req;
   end
 
   always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
-      seen_low_q <= (in_reset_q && seen_low_q) || !cfg_req;
+      seen_low_q <= (in_reset_q ? seen_low_q : low_before_q) || !cfg_req;
     end else if (!cfg_req) begin
       seen_low_q <= 1'b1;
     end

@@ -99,7 +99,11 @@ module fdu_control
       fresh_q <= 1'b0;
     end else begin
       pending_q <= new_request;
-      if (pending_q) begin
+      // A request that has fallen since it was taken gets no acknowledge, which
+      // would answer the port's next request. It falls so after a reset of the
+      // cfg_clk side, or after rst_n when the port had its answer before this
+      // side's reset and finishes while the request is taken again.
+      if (pending_q && request) begin
         ack_q <= 1'b1;
       end else if (!request) begin
         ack_q <= 1'b0;
