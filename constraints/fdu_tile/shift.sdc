@@ -5,10 +5,6 @@ create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift path selected in every scan flop, every clock gate open
-# Held at 1 to time the chains alone, as the tester drives scan_en during shift.
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -23,7 +19,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Every port, 40% of the period
-set data_inputs [get_ports {rst_n tile_id* upd_* acc_rd_en acc_rd_entry* scan_in*}]
+# scan_en is free, so the mode times the chains, the capture paths and the enable into
+# every scan flop and clock gate at 5 ns.
+set data_inputs [get_ports {rst_n scan_en tile_id* upd_* acc_rd_en acc_rd_entry* scan_in*}]
 set_input_delay {*}$outside -max 2000 $data_inputs
 set_input_delay {*}$outside -min 20 $data_inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
