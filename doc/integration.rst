@@ -174,7 +174,7 @@ Clock          Functional mode            Shift mode  Drives
 =============  =========================  ==========  ===================================================
 ``clk``        1.0 ns (1.0 GHz)           5.0 ns      the datapath and every port but the register port
 ``cfg_clk``    4.0 ns, asynchronous to    5.0 ns      the port side of the register crossing, scan
-               ``clk``                                chain 27
+               ``clk``                                chain 33
 =============  =========================  ==========  ===================================================
 
 Both modes are timed with 30 ps of setup and 8 ps of hold uncertainty and with
@@ -231,7 +231,8 @@ Ports                                               Clock        Functional mode
 ``ring_in_*``, ``ring_out_*``                       ``clk``      400 ps            2.0 ns
 ``dens_*``, ``drain_*``                             ``clk``      500 ps            2.0 ns
 ``cfg_*``                                           ``cfg_clk``  2.0 ns            2.0 ns
-``scan_en``, ``scan_in[32:0]``, ``scan_out[32:0]``  ``clk``      400 ps            2.0 ns
+``scan_en``                                         ``clk``      held at 0         2.0 ns
+``scan_in[32:0]``, ``scan_out[32:0]``               ``clk``      400 ps            2.0 ns
 ``scan_in[33]``, ``scan_out[33]``                   ``cfg_clk``  1.6 ns            2.0 ns
 ``rst_n``, ``cfg_rst_n``                            none         1.0 ns inside,    1.0 ns inside,
                                                                  no hold check     no hold check
@@ -258,7 +259,9 @@ SRAMs inside the top            the kit's typical model at every        the same
 The tile's models are timed with the functional constraints and ``scan_en``
 left free, and one model per corner serves both modes. Each model is timed in
 a session of its own corner. The unit's functional SDC holds ``scan_en`` at
-0, and its shift SDC holds it at 1 to time the chains alone.
+0. Its shift SDC gives it the 2.0 ns budget of the other ports, so the shift
+mode times the chains, the capture paths and the enable into every scan flop
+and clock gate.
 
 Resets
 ------
@@ -289,16 +292,17 @@ start-up goes as follows:
    ``rst_n`` rises, and the copy and drain logic work from the same edge.
 #. A register request raised in the first ``cfg_clk`` cycle after
    ``cfg_rst_n`` rises is taken at the fourth rising edge of ``cfg_clk`` and
-   acknowledged at the seventh.
+   acknowledged at the seventh, or at the eighth, where a ``clk`` edge and a
+   ``cfg_clk`` edge nearly coincide during the access.
 
 The ring registers have no reset. The ring keeps forwarding flits while
 ``rst_n`` is low, and a core reset never removes a flit from it. After
 power-up the ring outputs are unknown for the first four ``clk`` cycles. A
-register request that is still high when either reset ends is acknowledged
-without action and sets the ``replay`` flag, which keeps a reset from
-repeating an access. Each reset alone leaves the other domain's state as it
-is. After both resets the seven control outputs are known (four-state check
-on the final netlists of p-r8 and t-rt7).
+register request that is pending when either reset ends is either performed
+normally or acknowledged without action with the ``replay`` flag set, as
+``interface.rst`` describes, and is never performed twice. Each reset alone
+leaves the other domain's state as it is. After both resets the seven control
+outputs are known (four-state check on the final netlists of p-r8 and t-rt7).
 
 Operation
 ---------
@@ -334,7 +338,8 @@ holds element 2w of the lower triangle in bits 31:0 and element 2w + 1 in
 bits 63:32, both FP32, in triangle order. The unit counts transfers, not
 addresses, and the host must write each of the 150 words once before every
 start. ``dens_ready`` is low from the cycle after an accepted start until the
-drain has finished, which keeps the densities fixed under a running task.
+unit goes idle after the drain, which keeps the densities fixed under a
+running task.
 
 Start and ring pacing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -365,8 +370,8 @@ Inside, a tile's read returns ten cycles after it is issued. The drain keeps
 ten credits, one for each place in its 8-entry FIFO and its two output
 register banks, and gives one sum per cycle while ``drain_ready`` is high. With ``drain_ready``
 held high the drain takes about 300 cycles. ``drain_ready`` may be low for
-any number of cycles. When the last sum is taken, ``STATUS.done`` is set and
-the unit goes idle.
+any number of cycles. At the rising edge after the one that takes the last
+sum, ``STATUS.done`` is set and the unit goes idle.
 
 Flags
 ~~~~~

@@ -3,8 +3,9 @@ Carballo-FDU interface
 
 This is what a user of the unit sees at its ports and registers. The function
 behind it and the register map are in ``plan.rst``. Every port of ``fdu_top``
-except the register port is synchronous to ``clk``, and every output comes
-from a register.
+except the register port is synchronous to ``clk``. Every output comes from a
+register, and ``cfg_ack`` also passes a gate that forces it low as soon as
+``cfg_rst_n`` falls.
 
 Top ports
 ---------
@@ -65,7 +66,7 @@ A word is taken at a rising edge of ``clk`` where ``dens_valid`` and
 falls by the third rising edge of ``clk`` after ``rst_n`` falls (a word taken
 in those cycles is lost with the reset), and rises again once the release has
 passed the reset pipeline. It is also low from the cycle after an accepted
-start until the drain has finished, and high otherwise. The host
+start until the unit goes idle after the drain, and high otherwise. The host
 holds ``dens_addr`` and ``dens_data`` while ``dens_valid`` is high and
 ``dens_ready`` low. A word with an address of 150 or more is taken, not
 written, not counted, and flags ``dens_range``. A later word to an address
@@ -80,8 +81,10 @@ both high. Once ``drain_valid`` is high, ``drain_data`` and ``drain_last``
 stay unchanged until the sum is taken. ``drain_ready`` may be low for any
 number of cycles. While it is high the unit gives one sum per cycle, so the
 300 sums take about 300 cycles. ``drain_last`` is high with the 300th sum
-only. A core reset
-abandons the drain, and ``drain_valid`` falls.
+only. At the rising edge after the one that takes the last sum, the unit sets
+``STATUS.done``, goes idle and raises ``dens_ready``. A start that acts at
+that edge or earlier sets ``start_busy``. A core reset abandons the drain,
+and ``drain_valid`` falls.
 
 Register port
 ~~~~~~~~~~~~~
@@ -98,21 +101,22 @@ The register port is a four-phase level handshake on ``cfg_clk``:
    seeing ``cfg_ack`` low.
 
 An access takes about four ``cfg_clk`` cycles each way through the crossing.
-A request that is pending when a reset ends is acknowledged without action,
-returns 0 and sets the ``replay`` flag, so a reset never replays an access.
-The host that sees ``replay`` repeats the access if it still needs it. In
-detail:
+A request that is pending when a reset ends is either performed normally or
+acknowledged without action, returning 0 and setting the ``replay`` flag, so a
+reset never performs an access twice. The host that sees ``replay`` repeats
+the access if it still needs it. In detail:
 
 * After ``cfg_rst_n``, the port acts on a request only once ``cfg_req`` has
-  been seen low at a ``cfg_clk`` edge since the reset began. The check runs
-  through the reset, so a request held high through it is a replay, and one
-  raised in the first cycle after the reset ends is performed normally.
-* After ``rst_n``, a request that is high at the ``clk`` side of the crossing
-  in each of the three cycles before the core logic leaves reset (about three
-  ``clk`` cycles after ``rst_n`` rises) is a replay. That covers every request
-  raised before the core reset ended. A request raised after ``rst_n`` rises
-  needs at least one ``cfg_clk`` cycle and the two-stage synchronizer to
-  cross, so it arrives later and is performed normally.
+  been seen low at a ``cfg_clk`` edge. The check starts at the first
+  ``cfg_clk`` edge after ``cfg_rst_n`` falls and runs through the reset, so a
+  request held high through it is a replay, and one raised in the first cycle
+  after the reset ends is performed normally.
+* After ``rst_n``, a request that the port has passed to the ``clk`` side two
+  ``cfg_clk`` cycles or more before ``rst_n`` rises is a replay, and one
+  passed on after ``rst_n`` rises is performed normally. In between, either
+  can happen. The port passes a request on at the first ``cfg_clk`` edge at
+  which ``cfg_req`` is high and the previous access has finished, at most four
+  edges after ``cfg_ack`` fell.
 
 ``cfg_ack`` is low while ``cfg_rst_n`` is low.
 
@@ -149,8 +153,8 @@ ring copy and issue                                a buffer is never written and
                                                    other issues; blocks issue in the order their last flits arrive
 two counted blocks while both buffers are busy     the later one is dropped
 density word and start in the same cycle           the word is written and counted first, then start checks the count
-density word during a task                         not taken (``dens_ready`` low) until the drain ends
-start and drain                                    start is ignored and flags ``start_busy`` until the drain ends
+density word during a task                         not taken (``dens_ready`` low) until the unit goes idle
+start and drain                                    start is ignored and flags ``start_busy`` until the unit goes idle
 start and a block's first flit in the same cycle   the block belongs to the new task if its first flit reaches the
                                                    copy logic after the start takes effect; the order is free for
                                                    the host, which starts the task before the blocks are sent
@@ -160,11 +164,17 @@ register read during a task                        returns the value at the ``cl
 ``rst_n`` during a ring block                      the ring forwards every flit; the unit's copy of the block is lost
 ``rst_n`` during a density transfer                ``dens_ready`` falls; the host repeats the word after reset
 ``rst_n`` during the drain                         the drain is abandoned, sums are cleared
-``rst_n`` during a register access                 acknowledged without action after the reset, ``replay`` set
-``cfg_rst_n`` during a register access             the port forgets the access; a request still high afterwards is
-                                                   acknowledged without action, ``replay`` set; a write that had
-                                                   already reached the ``clk`` side stays done
-both resets at once                                as each alone; the unit is idle with every register 0
+``rst_n`` during a register access                 acknowledged without action after the reset, ``replay`` set, or
+                                                   performed normally if it had not crossed, as above
+``cfg_rst_n`` during a register access             the port forgets the access. A request still high after the reset
+                                                   is acknowledged without action, ``replay`` set. If the host lowers
+                                                   ``cfg_req`` before that acknowledge, the port completes the replay
+                                                   without raising ``cfg_ack`` and performs the next request normally
+                                                   with its own acknowledge. ``cfg_ack`` never rises while ``cfg_req``
+                                                   is low. A write that had already reached the ``clk`` side stays
+                                                   done.
+both resets at once                                as each alone: the unit is idle with every register 0, except
+                                                   ``FLAGS.replay`` for a request held through them
 =================================================  ==================================================================
 
 Resets
@@ -175,9 +185,10 @@ least 4 ``cfg_clk`` cycles, with the clocks running. After ``rst_n`` rises,
 ``dens_ready`` rises at exactly the fourth rising edge of ``clk``, and the copy
 and drain logic work from the same edge. After ``cfg_rst_n`` rises, a request
 raised in the first ``cfg_clk`` cycle is taken at the fourth rising edge of
-``cfg_clk`` and acknowledged at the seventh. A transfer offered in the first
-cycle after a reset ends waits until the port is ready, and then completes
-normally.
+``cfg_clk`` and acknowledged at the seventh, or at the eighth, where a ``clk``
+edge and a ``cfg_clk`` edge nearly coincide during the access. A transfer
+offered in the first cycle after a reset ends waits until the port is ready,
+and then completes normally.
 
 After both resets every control output is known: ``ring_out_valid``,
 ``ring_out_first``, ``ring_out_last`` (once the ring has flushed),

@@ -38,7 +38,8 @@ Bits         Field    Meaning
 A record stands for one unique integral (ij|kl). The code gives the number
 of distinct index permutations of that integral as 2^code, so codes 0 to 3
 stand for 1, 2, 4 and 8 permutations. Code 7 marks an empty record, which
-pads a block and is skipped without a flag. Codes 4 to 6 are unknown.
+pads a block and is skipped without a flag whatever its indices. Codes 4 to 6
+are unknown.
 
 The unit does not check that the code matches the indices, and the indices
 need not be in canonical order. The host sends each unique integral once.
@@ -52,16 +53,16 @@ Summing that expression over the distinct permutations of one unique
 integral, and folding F(a,b) and F(b,a) into one lower-triangle element, gives
 six updates per record:
 
-=========  ========  ==============  ========  ==================
-Update     Target    Density factor  Sign      Exponent
-=========  ========  ==============  ========  ==================
-Coulomb 1  F(i,j)    D(k,l)          \+        code - 1
-Coulomb 2  F(k,l)    D(i,j)          \+        code - 1
-Exchange 1 F(i,k)    D(j,l)          \-        code - 3
-Exchange 2 F(i,l)    D(j,k)          \-        code - 3
-Exchange 3 F(j,k)    D(i,l)          \-        code - 3
-Exchange 4 F(j,l)    D(i,k)          \-        code - 3
-=========  ========  ==============  ========  ==================
+==========  ========  ==============  ========  ==================
+Update      Target    Density factor  Sign      Exponent
+==========  ========  ==============  ========  ==================
+Coulomb 1   F(i,j)    D(k,l)          \+        code - 1
+Coulomb 2   F(k,l)    D(i,j)          \+        code - 1
+Exchange 1  F(i,k)    D(j,l)          \-        code - 3
+Exchange 2  F(i,l)    D(j,k)          \-        code - 3
+Exchange 3  F(j,k)    D(i,l)          \-        code - 3
+Exchange 4  F(j,l)    D(i,k)          \-        code - 3
+==========  ========  ==============  ========  ==================
 
 Every index pair is ordered so that the row is not below the column. An
 update whose target row equals its column adds one to its exponent, because
@@ -83,7 +84,7 @@ into a 56-bit two's complement addend with its least significant bit at
 #. Otherwise the 48-bit product of the two significands P is scaled to
    P x 2^s with s = ev + ed + exponent - 264 (ev and ed are the biased
    exponent fields). For s below zero the magnitude is rounded to nearest
-   with ties to even. A magnitude beyond the 56-bit range saturates to
+   with ties to even. A value below -2^55 or above 2^55 - 1 saturates to
    2^55 - 1 (positive) or -2^55 (negative) and sets the overflow flag.
 
 Updates that reach one tile in one cycle and target the same element are
@@ -164,8 +165,8 @@ never hangs the task.
 
 The task ends when the count has reached ``BLOCKS``, no counted block is still
 being copied, every copied block has been issued and the pipeline has emptied.
-The unit then drains the 300 sums in triangle order, and sets ``STATUS.done``
-and goes idle when the last one has been taken. A task with ``BLOCKS`` = 0
+The unit then drains the 300 sums in triangle order, sets ``STATUS.done``
+and goes idle (``interface.rst``, Drain port). A task with ``BLOCKS`` = 0
 drains 300 zeros.
 
 The integral engines must send at most two unissued blocks to one unit. At
@@ -183,7 +184,7 @@ block for the group beyond the count                ignored, not counted        
 flit for the group outside a block (no first)       ignored                                         ``stray``
 counted block, both buffers busy                    dropped, counted, ``BLOCKS_DROPPED`` + 1        ``drop``
 block of more than 256 flits                        discarded at flit 257, rest ignored             ``long``
-first flit while a copied block is open            open block discarded, new block starts          ``long``
+first flit while a copied block is open             open block discarded, new block starts          ``long``
 record index of 24 or more                          record discarded whole                          ``record``
 record code 4, 5 or 6                               record discarded whole                          ``record``
 NaN input, or infinity times zero                   update adds nothing                             ``nan``
@@ -191,15 +192,16 @@ addend or accumulator beyond 56 bits                saturates                   
 start while a task runs or drains                   ignored                                         ``start_busy``
 start with fewer than 150 density words             refused, unit stays idle                        ``start_density``
 density word address 150 or more                    accepted, not written, not counted              ``dens_range``
-register request high when a reset ends             acknowledged without action                     ``replay``
+register request high when a reset ends             acknowledged without action, or performed       ``replay``
+                                                    normally if it had not crossed
 ==================================================  ==============================================  ==============
 
 A discarded block stays counted, so the task still ends. A first flit that
 arrives while a dropped block is still open simply starts the next block.
 While no task runs, the group compared is the previous task's (0 after a core
 reset), and every flit of it flags ``stray``, also the tail of a block dropped
-before the task ended. Flags are sticky until the next accepted start or core
-reset.
+before the task ended. No block is open when a task starts. Flags are sticky
+until the next accepted start or core reset.
 
 The density count counts transfers, not distinct addresses, so the host must
 write each of the 150 words once before every start. A word that is missing
@@ -212,8 +214,8 @@ Register map
 The registers live in the ``clk`` domain, and the register port reaches them
 through a request/acknowledge crossing. Addresses are word addresses. A read
 of an unmapped address returns 0, and a write to it or to a read-only register
-is ignored. Every writable field lies in bits 15:0, so bits 31:16 of a write
-are ignored.
+is ignored. Bits outside a register's fields read 0. Every writable field lies
+in bits 15:0, so bits 31:16 of a write are ignored.
 
 =======  ====================  ======  =============================================
 Address  Name                  Access  Content
@@ -226,7 +228,7 @@ Address  Name                  Access  Content
 0x05     ``DENS_COUNT``        R       bits 7:0: density words since start, stops at 255
 0x06     ``BLOCKS_SEEN``       R       bits 15:0: blocks counted in the task
 0x07     ``BLOCKS_DROPPED``    R       bits 15:0: blocks dropped in the task
-0x08     ``RECORDS``           R       records issued in the task (neither empty nor discarded)
+0x08     ``RECORDS``           R       bits 31:0: records issued in the task (neither empty nor discarded)
 =======  ====================  ======  =============================================
 
 ``FLAGS`` bits: 0 ``nan``, 1 ``overflow``, 2 ``drop``, 3 ``stray``, 4 ``long``,
@@ -435,9 +437,10 @@ column.
 ==============  ===============================================  ================================
 Reset           Clears                                           Minimum length
 ==============  ===============================================  ================================
-``rst_n``       task, copy, issue, pipeline valids, accumulators 8 ``clk`` cycles, clock running
-                and flags, drain, density count, registers, the
-                ``clk`` side of the register crossing
+``rst_n``       task, copy, issue, pipeline valids,              8 ``clk`` cycles, clock running
+                accumulators and flags, drain, density count,
+                registers, the ``clk`` side of the register
+                crossing
 ``cfg_rst_n``   the ``cfg_clk`` side of the register crossing    4 ``cfg_clk`` cycles, clock
                                                                  running
 ==============  ===============================================  ================================
