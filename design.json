@@ -71,6 +71,7 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=cfg_sweep",
+      "+test=cfg_edges",
       "+test=reset_min",
       "+test=random_a",
       "+test=random_b"

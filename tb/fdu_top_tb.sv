@@ -22,16 +22,21 @@ module fdu_top_tb;
   localparam logic [7:0] OP_REG_WAIT = 8'h15;
   localparam logic [7:0] OP_CFG_SWEEP = 8'h16;
   localparam logic [7:0] OP_CASE = 8'h17;
+  localparam logic [7:0] OP_CFG_HOLD = 8'h18;
+  localparam logic [7:0] OP_CFG_FIRST_EDGE = 8'h19;
 
   localparam int BACKGROUND = 1;
   localparam int AFTER_CORE_RESET = 2;
   localparam int AFTER_CFG_RESET = 4;
+  localparam int DURING_CFG_RESET = 8;
+  localparam int HELD = 16;
 
   localparam int TRIGGER_NOW = 0;
   localparam int TRIGGER_DENS = 1;
   localparam int TRIGGER_RING = 2;
   localparam int TRIGGER_DRAIN = 3;
   localparam int TRIGGER_REQUEST = 4;
+  localparam int TRIGGER_CFG_PHASE = 5;
 
   // Release timing at the ports. dens_ready rises at this clk edge after rst_n
   // rises, and a request raised in the first cycle after cfg_rst_n rises is taken
@@ -154,6 +159,7 @@ module fdu_top_tb;
   logic cfg_req_before = 1'b0;
   int replay_events = 0;
   realtime cfg_reset_time;
+  realtime cfg_reset_phase;
   int cfg_posedges = 0;
   realtime cfg_posedge_time = 0.0;
 
@@ -241,6 +247,11 @@ module fdu_top_tb;
   logic [31:0] reg_rdata;
   realtime reg_ack_time;
   int cfg_low_edges = 0;
+  int reg_hold_edges = 0;
+  logic reg_holding = 1'b0;
+  logic cfg_req_level = 1'b0;
+  logic cfg_ack_level = 1'b0;
+  logic request_answered = 1'b0;
 
   task automatic fail(input string text);
     errors++;
@@ -392,6 +403,7 @@ module fdu_top_tb;
       cfg_active = 1;
       cfg_edges_at_assert = cfg_posedges;
       cfg_reset_time = $realtime;
+      cfg_reset_phase = $realtime - cfg_posedge_time;
     end
   endtask
 
@@ -402,6 +414,9 @@ module fdu_top_tb;
       TRIGGER_RING: return ring_active && ring_cycles == count;
       TRIGGER_DRAIN: return drain_active && drain_taken == count;
       TRIGGER_REQUEST: return request_rise_cycle >= 0 && cycle - request_rise_cycle >= count;
+      // count in tenths of a clk period after the last cfg_clk edge
+      TRIGGER_CFG_PHASE: return $realtime - cfg_posedge_time >= count * period_ns / 10.0
+                                && $realtime - cfg_posedge_time < (count + 10) * period_ns / 10.0;
       default: return 1'b0;
     endcase
   endfunction
@@ -544,39 +559,51 @@ module fdu_top_tb;
     else cfg_low_edges = 0;
     // cfg_ack comes from a register behind the port's own reset synchronizer
     if (cfg_low_edges >= 2 && cfg_ack) fail("cfg_ack high while cfg_rst_n is low");
+    check_acknowledge();
     register_engine();
   end
 
+  // Each rise of cfg_ack answers one request that the host raised and still holds.
+  // The port forgets its request at cfg_rst_n, so a request held through the reset
+  // is a new one for it and may be answered again.
+  task automatic check_acknowledge();
+    if ((cfg_req && !cfg_req_level) || !cfg_rst_n) request_answered = 1'b0;
+    if (cfg_ack && !cfg_ack_level && cfg_rst_n) begin
+      if (!cfg_req) fail("cfg_ack rose while cfg_req is low");
+      else if (request_answered) fail("cfg_ack rose a second time for one request");
+      request_answered = 1'b1;
+    end
+    cfg_req_level = cfg_req;
+    cfg_ack_level = cfg_ack;
+  endtask
+
   task automatic register_engine();
     case (reg_state)
-      0: begin
-        if (reg_seq != reg_done_seq) begin
-          reg_release_mark = (reg_flags & AFTER_CORE_RESET) ? core_release_count : cfg_release_count;
-          reg_state = (reg_flags & (AFTER_CORE_RESET | AFTER_CFG_RESET)) ? 1 : 2;
-          if (reg_state == 2) raise_request();
-        end
-      end
-      1: begin
-        if (((reg_flags & AFTER_CORE_RESET) && core_release_count != reg_release_mark)
-            || ((reg_flags & AFTER_CFG_RESET) && cfg_release_count != reg_release_mark)) begin
-          reg_state = 2;
-          raise_request();
-          reg_after_cfg_reset = (reg_flags & AFTER_CFG_RESET) != 0 && cfg_release_clean
-                                && cfg_posedges - cfg_release_edge <= 1;
-        end
-      end
+      0: take_access();
+      1: raise_after_reset();
       2: begin
         reg_timer++;
         if (cfg_ack) begin
           check_take_edge();
+          check_crossing_time();
           reg_rdata = cfg_rdata;
           reg_ack_time = $realtime;
           if (reg_write && cfg_rdata != 0)
             fail($sformatf("cfg_rdata %08x with the acknowledge of a write", cfg_rdata));
           if (!reg_write && ((cfg_rdata ^ reg_expect) & reg_mask) != 0)
             fail($sformatf("register %02x reads %08x, expected %08x", reg_address, cfg_rdata, reg_expect));
-          cfg_req = 1'b0;
-          reg_state = 3;
+          // A held access counts as done here, so that the sequencer can queue the
+          // next one, which goes out at the edge where cfg_ack is seen low
+          if (reg_flags & HELD) begin
+            reg_holding = 1'b1;
+            reg_release_mark = cfg_release_count;
+            reg_timer = 0;
+            reg_done_seq = reg_seq;
+            reg_state = 4;
+          end else begin
+            cfg_req = 1'b0;
+            reg_state = 3;
+          end
         end else if (reg_timer > ACCESS_TIMEOUT) begin
           fail($sformatf("no acknowledge for register %02x", reg_address));
           cfg_req = 1'b0;
@@ -589,11 +616,55 @@ module fdu_top_tb;
           if (cfg_ack) fail("cfg_ack stayed high after cfg_req fell");
           reg_end_edge = cfg_posedges;
           reg_state = 0;
-          reg_done_seq = reg_seq;
+          if (reg_holding) reg_holding = 1'b0;
+          else reg_done_seq = reg_seq;
+          take_access();
+        end
+      end
+      4: begin
+        reg_timer++;
+        if (!cfg_rst_n && cfg_ack) fail("cfg_ack stayed high after cfg_rst_n fell under a held request");
+        if (cfg_rst_n && cfg_release_count != reg_release_mark
+            && cfg_posedges - cfg_release_edge >= reg_hold_edges) begin
+          if (cfg_ack && cfg_rdata != 0)
+            fail($sformatf("cfg_rdata %08x with the replay acknowledge of a held request", cfg_rdata));
+          cfg_req = 1'b0;
+          reg_timer = 0;
+          reg_state = 3;
+        end else if (reg_timer > 2 * ACCESS_TIMEOUT) begin
+          fail("no cfg_rst_n release while a request was held");
+          cfg_req = 1'b0;
+          reg_timer = 0;
+          reg_state = 3;
         end
       end
       default: reg_state = 0;
     endcase
+  endtask
+
+  task automatic take_access();
+    if (reg_seq == reg_done_seq) return;
+    reg_release_mark = (reg_flags & AFTER_CORE_RESET) ? core_release_count : cfg_release_count;
+    if (reg_flags & (AFTER_CORE_RESET | AFTER_CFG_RESET | DURING_CFG_RESET)) begin
+      reg_state = 1;
+      raise_after_reset();
+    end else begin
+      reg_state = 2;
+      raise_request();
+    end
+  endtask
+
+  // DURING_CFG_RESET raises the request in the cycle after the first cfg_clk edge
+  // of a cfg_rst_n, so the check runs at once in case that edge has already passed
+  task automatic raise_after_reset();
+    if (((reg_flags & AFTER_CORE_RESET) && core_release_count != reg_release_mark)
+        || ((reg_flags & AFTER_CFG_RESET) && cfg_release_count != reg_release_mark)
+        || ((reg_flags & DURING_CFG_RESET) && cfg_active && cfg_posedges - cfg_edges_at_assert >= 1)) begin
+      reg_state = 2;
+      raise_request();
+      reg_after_cfg_reset = (reg_flags & AFTER_CFG_RESET) != 0 && cfg_release_clean
+                            && cfg_posedges - cfg_release_edge <= 1;
+    end
   endtask
 
   task automatic raise_request();
@@ -625,11 +696,21 @@ module fdu_top_tb;
                        "for a request taken at edge", CFG_TAKE_EDGE));
     end else if (core_high_cycles > 50 && cfg_rst_n && cfg_release_edge >= 0
                  && reg_raise_edge - cfg_release_edge > 8 && reg_raise_edge - reg_end_edge >= 8
-                 && (reg_flags & (AFTER_CORE_RESET | AFTER_CFG_RESET)) == 0) begin
+                 && (reg_flags & (AFTER_CORE_RESET | AFTER_CFG_RESET | DURING_CFG_RESET)) == 0) begin
       latency = cfg_posedges - reg_raise_edge;
       if (latency < ack_latency_min) ack_latency_min = latency;
       if (latency > ack_latency_max) ack_latency_max = latency;
     end
+  endtask
+
+  // No access is answered sooner than the crossing allows from an idle port. One
+  // edge of slack covers the clock phases that the measured accesses missed.
+  task automatic check_crossing_time();
+    int latency;
+    latency = cfg_posedges - reg_raise_edge;
+    if (ack_latency_min <= ack_latency_max && latency < ack_latency_min - 1)
+      fail($sformatf("cfg_ack for register %02x %0d cfg_clk edges after the request rose, the crossing takes %0d",
+                     reg_address, latency, ack_latency_min));
   endtask
 
   // Sequencer helpers, all on the rising edge of clk away from the engines
@@ -700,6 +781,104 @@ module fdu_top_tb;
     wait_clk(10);
   endtask
 
+  // Flags cleared by a core reset, then a GROUP write far enough from it to measure the crossing
+  task automatic reset_with_group(input logic [31:0] group);
+    arm_core_reset(8, TRIGGER_NOW, 0);
+    reset_wait();
+    wait_clk(60);
+    register_access(1'b1, REG_GROUP, group, 0, 0, 0);
+  endtask
+
+  // A GROUP read held past its acknowledge through cfg_rst_n, lowered after each edge
+  // from 0 to last_edge of the release, and at once a BLOCKS read or a GROUP write.
+  // The port takes the held read again as a replay only if cfg_req is still high at
+  // the take edge; a release that races a cfg_clk edge may move that edge by one.
+  task automatic cfg_hold(input int last_edge, input logic [31:0] group, input logic [31:0] blocks,
+                          input logic [31:0] new_group);
+    int errors_before;
+    logic write_next;
+    logic [31:0] replay_mask;
+    for (int lower_edge = 0; lower_edge <= last_edge; lower_edge++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        errors_before = errors;
+        write_next = kind == 1;
+        reset_with_group(group);
+        register_access(1'b1, REG_BLOCKS, blocks, 0, 0, 0);
+
+        // Held read and the next access
+        reg_hold_edges = lower_edge;
+        register_access(1'b0, REG_GROUP, 0, group, 32'hFFFFFFFF, HELD);
+        arm_cfg_reset(4, TRIGGER_NOW, 3);
+        if (write_next) register_access(1'b1, REG_GROUP, new_group, 0, 0, BACKGROUND);
+        else register_access(1'b0, REG_BLOCKS, 0, blocks, 32'hFFFFFFFF, BACKGROUND);
+        reset_wait();
+
+        // Registers and flags afterwards
+        register_access(1'b0, REG_GROUP, 0, write_next ? new_group : group, 32'hFFFFFFFF, 0);
+        register_access(1'b0, REG_BLOCKS, 0, blocks, 32'hFFFFFFFF, 0);
+        replay_mask = cfg_release_clean || lower_edge < CFG_TAKE_EDGE - 1 || lower_edge > CFG_TAKE_EDGE
+                      ? 32'hFFFFFFFF : ~(32'h1 << FLAG_REPLAY);
+        register_access(1'b0, REG_FLAGS, 0, lower_edge >= CFG_TAKE_EDGE ? 32'h1 << FLAG_REPLAY : 32'h0,
+                        replay_mask, 0);
+        if (errors != errors_before)
+          $display("case %0d: the failures above had cfg_req lowered after edge %0d of the cfg_rst_n release, then a %s",
+                   case_number, lower_edge, write_next ? "GROUP write" : "BLOCKS read");
+      end
+    end
+    arm_core_reset(8, TRIGGER_NOW, 0);
+    reset_wait();
+    wait_clk(10);
+  endtask
+
+  // cfg_rst_n falling at phases spread over a cfg_clk cycle. A GROUP write raised
+  // after its first cfg_clk edge, with cfg_req low at that edge, is performed; a read
+  // or a write raised just before the fall is high at that edge and is a replay.
+  task automatic cfg_first_edge(input int phases, input logic [31:0] group, input logic [31:0] new_group);
+    int errors_before;
+    int tenths;
+    realtime fall_phase;
+    for (int phase = 0; phase < phases; phase++) begin
+      errors_before = errors;
+      // Windows from 0.1 to 3.9 clk periods after an edge keep the fall clear of both cfg_clk edges
+      tenths = 1 + 28 * phase / (phases - 1);
+
+      // Write raised after the first edge
+      reset_with_group(group);
+      register_access(1'b1, REG_GROUP, new_group, 0, 0, BACKGROUND | DURING_CFG_RESET);
+      arm_cfg_reset(6, TRIGGER_CFG_PHASE, tenths);
+      reset_wait();
+      fall_phase = cfg_reset_phase;
+      register_access(1'b0, REG_GROUP, 0, new_group, 32'hFFFFFFFF, 0);
+      register_access(1'b0, REG_FLAGS, 0, 0, 32'hFFFFFFFF, 0);
+
+      // Read high at the first edge
+      reset_with_group(group);
+      arm_cfg_reset(6, TRIGGER_REQUEST, phase % 2);
+      register_access(1'b0, REG_GROUP, 0, 0, 32'hFFFFFFFF, 0);
+      reset_wait();
+      register_access(1'b0, REG_GROUP, 0, group, 32'hFFFFFFFF, 0);
+      register_access(1'b0, REG_FLAGS, 0, 32'h1 << FLAG_REPLAY, 32'hFFFFFFFF, 0);
+
+      // Write high at the first edge. The port passes it on at that edge, before its
+      // own reset, so it may already be done on the clk side; either value is right.
+      reset_with_group(group);
+      arm_cfg_reset(6, TRIGGER_REQUEST, phase % 2);
+      register_access(1'b1, REG_GROUP, new_group, 0, 0, 0);
+      reset_wait();
+      register_access(1'b0, REG_GROUP, 0, 0, 0, 0);
+      if (reg_rdata != group && reg_rdata != new_group)
+        fail($sformatf("GROUP reads %02x after a replayed write of %02x over %02x", reg_rdata, new_group, group));
+      register_access(1'b0, REG_FLAGS, 0, 32'h1 << FLAG_REPLAY, 32'hFFFFFFFF, 0);
+
+      if (errors != errors_before)
+        $display("case %0d: the failures above had cfg_rst_n falling %0.2f ns after a cfg_clk edge",
+                 case_number, fall_phase);
+    end
+    arm_core_reset(8, TRIGGER_NOW, 0);
+    reset_wait();
+    wait_clk(10);
+  endtask
+
   // Runs and the cases that they cover (case numbers are printed as the run goes):
   //   +test=workload    1   sixteen full blocks paced so that a full buffer always waits; figures and power
   //   +test=arith       2   diagonal case (10|00) = 1, F(1,0) = 1 and F(0,0) = 2
@@ -724,11 +903,17 @@ module fdu_top_tb;
   //   +test=reset_cfg   60-63 cfg_rst_n during register accesses, an access in the first cycle after it,
   //                         cfg_rst_n alone in the middle of a task
   //   +test=cfg_sweep   70  cfg_rst_n asserted at every 1 ns step of a register write
+  //   +test=cfg_edges   71  a read held past its acknowledge through cfg_rst_n and lowered after each
+  //                         edge 0 to 10 of the release, then at once a read or a write, each answered by
+  //                         its own acknowledge; cfg_ack never rises while cfg_req is low
+  //                     72  cfg_req low at the first cfg_clk edge of cfg_rst_n and a write raised before
+  //                         the second, at four phases of the fall, against requests high at that edge
   //   +test=reset_min   80-82 minimum-length resets alone and together from random starts in a task
   //   +test=random_a    90-92 random tasks, records, drops, strays, discards and back-pressure
   //   +test=random_b    90-92 the same with another seed
   // Every run checks the ring on every cycle, the drain handshake, one sum per cycle while drain_ready
-  // stays high, the reset levels of the outputs and the release edges of both resets.
+  // stays high, the reset levels of the outputs, the release edges of both resets, and that each rise
+  // of cfg_ack answers one request still high, no sooner than the crossing allows.
   function automatic string case_title(input int number);
     case (number)
       1: return "sustained workload, sixteen full blocks";
@@ -779,6 +964,8 @@ module fdu_top_tb;
       62: return "cfg_rst_n alone in the middle of a task";
       63: return "core reset clears the replay flag";
       70: return "cfg_rst_n at every step of a register write";
+      71: return "request held past its acknowledge through cfg_rst_n, lowered at each edge after it";
+      72: return "cfg_req low at the first cfg_clk edge of cfg_rst_n";
       80, 81, 82: return "minimum-length resets from random starts";
       90, 91, 92: return "random task";
       130, 131, 132, 133, 134, 135, 136, 137, 138, 139, 140, 141:
@@ -875,6 +1062,8 @@ module fdu_top_tb;
           end
         end
         OP_CFG_SWEEP: cfg_sweep(a, 32'(b));
+        OP_CFG_HOLD: cfg_hold(a, 32'(b), 32'(c), 32'(d));
+        OP_CFG_FIRST_EDGE: cfg_first_edge(a, 32'(b), 32'(d));
         default: fail($sformatf("unknown program word %032x at %0d", command, pc));
       endcase
     end

@@ -32,6 +32,8 @@ OP_FIGURE = 0x14
 OP_REG_WAIT = 0x15
 OP_CFG_SWEEP = 0x16
 OP_CASE = 0x17
+OP_CFG_HOLD = 0x18
+OP_CFG_FIRST_EDGE = 0x19
 
 # Command flags
 BACKGROUND = 1
@@ -316,6 +318,14 @@ class Scenario:
 
     def cfg_sweep(self, steps, base):
         self.command(OP_CFG_SWEEP, a=steps, b=base)
+        self.model.core_reset()
+
+    def cfg_hold(self, last_edge, group, blocks, new_group):
+        self.command(OP_CFG_HOLD, a=last_edge, b=group, c=blocks, d=new_group)
+        self.model.core_reset()
+
+    def cfg_first_edge(self, phases, group, new_group):
+        self.command(OP_CFG_FIRST_EDGE, a=phases, b=group, d=new_group)
         self.model.core_reset()
 
     def finish(self):
@@ -893,6 +903,20 @@ def run_cfg_sweep(s, rng):
     s.read_all()
 
 
+def run_cfg_edges(s, rng):
+    s.case(71)
+    s.cfg_hold(10, 0x5A, 0x1234, 0x66)
+    s.case(72)
+    s.cfg_first_edge(4, 0x5A, 0x66)
+    s.read_all()
+    s.load_density(random_density(rng))
+    s.task(0x5A, 1)
+    s.start()
+    s.ring(block(0x5A, [random_record(rng) for _ in range(16)]))
+    s.drain()
+    s.read_all()
+
+
 def run_reset_min(s, rng):
     group = 0x19
     density = random_density(rng)
@@ -1164,6 +1188,7 @@ RUNS = {
     "reset_core": run_reset_core,
     "reset_cfg": run_reset_cfg,
     "cfg_sweep": run_cfg_sweep,
+    "cfg_edges": run_cfg_edges,
     "reset_min": run_reset_min,
     "random_a": run_random,
     "random_b": run_random,
