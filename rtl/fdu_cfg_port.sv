@@ -32,6 +32,7 @@ module fdu_cfg_port (
   logic       request_q;
   logic       ack_q;
   logic       withdrawn_q;
+  logic       settle_q;
   logic       seen_low_q;
   logic       low_before_q;
   logic       in_reset_q;
@@ -44,7 +45,12 @@ module fdu_cfg_port (
   logic finish;
   logic command_clk;
 
-  assign idle = !request_q && !ack_q && !acknowledge;
+  // After a core reset the clk side answers a request still high again, so an acknowledge
+  // of a request that this side has already finished can reach the synchronizer at the
+  // edge where the request falls. That edge's sample is out of the synchronizer one edge
+  // later, so idle waits for it. The clk side raises no acknowledge for a request it sees
+  // low, so such an acknowledge has fallen before the next edge.
+  assign idle = !request_q && !ack_q && !acknowledge && !settle_q;
   assign capture = idle && cfg_req;
   assign respond = request_q && acknowledge && !ack_q;
   assign answer = respond && cfg_req && !withdrawn_q;
@@ -57,8 +63,11 @@ module fdu_cfg_port (
       request_q <= 1'b0;
       ack_q <= 1'b0;
       withdrawn_q <= 1'b0;
+      settle_q <= 1'b0;
       cfg_rdata <= '0;
     end else begin
+      settle_q <= finish || drop;
+
       if (capture) begin
         request_q <= 1'b1;
       end else if (finish || drop) begin

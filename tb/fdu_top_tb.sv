@@ -24,6 +24,7 @@ module fdu_top_tb;
   localparam logic [7:0] OP_CASE = 8'h17;
   localparam logic [7:0] OP_CFG_HOLD = 8'h18;
   localparam logic [7:0] OP_CFG_FIRST_EDGE = 8'h19;
+  localparam logic [7:0] OP_CORE_HOLD = 8'h1A;
 
   localparam int BACKGROUND = 1;
   localparam int AFTER_CORE_RESET = 2;
@@ -171,6 +172,7 @@ module fdu_top_tb;
   // Release edges, counted from the edge of each clock that follows the release
   int clk_posedges = 0;
   int core_release_edge = -1;
+  int core_release_cfg_edge = -1;
   int cfg_release_edge = -1;
   logic cfg_release_clean = 1'b0;
   int ack_latency_min = 1000;
@@ -181,7 +183,10 @@ module fdu_top_tb;
   logic reg_after_cfg_reset = 1'b0;
 
   always @(posedge clk) clk_posedges++;
-  always @(posedge rst_n) core_release_edge = clk_posedges;
+  always @(posedge rst_n) begin
+    core_release_edge = clk_posedges;
+    core_release_cfg_edge = cfg_posedges;
+  end
 
   // A release that falls on a cfg_clk edge races the synchronizer, so its edge count is not checked
   always @(posedge cfg_rst_n) begin
@@ -248,6 +253,7 @@ module fdu_top_tb;
   realtime reg_ack_time;
   int cfg_low_edges = 0;
   int reg_hold_edges = 0;
+  int reg_core_mark;
   logic reg_holding = 1'b0;
   logic cfg_req_level = 1'b0;
   logic cfg_ack_level = 1'b0;
@@ -578,6 +584,7 @@ module fdu_top_tb;
   endtask
 
   task automatic register_engine();
+    int held_release_edge;
     case (reg_state)
       0: take_access();
       1: raise_after_reset();
@@ -597,6 +604,7 @@ module fdu_top_tb;
           if (reg_flags & HELD) begin
             reg_holding = 1'b1;
             reg_release_mark = cfg_release_count;
+            reg_core_mark = core_release_count;
             reg_timer = 0;
             reg_done_seq = reg_seq;
             reg_state = 4;
@@ -624,9 +632,12 @@ module fdu_top_tb;
       4: begin
         reg_timer++;
         if (!cfg_rst_n && cfg_ack) fail("cfg_ack stayed high after cfg_rst_n fell under a held request");
-        if (cfg_rst_n && cfg_release_count != reg_release_mark
-            && cfg_posedges - cfg_release_edge >= reg_hold_edges) begin
-          if (cfg_ack && cfg_rdata != 0)
+        if (cfg_rst_n && cfg_release_count != reg_release_mark) held_release_edge = cfg_release_edge;
+        else if (cfg_rst_n && core_release_count != reg_core_mark) held_release_edge = core_release_cfg_edge;
+        else held_release_edge = -1;
+        if (held_release_edge >= 0 && cfg_posedges - held_release_edge >= reg_hold_edges) begin
+          // The port keeps its acknowledge through rst_n, with the data of the access before it
+          if (cfg_release_count != reg_release_mark && cfg_ack && cfg_rdata != 0)
             fail($sformatf("cfg_rdata %08x with the replay acknowledge of a held request", cfg_rdata));
           cfg_req = 1'b0;
           reg_timer = 0;
@@ -830,6 +841,33 @@ module fdu_top_tb;
     wait_clk(10);
   endtask
 
+  // A GROUP read held past its acknowledge through rst_n, lowered after each edge from
+  // 0 to last_edge of the release while the clk side takes it again, and at once a
+  // FLAGS read. Each edge is tried at rounds of clock phases.
+  task automatic core_hold(input int last_edge, input int rounds, input logic [31:0] group);
+    int errors_before;
+    for (int lower_edge = 0; lower_edge <= last_edge; lower_edge++) begin
+      for (int round = 0; round < rounds; round++) begin
+        errors_before = errors;
+        reset_with_group(group);
+        wait_clk(round);
+
+        reg_hold_edges = lower_edge;
+        register_access(1'b0, REG_GROUP, 0, group, 32'hFFFFFFFF, HELD);
+        arm_core_reset(8, TRIGGER_NOW, 3);
+        register_access(1'b0, REG_FLAGS, 0, 32'h0, ~(32'h1 << FLAG_REPLAY), BACKGROUND);
+        reset_wait();
+        register_access(1'b0, REG_GROUP, 0, 0, 32'hFFFFFFFF, 0);
+        if (errors != errors_before)
+          $display("case %0d: the failures above had cfg_req lowered after edge %0d of the rst_n release, round %0d",
+                   case_number, lower_edge, round);
+      end
+    end
+    arm_core_reset(8, TRIGGER_NOW, 0);
+    reset_wait();
+    wait_clk(10);
+  endtask
+
   // cfg_rst_n falling at phases spread over a cfg_clk cycle. A GROUP write raised
   // after its first cfg_clk edge, with cfg_req low at that edge, is performed; a read
   // or a write raised just before the fall is high at that edge and is a replay.
@@ -966,6 +1004,7 @@ module fdu_top_tb;
       70: return "cfg_rst_n at every step of a register write";
       71: return "request held past its acknowledge through cfg_rst_n, lowered at each edge after it";
       72: return "cfg_req low at the first cfg_clk edge of cfg_rst_n";
+      73: return "request held past its acknowledge through rst_n, lowered at each edge after it";
       80, 81, 82: return "minimum-length resets from random starts";
       90, 91, 92: return "random task";
       130, 131, 132, 133, 134, 135, 136, 137, 138, 139, 140, 141:
@@ -1064,6 +1103,7 @@ module fdu_top_tb;
         OP_CFG_SWEEP: cfg_sweep(a, 32'(b));
         OP_CFG_HOLD: cfg_hold(a, 32'(b), 32'(c), 32'(d));
         OP_CFG_FIRST_EDGE: cfg_first_edge(a, 32'(b), 32'(d));
+        OP_CORE_HOLD: core_hold(a, b, 32'(c));
         default: fail($sformatf("unknown program word %032x at %0d", command, pc));
       endcase
     end

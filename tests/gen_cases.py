@@ -34,6 +34,7 @@ OP_CFG_SWEEP = 0x16
 OP_CASE = 0x17
 OP_CFG_HOLD = 0x18
 OP_CFG_FIRST_EDGE = 0x19
+OP_CORE_HOLD = 0x1A
 
 # Command flags
 BACKGROUND = 1
@@ -326,6 +327,10 @@ class Scenario:
 
     def cfg_first_edge(self, phases, group, new_group):
         self.command(OP_CFG_FIRST_EDGE, a=phases, b=group, d=new_group)
+        self.model.core_reset()
+
+    def core_hold(self, last_edge, rounds, group):
+        self.command(OP_CORE_HOLD, a=last_edge, b=rounds, c=group)
         self.model.core_reset()
 
     def finish(self):
@@ -908,6 +913,8 @@ def run_cfg_edges(s, rng):
     s.cfg_hold(10, 0x5A, 0x1234, 0x66)
     s.case(72)
     s.cfg_first_edge(4, 0x5A, 0x66)
+    s.case(73)
+    s.core_hold(8, 4, 0x5A)
     s.read_all()
     s.load_density(random_density(rng))
     s.task(0x5A, 1)
