@@ -4,13 +4,13 @@ fdu_tile,cell_area_um2,4829.46
 fdu_tile,core_area_um2,8035.33
 fdu_tile,die_area_um2,8427.24
 fdu_tile,excepted_endpoints,0
-fdu_tile,exceptions,2
+fdu_tile,exceptions,1
 fdu_tile,hold_slack_ns,0.009906
 fdu_tile,period_ns,1
 fdu_tile,power_mw,2.99238
 fdu_tile,setup_slack_ns,0.027707
 fdu_tile,synth_cells,33113
-fdu_tile,timed_endpoints,14396
+fdu_tile,timed_endpoints,18008
 fdu_tile,wire_length_um,244917
 fdu_top,bench_cycles,17641
 fdu_top,bench_records_per_kcycle,499
