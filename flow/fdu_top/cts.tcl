@@ -444,6 +444,116 @@ foreach root $roots {
 }
 estimate_parasitics -placement
 
+# Clock gate balance
+# The builder levels the subtrees of a root's clock gates only coarsely. In the first tree of
+# p-r13, slice 3's gates ranged from 474 ps (drain output entries) to 568 ps (ring stage 2)
+# on placement parasitics, against 513 ps for its ungated registers, and the hold repair
+# took 4,352 buffers. A gate whose registers lie more than CTS_GATE_BALANCE_PS from its root's
+# mean moves up its root's tree to the net whose arrival brings it nearest, among drivers
+# within CTS_GATE_MOVE_UM, if it is late, and takes delay buffers on its clock input, one at
+# a time while the gap shrinks, if it is early. A move that leaves the gap wider is undone.
+proc gates_below {net} {
+  set gates {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+          lappend gates $inst
+        } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $gates
+}
+
+proc gate_gap_ps {gate root_mean {estimate 1}} {
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+  return [expr {[mean_arrival_ps [registers_below [[$gate findITerm GCLK] getNet]]] - $root_mean}]
+}
+
+set balance_ps $::env(CTS_GATE_BALANCE_PS)
+set delays 0
+set lifted 0
+foreach root $roots {
+  set root_net [[[$block findInst $root] findITerm Y] getNet]
+  set root_mean [mean_arrival_ps [registers_below $root_net]]
+  foreach gate [gates_below $root_net] {
+    set clock_iterm [$gate findITerm CLK]
+    if {![llength [registers_below [[$gate findITerm GCLK] getNet]]]} {
+      continue
+    }
+    set gap [gate_gap_ps $gate $root_mean 0]
+    if {$gap > $balance_ps} {
+      lassign [$clock_iterm getAvgXY] found x y
+      set net [$clock_iterm getNet]
+      set own_arrival [driver_arrival_ps $net]
+      set best ""
+      set best_gap [expr {abs($gap)}]
+      while {$net ne $root_net} {
+        set net [[[[driver_of $net] getInst] findITerm A] getNet]
+        lassign [[driver_of $net] getAvgXY] found driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu $::env(CTS_GATE_MOVE_UM)]} {
+          continue
+        }
+        set estimate [expr {abs($gap - ($own_arrival - [driver_arrival_ps $net]))}]
+        if {$estimate < $best_gap} {
+          set best $net
+          set best_gap $estimate
+        }
+      }
+      if {$best ne ""} {
+        set old_net [$clock_iterm getNet]
+        $clock_iterm disconnect
+        $clock_iterm connect $best
+        set new_gap [gate_gap_ps $gate $root_mean]
+        if {abs($new_gap) < abs($gap)} {
+          puts [format "cts: %s %.1f ps late in %s, moved to %s, now %+.1f ps" [$gate getName] $gap $root [$best getName] $new_gap]
+          incr lifted
+        } else {
+          $clock_iterm disconnect
+          $clock_iterm connect $old_net
+        }
+      }
+    } elseif {$gap < -$balance_ps} {
+      lassign [$clock_iterm getAvgXY] found x y
+      set start_gap $gap
+      while {$gap < -$balance_ps / 2.0} {
+        set old_net [$clock_iterm getNet]
+        $clock_iterm disconnect
+        $clock_iterm connect [add_clock_buffer clk_gate_delay_$delays $::env(CTS_GATE_DELAY_BUFFER) $x $y $old_net]
+        set new_gap [gate_gap_ps $gate $root_mean]
+        if {abs($new_gap) >= abs($gap)} {
+          set buffer [$block findInst clk_gate_delay_$delays]
+          set buffer_net [[$buffer findITerm Y] getNet]
+          $clock_iterm disconnect
+          $clock_iterm connect $old_net
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $buffer_net
+          break
+        }
+        set gap $new_gap
+        incr delays
+      }
+      puts [format "cts: %s %.1f ps early in %s, now %+.1f ps" [$gate getName] $start_gap $root $gap]
+    }
+  }
+}
+puts "cts: $lifted late clock gates moved up their tree, $delays delay buffers on early ones"
+detailed_placement
+estimate_parasitics -placement
+
 # Late scan head and tail registers
 # A head or tail register whose clock comes more than CTS_PLAIN_LATE_PS after the mean of
 # them all moves to the register leaf within CTS_PLAIN_MOVE_UM, of any root, whose registers'

@@ -144,8 +144,12 @@ $(B)/placed.odb: $(B)/place.digest
 
 # Clock tree, then repair at both corners against the built tree
 CTS_FILES = $(B)/placed.odb $(COMMON_TCL) $(STAGE_INPUTS) $(TOP_DIR)/cts.tcl $(TOP_DIR)/scan_restitch.tcl $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/scan_tree.tcl $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
+# Clock gate balance (cts.tcl)
+CTS_GATE_BALANCE_PS ?= 20
+CTS_GATE_MOVE_UM ?= 60
+CTS_GATE_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 $(B)/cts.digest: $(B)/placed.odb FORCE
-	$(call digest,$(CTS_FILES))
+	$(call digest,$(CTS_FILES),CTS_GATE_BALANCE_PS CTS_GATE_MOVE_UM CTS_GATE_DELAY_BUFFER)
 
 $(B)/cts.odb: $(B)/cts.digest
 	$(call run,$(OPENROAD) $(TOP_DIR)/cts.tcl,cts)
