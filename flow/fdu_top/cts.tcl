@@ -444,17 +444,27 @@ foreach root $roots {
 }
 estimate_parasitics -placement
 
-# Clock gate balance
-# The builder levels the subtrees of a root's clock gates only coarsely. In the first tree of
-# p-r13, slice 3's gates ranged from 474 ps (drain output entries) to 568 ps (ring stage 2)
-# on placement parasitics, against 513 ps for its ungated registers, and the hold repair
-# took 4,352 buffers. A gate whose registers lie more than CTS_GATE_BALANCE_PS from its root's
-# mean moves up its root's tree to the net whose arrival brings it nearest, among drivers
-# within CTS_GATE_MOVE_UM, if it is late, and takes delay buffers on its clock input, one at
-# a time while the gap shrinks, if it is early. A move that leaves the gap wider is undone.
-proc gates_below {net} {
-  set gates {}
-  set nets [list $net]
+# Subtree balance
+# The builder levels the subtrees below a root only coarsely: the register tree of a root
+# and the trees behind its clock gates can land far apart. In the first tree of p-r13,
+# slice 3's gates ranged from 474 ps (drain output entries) to 568 ps (ring stage 2) on
+# placement parasitics, and the tree stage took 4,352 hold buffers. In the second, slice 3's
+# ungated registers came at 413 ps against the registers' mean of 507 ps, and the density
+# address ports missed setup into them by 65 ps after the repair, as the feed nearest the
+# target left the whole root 55 ps early. Each subtree head, the root itself, a clock gate
+# or the buffer of a root's register tree, whose registers lie more than
+# CTS_GATE_BALANCE_PS from the tile flops' arrival (the feeds' target above), moves up its
+# root's tree to the net whose arrival brings it nearest, among drivers within
+# CTS_GATE_MOVE_UM, if it is late (the feeds above place the roots), and takes delay buffers on its clock input, one at a
+# time while the gap shrinks, if it is early. A move that leaves the gap wider is undone.
+proc heads_below {root} {
+  set block [ord::get_db_block]
+  set heads [list [$block findInst $root]]
+  set register_net [$block findNet ${root}_regs]
+  if {$register_net ne "NULL" && [driver_of $register_net] ne ""} {
+    lappend heads [[driver_of $register_net] getInst]
+  }
+  set nets [list [[[$block findInst $root] findITerm Y] getNet]]
   while {[llength $nets]} {
     set next {}
     foreach net $nets {
@@ -465,7 +475,7 @@ proc gates_below {net} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
-          lappend gates $inst
+          lappend heads $inst
         } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
           lappend next [[$inst findITerm Y] getNet]
         }
@@ -473,14 +483,21 @@ proc gates_below {net} {
     }
     set nets $next
   }
-  return $gates
+  return $heads
 }
 
-proc gate_gap_ps {gate root_mean {estimate 1}} {
+proc head_pins {head} {
+  if {[string match ICG* [[$head getMaster] getName]]} {
+    return [list [$head findITerm CLK] [[$head findITerm GCLK] getNet]]
+  }
+  return [list [$head findITerm A] [[$head findITerm Y] getNet]]
+}
+
+proc head_gap_ps {head target {estimate 1}} {
   if {$estimate} {
     estimate_parasitics -placement
   }
-  return [expr {[mean_arrival_ps [registers_below [[$gate findITerm GCLK] getNet]]] - $root_mean}]
+  return [expr {[mean_arrival_ps [registers_below [lindex [head_pins $head] 1]]] - $target}]
 }
 
 set balance_ps $::env(CTS_GATE_BALANCE_PS)
@@ -488,14 +505,13 @@ set delays 0
 set lifted 0
 foreach root $roots {
   set root_net [[[$block findInst $root] findITerm Y] getNet]
-  set root_mean [mean_arrival_ps [registers_below $root_net]]
-  foreach gate [gates_below $root_net] {
-    set clock_iterm [$gate findITerm CLK]
-    if {![llength [registers_below [[$gate findITerm GCLK] getNet]]]} {
+  foreach head [heads_below $root] {
+    lassign [head_pins $head] clock_iterm head_net
+    if {![llength [registers_below $head_net]]} {
       continue
     }
-    set gap [gate_gap_ps $gate $root_mean 0]
-    if {$gap > $balance_ps} {
+    set gap [head_gap_ps $head $target 0]
+    if {$gap > $balance_ps && [$head getName] ne $root} {
       lassign [$clock_iterm getAvgXY] found x y
       set net [$clock_iterm getNet]
       set own_arrival [driver_arrival_ps $net]
@@ -517,9 +533,9 @@ foreach root $roots {
         set old_net [$clock_iterm getNet]
         $clock_iterm disconnect
         $clock_iterm connect $best
-        set new_gap [gate_gap_ps $gate $root_mean]
+        set new_gap [head_gap_ps $head $target]
         if {abs($new_gap) < abs($gap)} {
-          puts [format "cts: %s %.1f ps late in %s, moved to %s, now %+.1f ps" [$gate getName] $gap $root [$best getName] $new_gap]
+          puts [format "cts: %s %.1f ps late in %s, moved to %s, now %+.1f ps" [$head getName] $gap $root [$best getName] $new_gap]
           incr lifted
         } else {
           $clock_iterm disconnect
@@ -533,7 +549,7 @@ foreach root $roots {
         set old_net [$clock_iterm getNet]
         $clock_iterm disconnect
         $clock_iterm connect [add_clock_buffer clk_gate_delay_$delays $::env(CTS_GATE_DELAY_BUFFER) $x $y $old_net]
-        set new_gap [gate_gap_ps $gate $root_mean]
+        set new_gap [head_gap_ps $head $target]
         if {abs($new_gap) >= abs($gap)} {
           set buffer [$block findInst clk_gate_delay_$delays]
           set buffer_net [[$buffer findITerm Y] getNet]
@@ -546,11 +562,11 @@ foreach root $roots {
         set gap $new_gap
         incr delays
       }
-      puts [format "cts: %s %.1f ps early in %s, now %+.1f ps" [$gate getName] $start_gap $root $gap]
+      puts [format "cts: %s %.1f ps early in %s, now %+.1f ps" [$head getName] $start_gap $root $gap]
     }
   }
 }
-puts "cts: $lifted late clock gates moved up their tree, $delays delay buffers on early ones"
+puts "cts: $lifted late subtrees moved up their tree, $delays delay buffers on early ones"
 detailed_placement
 estimate_parasitics -placement
 
@@ -660,6 +676,53 @@ report_stage cts_tree
 foreach corner {slow fast} {
   report_clock_latency -include_internal_latency -scenes $corner > $report_dir/cts_tree.latency_$corner.rpt
 }
+
+# Input ports into early registers
+# The density address ports reach the density count and the start decision through about
+# 420 ps of logic, and the repair left them 42 ps short on p-r13's tree: the budget counts
+# from the registers' mean, and these registers sit in slice 3's tree, whose early side
+# captures about 70 ps before that mean at SS. Each register that an input port misses
+# takes delay buffers on its clock pin, as many as its own outputs' setup slack allows with
+# CTS_SKEW_KEEP_PS left, up to CTS_SKEW_BUFFERS.
+set skew_step_ps 18.0
+set missed {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+  set start [get_full_name [get_property $path_end startpoint]]
+  if {[llength [get_ports -quiet $start]]} {
+    lappend missed [list [[sta::sta_to_db_pin [$path_end pin]] getInst] $start [expr {-[$path_end slack] * 1e12}]]
+  }
+}
+set skewed 0
+foreach entry $missed {
+  lassign $entry inst start miss
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || ![regexp $::env(CTS_REGISTER_PATTERN) [[$inst getMaster] getName]]} {
+    continue
+  }
+  set out_slack 1e9
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      set out_slack [expr {min($out_slack, [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max])}]
+    }
+  }
+  set count [expr {min($::env(CTS_SKEW_BUFFERS), int(ceil(($miss + 5.0) / $skew_step_ps)), \
+    int(floor(($out_slack - $::env(CTS_SKEW_KEEP_PS)) / $skew_step_ps)))}]
+  if {$count < 1} {
+    continue
+  }
+  lassign [$clock_iterm getAvgXY] found x y
+  set net [$clock_iterm getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [add_clock_buffer clk_skew_${skewed}_$index $::env(CTS_GATE_DELAY_BUFFER) $x $y $net]
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $net
+  puts [format "cts: %s missed by %.1f ps from %s, %d delay buffers on its clock (outputs %.1f ps)" \
+    [$inst getName] $miss $start $count $out_slack]
+  incr skewed
+}
+puts "cts: $skewed registers of input ports clocked later"
+estimate_parasitics -placement
 
 # Repair at both corners
 # The routed top has no ECO (FINAL_SOURCE in config.mk), so slew and setup are repaired here
