@@ -683,8 +683,11 @@ foreach corner {slow fast} {
 # from the registers' mean, and these registers sit in slice 3's tree, whose early side
 # captures about 70 ps before that mean at SS. Each register that an input port misses
 # takes delay buffers on its clock pin, as many as its own outputs' setup slack allows with
-# CTS_SKEW_KEEP_PS left, up to CTS_SKEW_BUFFERS.
+# CTS_SKEW_KEEP_PS left, up to CTS_SKEW_BUFFERS, and never past CTS_SKEW_PORT_PS after the
+# registers' mean, as sign-off holds every register on a port path within 50 ps of it
+# (four buffers put one 103.6 ps after the mean at SS in a trial).
 set skew_step_ps 18.0
+set skew_limit_ps [expr {[mean_arrival_ps [concat {*}[dict values $root_registers]]] + $::env(CTS_SKEW_PORT_PS)}]
 set missed {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
   set start [get_full_name [get_property $path_end startpoint]]
@@ -705,8 +708,9 @@ foreach entry $missed {
       set out_slack [expr {min($out_slack, [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max])}]
     }
   }
+  set room [expr {$skew_limit_ps - [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
   set count [expr {min($::env(CTS_SKEW_BUFFERS), int(ceil(($miss + 5.0) / $skew_step_ps)), \
-    int(floor(($out_slack - $::env(CTS_SKEW_KEEP_PS)) / $skew_step_ps)))}]
+    int(floor(($out_slack - $::env(CTS_SKEW_KEEP_PS)) / $skew_step_ps)), int(floor($room / $skew_step_ps)))}]
   if {$count < 1} {
     continue
   }

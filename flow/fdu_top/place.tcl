@@ -211,8 +211,12 @@ repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIEHI*/H] 0]
 detailed_placement
 
 # Setup repair on the legal placement
+# The margin stands for the tree: the clocks are ideal here, and the density address ports
+# reach the density count and the start decision through about 420 ps of logic against
+# their 470 ps, which a register early in the built tree and the 5% derates on its clock
+# then miss (p-r13 at 30ddb5f: +6.1 ps here, -65.4 ps after the tree and its repair).
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -max_utilization 70
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN_PS) -max_utilization 70
 detailed_placement
 optimize_mirroring
 check_placement -verbose

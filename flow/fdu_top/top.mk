@@ -134,8 +134,9 @@ STAGE_INPUTS = $(SDC_FILES) constraints/fdu_top/func.sdc
 # Global placement, scan stitch, detailed placement, repair
 PLACE_FILES = $(B)/floorplan.odb $(COMMON_TCL) $(STAGE_INPUTS) $(TOP_DIR)/place.tcl $(TOP_DIR)/scan_stitch.tcl \
   $(FLOW_LIB)/scan.tcl $(FLOW_LIB)/fanout_tree.tcl $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
+PLACE_SETUP_MARGIN_PS ?= 40
 $(B)/place.digest: $(B)/floorplan.odb FORCE
-	$(call digest,$(PLACE_FILES))
+	$(call digest,$(PLACE_FILES),PLACE_SETUP_MARGIN_PS)
 
 $(B)/placed.odb: $(B)/place.digest
 	$(call run,$(OPENROAD) $(TOP_DIR)/place.tcl,place)
@@ -150,8 +151,10 @@ CTS_GATE_MOVE_UM ?= 60
 CTS_GATE_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 CTS_SKEW_BUFFERS ?= 4
 CTS_SKEW_KEEP_PS ?= 40
+CTS_SKEW_PORT_PS ?= 35
 $(B)/cts.digest: $(B)/placed.odb FORCE
-	$(call digest,$(CTS_FILES),CTS_GATE_BALANCE_PS CTS_GATE_MOVE_UM CTS_GATE_DELAY_BUFFER CTS_SKEW_BUFFERS CTS_SKEW_KEEP_PS)
+	$(call digest,$(CTS_FILES),CTS_GATE_BALANCE_PS CTS_GATE_MOVE_UM CTS_GATE_DELAY_BUFFER CTS_SKEW_BUFFERS CTS_SKEW_KEEP_PS \
+	  CTS_SKEW_PORT_PS)
 
 $(B)/cts.odb: $(B)/cts.digest
 	$(call run,$(OPENROAD) $(TOP_DIR)/cts.tcl,cts)
