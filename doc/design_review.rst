@@ -395,3 +395,44 @@ Cases found by the sign-off runs of the routed levels after the RTL freeze.
        before the DEF was written dropped the router's patches (lvs failed on
        three M2 shapes), so the swap reads the route stage's extraction
        (8352620).
+   * - T18
+     - A read held past its acknowledge through ``cfg_rst_n`` and lowered
+       4 to 6 edges after the release: the port answered the host's next
+       request with the replay's acknowledge (a BLOCKS read returned 0, a
+       GROUP write was acknowledged undone), or raised ``cfg_ack`` with
+       ``cfg_req`` low.
+     - high
+     - A request that the host lowers before its acknowledge is withdrawn and
+       dropped when the answer comes, without ``cfg_ack``; the next request
+       is taken once that acknowledge has cleared (c20b7fa).
+     - Bench ``test=cfg_edges``, case 71 (edges 0 to 10, a read or a write
+       next), and the check in every run that each ``cfg_ack`` rise answers
+       its own high request.
+   * - T19
+     - ``cfg_req`` low at the first ``cfg_clk`` edge of ``cfg_rst_n`` was
+       not counted, so a write raised before the second edge and held
+       through the reset was a replay.
+     - medium
+     - The port keeps the sample of the edge before its own reset, which is
+       the first edge after ``cfg_rst_n`` falls (c20b7fa).
+     - Bench ``test=cfg_edges``, case 72 (four phases of the fall).
+   * - T20
+     - A read held past its acknowledge through ``rst_n`` and lowered after
+       edge 0 or 1 of the release: the clk side answered the still-high
+       request again, and its acknowledge, caught at the edge where the port
+       finished, answered the host's next read with the replay's data.
+     - high
+     - The port waits one edge after a finish or a drop before it takes a
+       request, and the clk side raises no acknowledge for a request that it
+       sees low (30ddb5f, c20b7fa).
+     - Bench ``test=cfg_edges``, case 73 (edges 0 to 8, four phases).
+   * - T21
+     - Both shift SDCs held ``scan_en`` at 1, so the enable into every scan
+       flop and clock gate had no setup or hold check in any mode.
+     - medium
+     - The shift mode gives ``scan_en`` the 2.0 ns budget of the other
+       ports at both levels; the top's crossing bounds start at registers so
+       that ``scan_en`` keeps its checks into the ``cfg_clk`` flops (d12a6b1).
+     - The tile's sign-off run with ``--record`` on t-rt9r (shift setup
+       +2,347.9 ps at SS, hold +9.9 ps at FF), the top's run and flat timing
+       in the shift mode (``runs/register-port-mend.rst``).

@@ -111,6 +111,14 @@ p-r12     top    clock tree  6457a21      -7.5    -33      +16.0  --        --  
 p-r12     top    global rte  6457a21      +15.8   0        +3.6   0         --         3,179  2.7%  --
 p-r12     top    det. route  6457a21      +15.1   0        -14.9  --        0          3,179  2.7%  2,926 s; hold on input ports against the 35 ps margin
 p-r12     top    final       8352620      +15.1   0        -14.9  --        0          3,179  2.7%  one slew driver swapped to SLVT; ``closure-pass4.rst``
+t-rt9r    tile   final       c20b7fa      +27.7   0        +10.0  --        0          4,813  1.4%  t-rt9 rebuilt from synthesis, same figures
+p-r13a    top    clock tree  c20b7fa      -51.1   -3,182   +14.6  --        --         3,193  2.6%  4,352 hold buffers; ``register-port-mend.rst``
+p-ct13    top    clock tree  4cd8546 (r)  +2.3    0        +16.0  --        --         3,238  1.7%  trials a to d on p-r13a's and 30ddb5f's placement (row: d)
+p-r13     top    placement   e301ca0      +9.0    0        -33.6  --        --         2,401  1.6%  40 ps setup margin at the repair
+p-r13     top    clock tree  e301ca0      -26.6   -432     +4.7   --        --         3,216  2.6%  121 registers of input ports clocked later
+p-r13     top    global rte  e301ca0      +1.2    0        -1.7   0         --         3,216  2.6%  hold on input ports against the 35 ps margin
+p-r13     top    det. route  e301ca0      +10.3   0        -4.9   --        0          3,216  2.6%  2,765 s; hold on input ports against the margin
+p-r13     top    final       e301ca0      +10.3   0        -4.9   --        0          3,216  2.6%  no slew driver swapped; ``register-port-mend.rst``
 ========  =====  ==========  ===========  ======  =======  =====  ========  =========  =====  ====  =============================================
 
 \*\* The tile RTL of 90af1a3 with the flow and port budgets of d91957c.
@@ -167,3 +175,10 @@ folders that held t-rt9 and p-r10 with their digests; p-r12's make was
 stopped after its detailed route was killed for memory, and its steps were run
 one at a time in the same clone, the final stage at 8352620.
 ``closure-pass4.rst`` gives all of them.
+
+Run t-rt9r is the tile built again from synthesis in an empty build folder on
+c20b7fa. Run p-r13a is the top built by ``make signoff`` on the working tree at
+c20b7fa, stopped at its global route. Runs p-ct13 (trials a to d) ran the tree
+stage of the working tree between 30ddb5f and e301ca0 on copies of p-r13a's
+placement and of the first placement at 30ddb5f, at 8 and 12 threads. Run p-r13 is ``make top-gds`` at e301ca0.
+``register-port-mend.rst`` gives all of them.

@@ -15,16 +15,16 @@ fdu_tile,wire_length_um,244917
 fdu_top,bench_cycles,17641
 fdu_top,bench_records_per_kcycle,499
 fdu_top,bench_ring_latency_cycles,4
-fdu_top,cell_area_um2,3181.15
+fdu_top,cell_area_um2,3217.88
 fdu_top,core_area_um2,173542
 fdu_top,die_area_um2,175457
 fdu_top,excepted_endpoints,256
-fdu_top,exceptions,14
-fdu_top,hold_slack_ns,0.006226
+fdu_top,exceptions,13
+fdu_top,hold_slack_ns,0.002132
 fdu_top,max_delays_ns,1
 fdu_top,period_ns,1
-fdu_top,power_mw,84.8124
-fdu_top,setup_slack_ns,0.007148
-fdu_top,synth_cells,11694
-fdu_top,timed_endpoints,20968
-fdu_top,wire_length_um,582188
+fdu_top,power_mw,85.4394
+fdu_top,setup_slack_ns,-0.005594
+fdu_top,synth_cells,11743
+fdu_top,timed_endpoints,24658
+fdu_top,wire_length_um,586358

@@ -11,14 +11,19 @@ kit is ASAP7 and the core clock is 1.0 GHz at SS.
 
 ![Routed top: twelve tiles in two rows, the SRAMs and logic in the band](runs/fdu_top_routed.png)
 
-Both levels pass their sign-off runs: the tile (t-rt9) and the top (p-r12)
-end SIGNOFF PASS (`runs/closure-pass4.rst`, commit 8352620, figures in
-`runs/signoff.csv`). Flat timing passes in both modes, and scan flush,
-four-state and the latency script pass at both levels. The design is still
-not signed off as a whole: the stage spread is 170.6 ps against 150 after
-three passes of stage moves, the `make signoff` of this pass was interrupted
-and finished step by step, and the top's release run was not made. These
-stand in `signoff/pending` and under Open below. The picture is p-r12.
+The tile signs off and the top does not. The register port was mended after
+the fourth closure pass (three faults after `cfg_rst_n` and `rst_n`, each with
+a bench case), and the shift mode now times `scan_en` at both levels
+(`runs/register-port-mend.rst`). The tile, rebuilt unchanged (t-rt9r), ends
+SIGNOFF PASS with `scan_en` timed. The top was built again (p-r13, e301ca0):
+its sign-off run fails on setup (-5.6 ps at SS from `drain_ready` and the
+density address ports) and on port register skew (56.3 ps against 50 ps),
+and flat timing misses functional setup by 6.8 ps. The density address ports
+reach the density count and the start logic through about 420 ps of logic on
+this placement, and the tree could not clock those registers late enough for
+the ports' budget while keeping them within 50 ps of the mean. The top of the
+previous RTL (p-r12) signed off. The misses stand in `signoff/pending` and
+under Open below. The picture is p-r13.
 
 ## Release 1.0
 
@@ -32,8 +37,10 @@ a copy of that build, each LEF and Liberty read back by OpenROAD).
 The fourth closure pass (8352620, p-r12 with t-rt9) signs off both levels,
 with the RTL of release 1.0 and a new top clock tree script, hold margin,
 output margin and final stage. `signoff run --release` passes at the tile;
-at the top it was not run before this landing, so no release has been made
-from the build that signs off.
+at the top it was not run before that landing, so no release has been made
+from the build that signs off. Both builds carry the register port faults
+that 12448f7 and 30ddb5f show and mend, and their shift mode does not time
+`scan_en`.
 
 ## Documents
 
@@ -42,7 +49,7 @@ from the build that signs off.
 | `doc/plan.rst` | specification: function, task sequence, register map, pipeline, floorplan, clocking |
 | `doc/interface.rst` | what is seen at every port and register, and the outcome where requests meet |
 | `doc/integration.rst` | outline, pins, supplies, clocks, resets, operation, scan and hand-off files for chip integration (`make handoff` writes the views into `build/handoff/`) |
-| `runs/flat_stages.txt`, `runs/clone_list.txt`, `runs/tile_clone_list.txt` | stage table and register clone lists of t-rt9 and p-r12 (`make flat-stages clone-list record-tables`) |
+| `runs/flat_stages.txt`, `runs/clone_list.txt`, `runs/tile_clone_list.txt` | stage table and register clone lists of t-rt9r and p-r13 (`make flat-stages clone-list record-tables`) |
 | `doc/design_review.rst` | the faults found in the plan, their fixes and the tests that cover them |
 | `runs/index.rst` | every run with its stage, slack, area and record |
 
@@ -110,25 +117,54 @@ from the build that signs off.
 | Top clock tree against the tile | tile flops at the registers' mean | registers 583.8 ps, tile flops 586.6 ps at SS (placement parasitics) | 95d9b17, p-r6 |
 | Top SLVT share | at most 32% | 1.5% at final | 95d9b17, p-r6 |
 | Top static drop at the floorplan | at most 2% per rail (tile 1%) | 0.60% VDD, 0.74% VSS with 8 mW per tile (80 um tiles) | d91957c, p-fp |
+| Register port after `cfg_rst_n` and `rst_n` | every `cfg_ack` answers its own high request; the reset check counts the first edge | bench `test=cfg_edges`: cases 71 and 72 fail on 88e7acd and pass on c20b7fa, case 73 fails on c20b7fa (6 of 36 trials) and passes on 30ddb5f; bench 15 of 15, lines 894 of 894, branches 274 of 274, mutants 30 of 30 and 20 of 20 | 12448f7 and 30ddb5f, top bench |
+| Tile sign-off run, `scan_en` timed in the shift mode | SIGNOFF PASS | PASS: 27 checks pass; shift setup +2,347.9 ps at SS, shift hold +9.9 ps at FF, 18,008 timed endpoints (14,396 before); the other figures as t-rt9 | c20b7fa, t-rt9r (whole run with --record) |
+| Top route, subtree balance and input skew in the tree | timing nearly met, no violation | placement +9.0 ps (40 ps margin), clock tree -26.6 / +4.7 ps (121 registers clocked later, 341 lock-up latches), global route +1.2 / -1.7 ps, detailed route +10.3 / -4.9 ps (hold on input ports against the flow's 35 ps margin), 0 markers (2,765 s); 63.2%, SLVT 2.6% | e301ca0, p-r13 |
+| Top sign-off run, register port mend | SIGNOFF PASS | FAIL: slack (setup -5.6 ps at SS, drain_ready into u_drain_out.bank_full_q[1] and dens_addr[2] into the start logic, 3 of 10,249 endpoints; hold passes) and clocks (port register skew 56.3 ps against 50, 67 of 656 port registers over); 27 checks pass, among them hold +2.1 ps at FF, clock slew 40.8 ps at TT, DRC, LVS, levels, drop 1.91% VDD and 1.80% VSS; power 85.4 mW | e301ca0, p-r13 (whole run with --record) |
+| Flat timing, routed levels, register port mend | setup and hold at least 0 | func SS -6.8 ps (4 endpoints, drain_ready into the drain port's bank registers), func FF hold +1.3 ps, shift SS +746.2 ps (`scan_en` into the tiles' gates +2,041.3 ps), shift FF hold +1.3 ps | e301ca0, p-r13 with t-rt9r |
+| Stage spread, register port mend | at most 150 ps over edges 1 to 10, every stage positive | 183.5 ps: every stage positive, best the top's target and density stage +263.9 ps, worst the accumulate loop +80.4 ps (`runs/flat_stages.txt`) | e301ca0, p-r13 with t-rt9r |
+| Scan flush and four-state, register port mend | every chain, at most 1,600 flops; no unknown control output | tile 5 of 5 chains (705 flops), top 34 of 34 (1,412 flops): PASS; four-state PASS at both levels | e301ca0, p-r13 with t-rt9r |
 
 Figures not in the table have not been measured yet.
 
 ## Open
 
-Every open item is listed in `signoff/pending`. On t-rt9 and p-r12
-(`runs/closure-pass4.rst`):
+Every open item is listed in `signoff/pending`. On t-rt9r and p-r13
+(`runs/register-port-mend.rst`):
 
-- Stage spread 170.6 ps against 150: the accumulate loop (+80.4 ps, an
-  entry payload into an entry clock gate's enable) against the top's density
-  address stage (+251.0 ps) and the tile's lane stage 2 (+249.3 ps). Three
-  passes of stage moves (2fefc71, 15bf14c, ee21597) took it from 398.3 ps
-  to 168.9 ps; a fourth needs the tile built again.
-- `make signoff` on a clean clone of 6457a21 was stopped when the kernel
-  killed the top's detailed route for memory (a sign-off run of another clone
-  ran beside it). Its steps were then run one at a time in the same clone and
-  build folder, with the final stage of 8352620; an uninterrupted `make
-  signoff` from a clean checkout has not been run on this pass.
-- `signoff run --release` passes at the tile and was not run at the top.
+- The top's setup at SS misses by 5.6 ps (drain_ready into the drain port's
+  bank registers, through hold buffers of the flow's 35 ps input hold margin,
+  and dens_addr[2] into the density count and start logic at -1.5 ps), and
+  its port register skew is 56.3 ps against 50 ps on 67 registers of the
+  density address ports, which the tree script clocks later so that those
+  ports' 420 ps of logic meets their budget. With them within 35 ps of the
+  mean at placement the setup still missed; with four delay buffers each,
+  one came 103.6 ps after the mean. A trial of a threshold swap at the final
+  stage (paths under 25 ps of setup slack to SLVT) took flat setup from -6.8
+  to -2.8 ps and left the port skew as it was, and was not kept. The next
+  step is a faster placement of the density address logic, which crosses
+  the band from its pins (285 ps of cells, the rest wire).
+- Flat timing misses functional setup by 6.8 ps at SS on the same drain
+  port registers; it counts the budgets from the mean over every register
+  with the tiles' flops.
+- Stage spread 183.5 ps against 150: the accumulate loop (+80.4 ps, an
+  entry payload into an entry clock gate's enable) against the top's target
+  and density stage (+263.9 ps). Three passes of stage moves (2fefc71,
+  15bf14c, ee21597) took it from 398.3 ps to 168.9 ps; a fourth needs the
+  tile built again.
+- There has been no uninterrupted `make signoff` on this pass: the first top
+  build (p-r13a) was stopped after its tree, and p-r13 was built by `make
+  top-gds` with the sign-off runs and checks run one at a time.
+- `signoff run --release` was not run at either level on this pass.
+- The clk side's acknowledge rule of c20b7fa (no acknowledge for a request
+  that has fallen) is caught by no bench case: the old rule passes every run.
+  It keeps such an acknowledge from lasting past the next `cfg_clk` edge,
+  which the port's idle edge of 30ddb5f relies on, and the race it closes
+  needs a `clk` edge within about 1 ns of a `cfg_clk` edge. The idle edge
+  also relies on `cfg_clk` at 4.0 ns: below about 3 ns the hazard of case 73
+  returns. Case 72's control write accepts either value of GROUP, and case
+  71 leaves the replay bit unjudged at edges 3 and 4 when the release meets a
+  `cfg_clk` edge within 0.05 ns.
 - The top's ECO stage (`make top-eco`) is not in the build: on p-r10's route
   its router's third pass stalled (`runs/closure-pass3.rst`). The final stage
   repairs slew misses by threshold swaps that keep every wire.
@@ -155,6 +191,8 @@ gave its reason:
 | 15bf14c | drain port register loads through its enable behind a clock gate on sum_valid or a stored sum, instead of a gate on load | p-r8 sign-off setup -38.4 ps at SS from drain_ready into u_drain_out.u_out_gate.u_icg/ENA, whose clock comes 189 ps before the mean arrival |
 | 02f2aae | five scan chains a tile instead of four, 30 chains through the tiles and 34 in all | scan flush of p-r8 with t-rt7: the joined chains held 1,738 flops against the 1,600 limit of the plan |
 | ee21597, 001b301 | drain port in two register banks loaded and shown in turn, FIFO of 8 for the same ten credits | p-r9 sign-off setup -34.8 ps at SS from drain_ready through the port register's load enable into drain_data[62] |
+| c20b7fa | register port: a replay lowered before its acknowledge is dropped without `cfg_ack`; the clk side acknowledges only a request still high; the reset check keeps the sample of the first edge of `cfg_rst_n` | bench cases 71 and 72 of `test=cfg_edges` on 88e7acd: a read answered with 0, a write acknowledged undone, `cfg_ack` with `cfg_req` low, a write after the first edge taken as a replay |
+| 30ddb5f | register port waits one edge after a finish or a drop before it takes a request | bench case 73 on c20b7fa: after `rst_n`, the next read answered 2 edges after it rose with the replay's data (6 of 36 trials) |
 
 ## Tools
 
@@ -192,4 +230,4 @@ coverage and mutants at both levels through `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement of the tile,
 `signoff run --early` on the placed tile and on the top's synthesized netlist
 with views of the placed tile, and the floorplan and scan check
-(`scripts/check_floorplan.py`). It took 1,067 s on a clean clone of 6457a21 on this machine (5 passed, 0 failed), beside the top's detailed route.
+(`scripts/check_floorplan.py`). It took 1,008 s on a clean clone of 4cd8546 on this machine (5 passed, 0 failed), beside the top's build, and 1,322 s at low priority on a clean clone of e301ca0 beside the top's detailed route.
