@@ -178,3 +178,10 @@ so does the four-state check. The stage table reads a spread of 183.5 ps
 Not run on this pass: an uninterrupted ``make signoff`` (p-r13a's make was
 stopped after its tree, and p-r13's steps were run one at a time) and
 ``signoff run --release`` at either level.
+
+The density address logic runs from the pins at the north edge
+(``dens_addr[2]`` at 296.3, 296.2 um) down the channel between tiles 2 and 3
+into the band and, for ``records_q[24]``, on into the channel between tiles 8
+and 9 (296.4, 49.1 um) on p-r13. A trial placement with soft blockages over
+the channels between tiles outside the band, on p-r13's floorplan, stopped in
+global placement (GPL-0305, the placer diverged) and was not taken further.
