@@ -201,9 +201,15 @@ $(B)/eco.odb: $(B)/eco.digest
 FINAL_SOURCE ?= eco
 # The final stage swaps the drivers of slew misses to SLVT where their pin holds by this much
 FINAL_SWAP_HOLD_PS ?= 15
+# Port registers by threshold swap (final.tcl): the latest arrival after the registers' mean
+# at SS that the swaps leave (sign-off allows 50 ps), the input paths' setup slack that they
+# aim for at SS, and the setup slack that a later clocked register keeps on its outputs
+FINAL_PORT_SKEW_PS ?= 45
+FINAL_PORT_SETUP_PS ?= 5
+FINAL_PORT_KEEP_PS ?= 20
 FINAL_FILES = $(B)/$(FINAL_SOURCE).odb $(B)/$(FINAL_SOURCE).spef $(COMMON_TCL) $(STAGE_INPUTS) $(TOP_DIR)/final.tcl $(FLOW_LIB)/parasitics.tcl
 $(B)/final.digest: $(B)/$(FINAL_SOURCE).odb FORCE
-	$(call digest,$(FINAL_FILES),FINAL_SOURCE FINAL_SWAP_HOLD_PS)
+	$(call digest,$(FINAL_FILES),FINAL_SOURCE FINAL_SWAP_HOLD_PS FINAL_PORT_SKEW_PS FINAL_PORT_SETUP_PS FINAL_PORT_KEEP_PS)
 
 $(B)/final.odb: $(B)/final.digest
 	$(call run,$(OPENROAD) $(TOP_DIR)/final.tcl,final)
@@ -246,7 +252,9 @@ TOP_SIGNOFF_CORES ?= 10
 ifndef SIGNOFF_BUILT
 top-signoff: $(B)/final.gds
 endif
+# TOP_SIGNOFF_ARGS=--record renews runs/signoff.csv once the top's figures have moved
+TOP_SIGNOFF_ARGS ?=
 top-signoff:
-	signoff run signoff/fdu_top.toml -j $(TOP_SIGNOFF_CORES) --out build/signoff/fdu_top
+	signoff run signoff/fdu_top.toml -j $(TOP_SIGNOFF_CORES) $(TOP_SIGNOFF_ARGS) --out build/signoff/fdu_top
 
 endif
