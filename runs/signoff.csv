@@ -23,8 +23,8 @@ fdu_top,exceptions,13
 fdu_top,hold_slack_ns,0.002132
 fdu_top,max_delays_ns,1
 fdu_top,period_ns,1
-fdu_top,power_mw,85.4394
-fdu_top,setup_slack_ns,-0.005594
+fdu_top,power_mw,85.5532
+fdu_top,setup_slack_ns,0.005837
 fdu_top,synth_cells,11743
 fdu_top,timed_endpoints,24658
 fdu_top,wire_length_um,586358
