@@ -21,10 +21,10 @@ function and register map are given in ``plan.rst`` and the behaviour at the
 ports in ``interface.rst``. These notes add what a chip team needs around
 them.
 
-The design is not signed off: the tile is (t-rt9r), the top is not (p-r13).
-The layout figures below come from the routed runs t-rt7 (tile) and p-r8
-(top) unless another run is named; rows of t-rt9r and p-r13 give the latest
-build. The misses are listed under Status at the end.
+Both levels sign off: the tile t-rt9r and the top p-r13s. The layout figures
+below come from the routed runs t-rt7 (tile) and p-r8 (top) unless another
+run is named; rows of t-rt9r and p-r13s give the latest build. The open items
+are listed under Status at the end.
 
 Outline and pins
 ----------------
@@ -135,6 +135,7 @@ Level                  Power        Basis                                       
                                     mW
 ``fdu_top``, the unit  84.4 mW      ``test=workload``, tiles and SRAMs 69.1 mW    p-r10
 ``fdu_top``, the unit  85.4 mW      ``test=workload``, tiles and SRAMs 69.1 mW    p-r13
+``fdu_top``, the unit  85.6 mW      ``test=workload``, tiles and SRAMs 69.1 mW    p-r13s
 =====================  ===========  ============================================  ======
 
 The figure of p-r8 is the total that its drop check fed to the grid. That
@@ -159,12 +160,13 @@ Level                  Share  VDD              VSS              Run
 ``fdu_tile``           1%     0.23% (1.6 mV)   0.24% (1.7 mV)   t-rt9, sign-off
 ``fdu_top``            2%     1.72% (12.1 mV)  1.80% (12.6 mV)  p-r10, sign-off
 ``fdu_top``            2%     1.91% (13.4 mV)  1.80% (12.6 mV)  p-r13, sign-off
+``fdu_top``            2%     1.91% (13.4 mV)  1.80% (12.6 mV)  p-r13s, sign-off
 ``fdu_top`` floorplan  2%     0.60%            0.74%            p-fp, 80 um tiles at an estimate of
                                                                 8 mW each
 =====================  =====  ===============  ===============  ======================================
 
 Taken together, the figures of the latest builds come to about 2.2% against
-the 3% limit (0.24% in the tile, t-rt9r, and 1.91% in the top, p-r13). The
+the 3% limit (0.24% in the tile, t-rt9r, and 1.91% in the top, p-r13s). The
 top's figures are
 estimates, because the SRAMs' power comes from their models (see Figures
 resting on the SRAM models).
@@ -208,18 +210,19 @@ top ``cfg_clk`` registers, earliest to latest  136 to 168 ps                   7
 top ``cfg_clk`` registers, mean                143 ps           104 ps         83 ps          p-r6, sign-off
 tile flops from the tile's ``clk`` pin, mean   165 ps           134 ps         118 ps         t-rt9r, sign-off
 tile skew and clock slew                       54 ps, 28.8 ps                                 t-rt9r, sign-off
-top registers from the ``clk`` pin, mean       456 ps           352 ps         294 ps         p-r13, sign-off
-top skew, port skew and clock slew             100 ps, 56 ps    40.8 ps slew                  p-r13, sign-off
-top port skew                                  56 ps            40 ps          31 ps          p-r13, sign-off
-top ``cfg_clk`` registers, mean                153 ps           111 ps         88 ps          p-r13, sign-off
+top registers from the ``clk`` pin, mean       456 ps           352 ps         294 ps         p-r13s, sign-off
+top skew, port skew and clock slew             100 ps, 49 ps    40.8 ps slew                  p-r13s, sign-off
+top port skew                                  49 ps            36 ps          31 ps          p-r13s, sign-off
+top ``cfg_clk`` registers, mean                153 ps           111 ps         88 ps          p-r13s, sign-off
 =============================================  ===============  =============  =============  ==========================
 
-The rows of t-rt9r and p-r13 come from their sign-off runs at c20b7fa and
-e301ca0 (``runs/register-port-mend.rst``); t-rt9r is t-rt9 built again and
-gives its figures. The empty cells were not measured. The top's port skew of
-56 ps at SS, over the 50 ps limit, is on the registers behind the density
-address ports, which the tree clocks later so that the ports' logic meets its
-budget (Status).
+The rows of t-rt9r and p-r13s come from their sign-off runs at c20b7fa and
+331dda0 (``runs/register-port-mend.rst``); t-rt9r is t-rt9 built again and
+gives its figures, and p-r13s is p-r13's route with the final stage of
+331dda0. The empty cells were not measured. The latest port register at SS,
+49 ps after the mean against the 50 ps limit, is one of the registers behind
+the density address ports, which the tree clocks later so that the ports'
+logic meets its budget.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -486,11 +489,11 @@ These figures rest on it and are therefore estimates:
 * The top's stages from edge 0 to edge 3 of the pipeline (block buffer read,
   density address and density read) in the flat stage table, whose spread is
   201.9 ps on p-r8 with t-rt7, 168.9 ps on p-r10 with t-rt9 and 183.5 ps on
-  p-r13 with t-rt9r.
+  p-r13 with t-rt9r (p-r13s alike).
 * The unit's power (75.8 mW on p-r6, 76.3 mW on p-r8, 84.4 mW on p-r10,
-  85.4 mW on p-r13) and the top's static drop (1.92% and 1.61% on p-r6,
-  1.78% for VDD on p-r8, 1.72% and 1.80% on p-r10, 1.91% and 1.80% on p-r13,
-  0.60% and 0.74% on p-fp).
+  85.4 mW on p-r13, 85.6 mW on p-r13s) and the top's static drop (1.92% and
+  1.61% on p-r6, 1.78% for VDD on p-r8, 1.72% and 1.80% on p-r10, 1.91% and
+  1.80% on p-r13 and p-r13s, 0.60% and 0.74% on p-fp).
 
 The tile contains no SRAM. Its timing, power and drop do not depend on these
 models.
@@ -498,19 +501,19 @@ models.
 Status
 ------
 
-The unit is not signed off. The latest build has the tile t-rt9r (c20b7fa)
-and the top p-r13 (e301ca0), with the register port mended and ``scan_en``
-timed in the shift mode (``runs/register-port-mend.rst``). The tile's
-sign-off run passes (SIGNOFF PASS, 27 checks), and its views in
-``build/flow_tile/views`` are signed off. The top's run fails on setup at SS
-(-5.6 ps, ``drain_ready`` and the density address ports into the drain port
-and the start logic) and on port register skew (56.3 ps against 50 ps at SS),
-and passes every other check: hold +2.1 ps at FF, clock slew 40.8 ps at TT,
-drop 1.91%, power 85.4 mW. Flat timing misses functional setup by 6.8 ps at
-SS and passes hold in both modes and shift setup. The previous top, p-r12 on
-the RTL before the mend, signed off (``runs/closure-pass4.rst``). The figures
-of the sections above come from t-rt7 and p-r8 unless a row or a section
-names another run; the views of t-rt9r and p-r13 differ from them in the
-tile's clock tree, its five scan chains, the drain port's two register banks
-and the register port.
+Both levels sign off. The latest build has the tile t-rt9r (c20b7fa) and the
+top p-r13s: p-r13's route (e301ca0) through the final stage of 331dda0, which
+swaps the flavour of 146 cells and changes no wire
+(``runs/register-port-mend.rst``). It has the register port mended and
+``scan_en`` timed in the shift mode. In ``make signoff`` at 7d9db5d the
+tile's sign-off run passes (SIGNOFF PASS, 28 checks) and so does the top's
+(SIGNOFF PASS, 30 checks): setup +5.8 ps at SS, hold +2.1 ps at FF, port
+register skew 48.9 ps at SS against 50 ps, clock slew 40.8 ps at TT, drop
+1.91%, power 85.6 mW. Flat timing passes in both modes (func setup +4.2 ps at
+SS, hold +1.3 ps at FF). The views in ``build/flow_tile/views`` and the top's
+final database are signed off. The stage spread of the flat stage table stays
+open at 183.5 ps against 150 ps. The figures of the sections above come from
+t-rt7 and p-r8 unless a row or a section names another run; the views of
+t-rt9r and p-r13s differ from them in the tile's clock tree, its five scan
+chains, the drain port's two register banks and the register port.
 ``signoff/pending`` lists every open item with its figure.

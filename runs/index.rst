@@ -119,6 +119,7 @@ p-r13     top    clock tree  e301ca0      -26.6   -432     +4.7   --        --  
 p-r13     top    global rte  e301ca0      +1.2    0        -1.7   0         --         3,216  2.6%  hold on input ports against the 35 ps margin
 p-r13     top    det. route  e301ca0      +10.3   0        -4.9   --        0          3,216  2.6%  2,765 s; hold on input ports against the margin
 p-r13     top    final       e301ca0      +10.3   0        -4.9   --        0          3,216  2.6%  no slew driver swapped; ``register-port-mend.rst``
+p-r13s    top    final       331dda0      +21.4   0        -4.9   --        0          3,216  3.2%  p-r13's route; 146 cells swapped in flavour; sign-off +5.8 ps
 ========  =====  ==========  ===========  ======  =======  =====  ========  =========  =====  ====  =============================================
 
 \*\* The tile RTL of 90af1a3 with the flow and port budgets of d91957c.
@@ -181,4 +182,6 @@ c20b7fa. Run p-r13a is the top built by ``make signoff`` on the working tree at
 c20b7fa, stopped at its global route. Runs p-ct13 (trials a to d) ran the tree
 stage of the working tree between 30ddb5f and e301ca0 on copies of p-r13a's
 placement and of the first placement at 30ddb5f, at 8 and 12 threads. Run p-r13 is ``make top-gds`` at e301ca0.
+Run p-r13s is p-r13's routed database through the final stage of 331dda0
+(``make top-gds``), which swaps the flavour of 146 cells and changes no wire.
 ``register-port-mend.rst`` gives all of them.

@@ -154,9 +154,9 @@ drain port, through eight hold buffers of the flow's 35 ps input hold margin,
 and ``dens_addr[2]`` into the start logic (-1.5 ps). Hold passes at +2.1 ps
 at FF, clock slew 40.8 ps at TT, and DRC, LVS, levels, drop (1.91% VDD, 1.80%
 VSS) and the bench pass; power 85.4 mW. Its figures replaced p-r12's top rows
-in ``runs/signoff.csv``. The density address registers need their clock about
-60 ps after the registers' mean for the ports' 420 ps of logic, and port
-register skew allows 50: on this placement the two limits do not meet.
+in ``runs/signoff.csv``. The 67 registers over the port skew limit are those
+that the tree script clocks later for the density address ports (p-r13s
+below).
 
 A trial of a threshold swap at the final stage, every data cell on a path
 under 25 ps of setup slack to SLVT unless its output holds by less than 15 ps
@@ -175,13 +175,80 @@ so does the four-state check. The stage table reads a spread of 183.5 ps
 (``runs/flat_stages.txt``): best the top's target and density stage at
 +263.9 ps, worst the accumulate loop at +80.4 ps.
 
-Not run on this pass: an uninterrupted ``make signoff`` (p-r13a's make was
-stopped after its tree, and p-r13's steps were run one at a time) and
-``signoff run --release`` at either level.
-
 The density address logic runs from the pins at the north edge
 (``dens_addr[2]`` at 296.3, 296.2 um) down the channel between tiles 2 and 3
 into the band and, for ``records_q[24]``, on into the channel between tiles 8
 and 9 (296.4, 49.1 um) on p-r13. A trial placement with soft blockages over
 the channels between tiles outside the band, on p-r13's floorplan, stopped in
 global placement (GPL-0305, the placer diverged) and was not taken further.
+
+p-r13s
+------
+
+Probes of p-r13's sign-off database, one corner a session with the sign-off
+SDC as the sign-off runs read it, found three causes, none of them in the
+placement:
+
+* The 67 registers over the port skew limit held their port paths by 15 to
+  56 ps at SS. The tree script had put them at most 35 ps after the
+  registers' mean on placement parasitics, and the route moved them to 50 to
+  56 ps. Each has a chain of two delay buffers of its own.
+* ``drain_ready``'s paths held by 84.8 ps at FF, through eleven RVT hold
+  buffers that the flow's 35 ps input hold margin called for. At SS eight of
+  them took 264 ps of the 362 ps path into ``u_drain_out.bank_full_q[1]``.
+* The SDC counts the port budgets from the register nearest the mean arrival
+  at every corner of its session. The flow's sessions hold both corners and
+  took ``scan_lockup_scan_in31_1``; each sign-off session holds one and took
+  ``u_column5.column_sum[2]``, whose late arrival at SS launches the inputs
+  15.8 ps later. The flow read +10.3 ps where sign-off read -5.6 ps.
+
+The final stage of 331dda0 swaps cells for other flavours of the same layout,
+so that no wire changes: a register more than 45 ps after the mean at SS
+takes the SLVT flavour of its delay chain; on an input path that holds setup
+by less than 5 ps at sign-off's reference (the flow's slack less the 15.8 ps),
+hold buffers whose output holds by 15 ps in the flow's timing take SLVT; and
+a register that such a path still misses takes the RVT flavour of its chain
+if that leaves it within 45 ps of the mean and its outputs 20 ps of setup.
+Run p-r13s is p-r13's routed database through that stage (``make top-gds``,
+final stage 108 s): 134 delay buffers of 67 chains to SLVT (the latest
+register from 56.3 to 48.8 ps after the mean), 11 hold buffers on
+``drain_ready``'s paths to SLVT, and ``records_q[24]``'s chain to RVT (from
+-1.5 ps of setup, to 43.3 ps after the mean). The flow reads +21.4 / -4.9 ps
+(the hold figure is the input ports against the flow's margin, as on p-r13).
+A probe of the same swaps on p-r13's sign-off parasitics read +5.6 ps of
+setup at SS and +2.1 ps of hold at FF.
+
+``make signoff TOP_SIGNOFF_ARGS=--record`` at 331dda0, on the build folder of
+p-r13 (69 min 50 s; the tile's and the top's stages up to the final were kept
+by their digests): the tile's whole run ``SIGNOFF PASS fdu_tile: 28 passed``;
+the top's whole run with ``--record`` ``SIGNOFF FAIL fdu_top (not signed off):
+27 passed; failed: slack, clocks``, each only on its pending row, which the
+result had made stale::
+
+    fail pending/*: nothing fails under the pending row fdu_top:slack: remove the row
+    fail pending/*: nothing fails under the pending row fdu_top:clocks: remove the row
+
+Setup +5.8 ps at SS (``dens_addr[2]`` into ``records_q[24]``), hold +2.1 ps at
+FF (``u_ring.gen_stage[0].data_r[47]`` into ``tap_data[47]``), shift setup
++746.2 ps; port register skew 48.9 ps at SS (``task_group[5]``, none of 656
+over), 36.1 ps at TT and 30.9 ps at FF; clock slew 40.8 ps at TT; power
+85.6 mW; drop 1.91% VDD and 1.80% VSS; DRC, LVS and levels pass. Flat timing:
+func setup +4.2 ps at SS, func hold +1.3 ps at FF, shift setup +746.2 ps,
+shift hold +1.3 ps. Scan flush (tile 5 of 5 chains, top 34 of 34) and the
+four-state check pass at both levels. The stage table is unchanged at a
+spread of 183.5 ps. The rows ``fdu_top:slack``, ``fdu_top:clocks`` and
+``flat_timing`` were then taken out of ``signoff/pending`` (7d9db5d).
+
+``make signoff`` at 7d9db5d, on the same build folder (68 min 19 s; every
+stage kept by its digest; README, integration notes and run records were
+edited during the run): ``make signoff: every step passed``. The tile's whole
+run ``SIGNOFF PASS fdu_tile: 28 passed``, the top's ``SIGNOFF PASS fdu_top: 30
+passed`` with the figures above, the record within its bounds; flat timing,
+the stage table, scan flush and the four-state check as above. Then
+``signoff run --release`` on that build, with the row ``make_signoff`` out of
+``signoff/pending``: the tile ``SIGNOFF PASS`` (28 passed, four cores,
+10 min 47 s) and the top ``SIGNOFF PASS`` (30 passed, ten cores, 52 min 40 s).
+
+CI on a clean clone of 7d9db5d with an empty HOME, at low priority beside the
+top's release run: 5 passed, 0 failed, 1,100 s.
+

@@ -11,19 +11,21 @@ kit is ASAP7 and the core clock is 1.0 GHz at SS.
 
 ![Routed top: twelve tiles in two rows, the SRAMs and logic in the band](runs/fdu_top_routed.png)
 
-The tile signs off and the top does not. The register port was mended after
-the fourth closure pass (three faults after `cfg_rst_n` and `rst_n`, each with
-a bench case), and the shift mode now times `scan_en` at both levels
+Both levels sign off. The register port was mended after the fourth closure
+pass (three faults after `cfg_rst_n` and `rst_n`, each with a bench case),
+and the shift mode now times `scan_en` at both levels
 (`runs/register-port-mend.rst`). The tile, rebuilt unchanged (t-rt9r), ends
-SIGNOFF PASS with `scan_en` timed. The top was built again (p-r13, e301ca0):
-its sign-off run fails on setup (-5.6 ps at SS from `drain_ready` and the
-density address ports) and on port register skew (56.3 ps against 50 ps),
-and flat timing misses functional setup by 6.8 ps. The density address ports
-reach the density count and the start logic through about 420 ps of logic on
-this placement, and the tree could not clock those registers late enough for
-the ports' budget while keeping them within 50 ps of the mean. The top of the
-previous RTL (p-r12) signed off. The misses stand in `signoff/pending` and
-under Open below. The picture is p-r13.
+SIGNOFF PASS with `scan_en` timed. The top was built again (p-r13, e301ca0),
+and its final stage (331dda0) now swaps the flavour of cells on the routed
+database where port timing calls for it, with no wire changed: on p-r13's
+route (p-r13s) it put the registers of the density address ports back within
+the 50 ps port skew limit (48.9 ps) and sped up `drain_ready`'s hold buffers.
+In `make signoff` at 7d9db5d both sign-off runs end SIGNOFF PASS (top setup
++5.8 ps at SS, hold +2.1 ps at FF), flat timing passes in both modes (func
+setup +4.2 ps at SS), and both levels pass `signoff run --release`. The stage
+spread stays open at 183.5 ps against 150: `signoff/pending` and Open below
+list it with what else is open. The picture is p-r13, whose layout p-r13s
+keeps.
 
 ## Release 1.0
 
@@ -42,6 +44,10 @@ from the build that signs off. Both builds carry the register port faults
 that 12448f7 and 30ddb5f show and mend, and their shift mode does not time
 `scan_en`.
 
+The build of the register port mend (t-rt9r and p-r13s, make signoff at
+7d9db5d) passes `signoff run --release` at both levels. No release tag has
+been made from it.
+
 ## Documents
 
 | File | Content |
@@ -49,7 +55,7 @@ that 12448f7 and 30ddb5f show and mend, and their shift mode does not time
 | `doc/plan.rst` | specification: function, task sequence, register map, pipeline, floorplan, clocking |
 | `doc/interface.rst` | what is seen at every port and register, and the outcome where requests meet |
 | `doc/integration.rst` | outline, pins, supplies, clocks, resets, operation, scan and hand-off files for chip integration (`make handoff` writes the views into `build/handoff/`) |
-| `runs/flat_stages.txt`, `runs/clone_list.txt`, `runs/tile_clone_list.txt` | stage table and register clone lists of t-rt9r and p-r13 (`make flat-stages clone-list record-tables`) |
+| `runs/flat_stages.txt`, `runs/clone_list.txt`, `runs/tile_clone_list.txt` | stage table and register clone lists of t-rt9r and p-r13s (`make flat-stages clone-list record-tables`) |
 | `doc/design_review.rst` | the faults found in the plan, their fixes and the tests that cover them |
 | `runs/index.rst` | every run with its stage, slack, area and record |
 
@@ -124,38 +130,38 @@ that 12448f7 and 30ddb5f show and mend, and their shift mode does not time
 | Flat timing, routed levels, register port mend | setup and hold at least 0 | func SS -6.8 ps (4 endpoints, drain_ready into the drain port's bank registers), func FF hold +1.3 ps, shift SS +746.2 ps (`scan_en` into the tiles' gates +2,041.3 ps), shift FF hold +1.3 ps | e301ca0, p-r13 with t-rt9r |
 | Stage spread, register port mend | at most 150 ps over edges 1 to 10, every stage positive | 183.5 ps: every stage positive, best the top's target and density stage +263.9 ps, worst the accumulate loop +80.4 ps (`runs/flat_stages.txt`) | e301ca0, p-r13 with t-rt9r |
 | Scan flush and four-state, register port mend | every chain, at most 1,600 flops; no unknown control output | tile 5 of 5 chains (705 flops), top 34 of 34 (1,412 flops): PASS; four-state PASS at both levels | e301ca0, p-r13 with t-rt9r |
+| Top final stage, port registers by threshold swap | port register skew at most 50 ps, setup and hold at least 0 | 134 delay buffers of 67 chains and 11 hold buffers to SLVT, one chain to RVT, no wire changed; latest port register 48.8 ps after the mean at SS; flow +21.4 / -4.9 ps (hold on input ports against the flow's 35 ps margin) | 331dda0, p-r13s |
+| Top sign-off run, port registers by threshold swap | SIGNOFF PASS | PASS: 30 checks pass; setup +5.8 ps at SS (dens_addr[2] into records_q[24]), hold +2.1 ps at FF, shift setup +746.2 ps, port register skew 48.9 ps at SS, clock slew 40.8 ps at TT, DRC, LVS and levels pass; power 85.6 mW, drop 1.91% VDD and 1.80% VSS. The whole run with --record before it failed only on the two pending rows that its result made stale | 7d9db5d, p-r13s (make signoff); 331dda0 (whole run with --record) |
+| Tile sign-off run, same pass | SIGNOFF PASS | PASS: 28 checks pass, the figures of t-rt9r | 7d9db5d, t-rt9r (make signoff) |
+| Flat timing, port registers by threshold swap | setup and hold at least 0 | func SS +4.2 ps, func FF hold +1.3 ps, shift SS +746.2 ps, shift FF hold +1.3 ps: all pass | 7d9db5d, p-r13s with t-rt9r |
+| Stage spread, port registers by threshold swap | at most 150 ps over edges 1 to 10, every stage positive | 183.5 ps, as on p-r13 (`runs/flat_stages.txt`) | 7d9db5d, p-r13s with t-rt9r |
+| Scan flush and four-state, port registers by threshold swap | every chain, at most 1,600 flops; no unknown control output | tile 5 of 5 chains (705 flops), top 34 of 34 (1,412 flops): PASS; four-state PASS at both levels | 7d9db5d, p-r13s with t-rt9r |
+| make signoff, register port mend | every step passes | every step passed, 68 min 19 s, in the working checkout with the build folder of p-r13s (every stage kept by its digest) | 7d9db5d, t-rt9r and p-r13s |
+| signoff run --release, register port mend | SIGNOFF PASS at both levels | tile PASS, 28 checks (10 min 47 s, four cores); top PASS, 30 checks (52 min 40 s, ten cores), on the build of make signoff | 7d9db5d, t-rt9r and p-r13s |
 
 Figures not in the table have not been measured yet.
 
 ## Open
 
-Every open item is listed in `signoff/pending`. On t-rt9r and p-r13
+Every open item is listed in `signoff/pending`. On t-rt9r and p-r13s
 (`runs/register-port-mend.rst`):
 
-- The top's setup at SS misses by 5.6 ps (drain_ready into the drain port's
-  bank registers, through hold buffers of the flow's 35 ps input hold margin,
-  and dens_addr[2] into the density count and start logic at -1.5 ps), and
-  its port register skew is 56.3 ps against 50 ps on 67 registers of the
-  density address ports, which the tree script clocks later so that those
-  ports' 420 ps of logic meets their budget. With them within 35 ps of the
-  mean at placement the setup still missed; with four delay buffers each,
-  one came 103.6 ps after the mean. A trial of a threshold swap at the final
-  stage (paths under 25 ps of setup slack to SLVT) took flat setup from -6.8
-  to -2.8 ps and left the port skew as it was, and was not kept. The next
-  step is a faster placement of the density address logic, which crosses
-  the band from its pins (285 ps of cells, the rest wire).
-- Flat timing misses functional setup by 6.8 ps at SS on the same drain
-  port registers; it counts the budgets from the mean over every register
-  with the tiles' flops.
 - Stage spread 183.5 ps against 150: the accumulate loop (+80.4 ps, an
   entry payload into an entry clock gate's enable) against the top's target
   and density stage (+263.9 ps). Three passes of stage moves (2fefc71,
   15bf14c, ee21597) took it from 398.3 ps to 168.9 ps; a fourth needs the
   tile built again.
-- There has been no uninterrupted `make signoff` on this pass: the first top
-  build (p-r13a) was stopped after its tree, and p-r13 was built by `make
-  top-gds` with the sign-off runs and checks run one at a time.
-- `signoff run --release` was not run at either level on this pass.
+- The top's port register skew is 48.9 ps at SS against 50 ps, a margin of
+  1.1 ps that rests on the final stage's threshold swaps of 67 delay chains.
+- The flow's stages time the port budgets from the register nearest the mean
+  at both corners of their session, and sign-off from the one nearest the
+  slow corner's mean: on p-r13 sign-off launched the inputs 15.8 ps later at
+  SS. Only the final stage's moves on input paths correct for it; the
+  placement, tree and route repairs do not, and changing them needs a new
+  build of the top.
+- The flow's 35 ps input hold margin over-buffers some input paths:
+  `drain_ready` held by 84.8 ps at FF through eleven hold buffers on p-r13.
+  The final stage swaps those to SLVT; it removes none.
 - The clk side's acknowledge rule of c20b7fa (no acknowledge for a request
   that has fallen) is caught by no bench case: the old rule passes every run.
   It keeps such an acknowledge from lasting past the next `cfg_clk` edge,
@@ -167,7 +173,8 @@ Every open item is listed in `signoff/pending`. On t-rt9r and p-r13
   `cfg_clk` edge within 0.05 ns.
 - The top's ECO stage (`make top-eco`) is not in the build: on p-r10's route
   its router's third pass stalled (`runs/closure-pass3.rst`). The final stage
-  repairs slew misses by threshold swaps that keep every wire.
+  repairs slew misses and port register timing by threshold swaps that keep
+  every wire.
 - One mutant of the draw of 86362f8 (`wipe` held at 0 in the loop's operand
   select) survived at the top. No sequence at the top's ports reaches it: a
   tile's clear comes from a task start, which needs the unit idle after a
@@ -230,4 +237,4 @@ coverage and mutants at both levels through `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement of the tile,
 `signoff run --early` on the placed tile and on the top's synthesized netlist
 with views of the placed tile, and the floorplan and scan check
-(`scripts/check_floorplan.py`). It took 1,008 s on a clean clone of 4cd8546 on this machine (5 passed, 0 failed), beside the top's build, and 1,322 s at low priority on a clean clone of e301ca0 beside the top's detailed route.
+(`scripts/check_floorplan.py`). It took 1,008 s on a clean clone of 4cd8546 on this machine (5 passed, 0 failed), beside the top's build, 1,322 s at low priority on a clean clone of e301ca0 beside the top's detailed route, and 1,100 s at low priority on a clean clone of 7d9db5d beside the top's release run.
