@@ -179,7 +179,9 @@ Clock          Functional mode            Shift mode  Drives
 =============  =========================  ==========  ===================================================
 ``clk``        1.0 ns (1.0 GHz)           5.0 ns      the datapath and every port but the register port
 ``cfg_clk``    4.0 ns, asynchronous to    5.0 ns      the port side of the register crossing, scan
-               ``clk``                                chain 33
+               ``clk``, within the bound              chain 33
+               of the Top ports table in
+               ``interface.rst``
 =============  =========================  ==========  ===================================================
 
 Both modes are timed with 30 ps of setup and 8 ps of hold uncertainty and with

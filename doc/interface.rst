@@ -15,7 +15,8 @@ Port                   Dir   Width  Clock       Meaning
 =====================  ====  =====  ==========  ================================================
 ``clk``                in    1                  core clock, 1.0 ns
 ``rst_n``              in    1                  core reset, active low, asynchronous assertion
-``cfg_clk``            in    1                  register port clock, 4.0 ns
+``cfg_clk``            in    1                  register port clock, 4.0 ns; any period over three
+                                                ``clk`` periods plus 0.35 ns
 ``cfg_rst_n``          in    1                  register port reset, active low
 ``ring_in_valid``      in    1      clk         flit present
 ``ring_in_first``      in    1      clk         first flit of a block

@@ -166,11 +166,10 @@ Every open item is listed in `signoff/pending`. On t-rt9r and p-r13s
   that has fallen) is caught by no bench case: the old rule passes every run.
   It keeps such an acknowledge from lasting past the next `cfg_clk` edge,
   which the port's idle edge of 30ddb5f relies on, and the race it closes
-  needs a `clk` edge within about 1 ns of a `cfg_clk` edge. The idle edge
-  also relies on `cfg_clk` at 4.0 ns: below about 3 ns the hazard of case 73
-  returns. Case 72's control write accepts either value of GROUP, and case
-  71 leaves the replay bit unjudged at edges 3 and 4 when the release meets a
-  `cfg_clk` edge within 0.05 ns.
+  needs a `clk` edge within about 1 ns of a `cfg_clk` edge. Case 72's
+  control write accepts either value of GROUP, and case 71 leaves the replay
+  bit unjudged at edges 3 and 4 when the release meets a `cfg_clk` edge
+  within 0.05 ns.
 - The top's ECO stage (`make top-eco`) is not in the build: on p-r10's route
   its router's third pass stalled (`runs/closure-pass3.rst`). The final stage
   repairs slew misses and port register timing by threshold swaps that keep
