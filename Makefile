@@ -30,8 +30,10 @@ tile-early: tile-place
 ifndef SIGNOFF_BUILT
 tile-signoff: tile-gds tile-views
 endif
+# TILE_SIGNOFF_ARGS=--record renews the tile's rows of runs/signoff.csv once its figures have moved
+TILE_SIGNOFF_ARGS ?=
 tile-signoff:
-	signoff run signoff/fdu_tile.toml -j $(TILE_SIGNOFF_CORES) --out build/signoff/fdu_tile
+	signoff run signoff/fdu_tile.toml -j $(TILE_SIGNOFF_CORES) $(TILE_SIGNOFF_ARGS) --out build/signoff/fdu_tile
 
 # The routed picture is committed, so it is cut to 600 pixels and 64 colours (ImageMagick)
 # and held under 200 kB.

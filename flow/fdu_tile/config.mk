@@ -98,6 +98,15 @@ ECO_CLOCK_SLEW_PS = 50
 ECO_SLEW_MARGIN_PCT = 15
 ECO_SETUP_MARGIN_PS = 15
 
+# Final stage: the accumulate loop's and the merge's paths under FINAL_STAGE_FLOOR_PS at SS
+# take SLVT cells, keeping every wire and the ports' cones (flow/lib/final.tcl). The flat
+# stage table allows 150 ps between stages and the lanes' worst stage held by 190.3 ps on
+# t-rt9r, while the top's best held by 263.9 ps; 130 ps leaves 16 ps over the 113.9 ps that
+# the top's best needs.
+FINAL_STAGE_FLOOR_PS = 130
+FINAL_STAGE_ENDPOINTS = ^(u_merge\.g_payload|u_accumulator\.(g_entry|g_written|written_valid|pending))
+FINAL_SWAP_HOLD_PS = 15
+
 # Hand-off views
 # They are timed with the functional constraints and scan_en released, so that the top's
 # shift mode has the scan arcs through the tile.

@@ -145,7 +145,7 @@ eco: $(B)/$(FINAL_SOURCE).odb
 # Each threshold flavour in the block needs fill of its own implant.
 FILL_CELLS ?= $(foreach flavour,L R SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
 FINAL_FILES = $(B)/$(FINAL_SOURCE).odb $(SDC_FILES) $(COMMON_TCL) $(FLOW_LIB)/final.tcl $(FLOW_LIB)/parasitics.tcl
-FINAL_SETTINGS = $(PLATFORM_SETTINGS) FINAL_SOURCE FILL_CELLS TAP_CELL
+FINAL_SETTINGS = $(PLATFORM_SETTINGS) FINAL_SOURCE FILL_CELLS TAP_CELL FINAL_STAGE_FLOOR_PS FINAL_STAGE_ENDPOINTS FINAL_SWAP_HOLD_PS
 
 $(B)/final.digest: $(B)/$(FINAL_SOURCE).odb FORCE
 	$(call digest,$(FINAL_FILES),$(FINAL_SETTINGS))
