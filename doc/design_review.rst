@@ -436,3 +436,15 @@ Cases found by the sign-off runs of the routed levels after the RTL freeze.
      - The tile's sign-off run with ``--record`` on t-rt9r (shift setup
        +2,347.9 ps at SS, hold +9.9 ps at FF), the top's run and flat timing
        in the shift mode (``runs/register-port-mend.rst``).
+   * - T22
+     - The flat stage table of p-r13s with t-rt9r spread 183.5 ps against
+       150: the accumulate loop's entry clock gate enables (+80.4 ps) and the
+       merge's payload registers (+106.2 ps) were reached through LVT decode
+       and buffers at 120 to 210 ps of slew, while the top's density address
+       stage held by +263.9 ps.
+     - low
+     - The tile's final stage swaps the cells of those paths under 130 ps at
+       SS to SLVT, keeping every wire and the cells of the ports' cones, so
+       that the tile's views stay as the top was built on them (03738b3).
+     - Flat stage table of p-r13s with t-rt9s: spread 126.6 ps, loop
+       +137.3 ps, merge +142.2 ps (``runs/stage-floor.rst``).

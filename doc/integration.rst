@@ -21,10 +21,10 @@ function and register map are given in ``plan.rst`` and the behaviour at the
 ports in ``interface.rst``. These notes add what a chip team needs around
 them.
 
-Both levels sign off: the tile t-rt9r and the top p-r13s. The layout figures
+Both levels sign off: the tile t-rt9s and the top p-r13s. The layout figures
 below come from the routed runs t-rt7 (tile) and p-r8 (top) unless another
-run is named; rows of t-rt9r and p-r13s give the latest build. The open items
-are listed under Status at the end.
+run is named; rows of t-rt9r, t-rt9s and p-r13s give the latest build. Status
+at the end gives the state of sign-off.
 
 Outline and pins
 ----------------
@@ -136,6 +136,10 @@ Level                  Power        Basis                                       
 ``fdu_top``, the unit  84.4 mW      ``test=workload``, tiles and SRAMs 69.1 mW    p-r10
 ``fdu_top``, the unit  85.4 mW      ``test=workload``, tiles and SRAMs 69.1 mW    p-r13
 ``fdu_top``, the unit  85.6 mW      ``test=workload``, tiles and SRAMs 69.1 mW    p-r13s
+``fdu_tile``           2.994 mW     ``test=workload_t2``; the clock takes 1.351   t-rt9s
+                                    mW
+``fdu_top``, the unit  85.6 mW      ``test=workload``, tiles and SRAMs 69.1 mW    p-r13s with
+                                                                                  t-rt9s
 =====================  ===========  ============================================  ======
 
 The figure of p-r8 is the total that its drop check fed to the grid. That
@@ -490,8 +494,8 @@ These figures rest on it and are therefore estimates:
   67 ps on the read data at FF (p-r7j, placement parasitics).
 * The top's stages from edge 0 to edge 3 of the pipeline (block buffer read,
   density address and density read) in the flat stage table, whose spread is
-  201.9 ps on p-r8 with t-rt7, 168.9 ps on p-r10 with t-rt9 and 183.5 ps on
-  p-r13 with t-rt9r (p-r13s alike).
+  201.9 ps on p-r8 with t-rt7, 168.9 ps on p-r10 with t-rt9, 183.5 ps on
+  p-r13 with t-rt9r (p-r13s alike) and 126.6 ps on p-r13s with t-rt9s.
 * The unit's power (75.8 mW on p-r6, 76.3 mW on p-r8, 84.4 mW on p-r10,
   85.4 mW on p-r13, 85.6 mW on p-r13s) and the top's static drop (1.92% and
   1.61% on p-r6, 1.78% for VDD on p-r8, 1.72% and 1.80% on p-r10, 1.91% and
@@ -503,19 +507,23 @@ models.
 Status
 ------
 
-Both levels sign off. The latest build has the tile t-rt9r (c20b7fa) and the
-top p-r13s: p-r13's route (e301ca0) through the final stage of 331dda0, which
+Both levels sign off. The latest build has the tile t-rt9s and the top
+p-r13s. The tile t-rt9s is t-rt9r (c20b7fa) through the final stage of
+03738b3, which swaps the flavour of 59 cells on the paths into the accumulate
+loop and the merge and changes no wire and no cell of the ports' cones
+(``runs/stage-floor.rst``); its SS and FF views equal t-rt9r's. The top
+p-r13s is p-r13's route (e301ca0) through the final stage of 331dda0, which
 swaps the flavour of 146 cells and changes no wire
-(``runs/register-port-mend.rst``). It has the register port mended and
-``scan_en`` timed in the shift mode. In ``make signoff`` at 7d9db5d the
-tile's sign-off run passes (SIGNOFF PASS, 28 checks) and so does the top's
-(SIGNOFF PASS, 30 checks): setup +5.8 ps at SS, hold +2.1 ps at FF, port
-register skew 48.9 ps at SS against 50 ps, clock slew 40.8 ps at TT, drop
-1.91%, power 85.6 mW. Flat timing passes in both modes (func setup +4.2 ps at
-SS, hold +1.3 ps at FF). The views in ``build/flow_tile/views`` and the top's
-final database are signed off. The stage spread of the flat stage table stays
-open at 183.5 ps against 150 ps. The figures of the sections above come from
-t-rt7 and p-r8 unless a row or a section names another run; the views of
-t-rt9r and p-r13s differ from them in the tile's clock tree, its five scan
-chains, the drain port's two register banks and the register port.
-``signoff/pending`` lists every open item with its figure.
+(``runs/register-port-mend.rst``). The build has the register port mended
+and ``scan_en`` timed in the shift mode. In ``make signoff`` at 03738b3 the
+tile's sign-off run passes (SIGNOFF PASS) and so does the top's: setup
++5.8 ps at SS, hold +2.1 ps at FF, port register skew 48.9 ps at SS against
+50 ps, clock slew 40.8 ps at TT, drop 1.91%, power 85.6 mW. Flat timing
+passes in both modes (func setup +4.2 ps at SS, hold +1.3 ps at FF), and the
+flat stage table spreads 126.6 ps over edges 1 to 10 against 150 ps, every
+stage positive. The views in ``build/flow_tile/views`` and the top's final
+database are signed off. The figures of the sections above come from t-rt7
+and p-r8 unless a row or a section names another run; the views of t-rt9s
+and p-r13s differ from them in the tile's clock tree, its five scan chains,
+the drain port's two register banks and the register port.
+``signoff/pending`` is empty: no sign-off item is open.

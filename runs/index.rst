@@ -120,6 +120,7 @@ p-r13     top    global rte  e301ca0      +1.2    0        -1.7   0         --  
 p-r13     top    det. route  e301ca0      +10.3   0        -4.9   --        0          3,216  2.6%  2,765 s; hold on input ports against the margin
 p-r13     top    final       e301ca0      +10.3   0        -4.9   --        0          3,216  2.6%  no slew driver swapped; ``register-port-mend.rst``
 p-r13s    top    final       331dda0      +21.4   0        -4.9   --        0          3,216  3.2%  p-r13's route; 146 cells swapped in flavour; sign-off +5.8 ps
+t-rt9s    tile   final       03738b3      +27.7   0        +10.0  --        0          4,813  1.6%  t-rt9r's ECO database; 59 cells swapped; ``stage-floor.rst``
 ========  =====  ==========  ===========  ======  =======  =====  ========  =========  =====  ====  =============================================
 
 \*\* The tile RTL of 90af1a3 with the flow and port budgets of d91957c.
@@ -185,3 +186,9 @@ placement and of the first placement at 30ddb5f, at 8 and 12 threads. Run p-r13 
 Run p-r13s is p-r13's routed database through the final stage of 331dda0
 (``make top-gds``), which swaps the flavour of 146 cells and changes no wire.
 ``register-port-mend.rst`` gives all of them.
+
+Run t-rt9s is t-rt9r's ECO database through the tile's final stage of 03738b3
+(``make tile-final``, seven threads), which swaps the flavour of 59 cells and
+changes no wire; its SS and FF views equal t-rt9r's, so the top keeps p-r13s's
+database, with the new tile GDS merged by ``make top-gds``.
+``stage-floor.rst`` gives it.

@@ -7,7 +7,7 @@ fdu_tile,excepted_endpoints,0
 fdu_tile,exceptions,1
 fdu_tile,hold_slack_ns,0.009906
 fdu_tile,period_ns,1
-fdu_tile,power_mw,2.99238
+fdu_tile,power_mw,2.99433
 fdu_tile,setup_slack_ns,0.027707
 fdu_tile,synth_cells,33113
 fdu_tile,timed_endpoints,18008
@@ -23,7 +23,7 @@ fdu_top,exceptions,13
 fdu_top,hold_slack_ns,0.002132
 fdu_top,max_delays_ns,1
 fdu_top,period_ns,1
-fdu_top,power_mw,85.5532
+fdu_top,power_mw,85.5766
 fdu_top,setup_slack_ns,0.005837
 fdu_top,synth_cells,11743
 fdu_top,timed_endpoints,24658

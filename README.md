@@ -11,21 +11,21 @@ kit is ASAP7 and the core clock is 1.0 GHz at SS.
 
 ![Routed top: twelve tiles in two rows, the SRAMs and logic in the band](runs/fdu_top_routed.png)
 
-Both levels sign off. The register port was mended after the fourth closure
-pass (three faults after `cfg_rst_n` and `rst_n`, each with a bench case),
-and the shift mode now times `scan_en` at both levels
-(`runs/register-port-mend.rst`). The tile, rebuilt unchanged (t-rt9r), ends
-SIGNOFF PASS with `scan_en` timed. The top was built again (p-r13, e301ca0),
-and its final stage (331dda0) now swaps the flavour of cells on the routed
-database where port timing calls for it, with no wire changed: on p-r13's
-route (p-r13s) it put the registers of the density address ports back within
-the 50 ps port skew limit (48.9 ps) and sped up `drain_ready`'s hold buffers.
-In `make signoff` at 7d9db5d both sign-off runs end SIGNOFF PASS (top setup
-+5.8 ps at SS, hold +2.1 ps at FF), flat timing passes in both modes (func
-setup +4.2 ps at SS), and both levels pass `signoff run --release`. The stage
-spread stays open at 183.5 ps against 150: `signoff/pending` and Open below
-list it with what else is open. The picture is p-r13, whose layout p-r13s
-keeps.
+Both levels sign off, and the flat stage table meets the specification. The
+register port was mended after the fourth closure pass (three faults after
+`cfg_rst_n` and `rst_n`, each with a bench case), and the shift mode times
+`scan_en` at both levels (`runs/register-port-mend.rst`). The top's layout is
+p-r13 (e301ca0); its final stage (331dda0) swaps the flavour of cells on the
+routed database where port timing calls for it, with no wire changed
+(p-r13s). The tile's final stage (03738b3) does the same for the slowest
+paths into the accumulate loop and the merge, and keeps the cells of its
+ports' cones, so that its views stay those that the top was built on (t-rt9s,
+`runs/stage-floor.rst`): the stage spread is 126.6 ps against 150, every
+stage positive. In `make signoff` at 03738b3 both sign-off runs end SIGNOFF
+PASS (top setup +5.8 ps at SS, hold +2.1 ps at FF), flat timing passes in
+both modes (func setup +4.2 ps at SS), and both levels pass `signoff run
+--release`. `signoff/pending` is empty; Open below lists the weaknesses that
+remain. The picture is p-r13, whose layout p-r13s keeps.
 
 ## Release 1.0
 
@@ -45,8 +45,9 @@ that 12448f7 and 30ddb5f show and mend, and their shift mode does not time
 `scan_en`.
 
 The build of the register port mend (t-rt9r and p-r13s, make signoff at
-7d9db5d) passes `signoff run --release` at both levels. No release tag has
-been made from it.
+7d9db5d) and the build of the stage floor (t-rt9s and p-r13s, make signoff at
+03738b3) pass `signoff run --release` at both levels. No release tag has been
+made from either.
 
 ## Documents
 
@@ -55,7 +56,7 @@ been made from it.
 | `doc/plan.rst` | specification: function, task sequence, register map, pipeline, floorplan, clocking |
 | `doc/interface.rst` | what is seen at every port and register, and the outcome where requests meet |
 | `doc/integration.rst` | outline, pins, supplies, clocks, resets, operation, scan and hand-off files for chip integration (`make handoff` writes the views into `build/handoff/`) |
-| `runs/flat_stages.txt`, `runs/clone_list.txt`, `runs/tile_clone_list.txt` | stage table and register clone lists of t-rt9r and p-r13s (`make flat-stages clone-list record-tables`) |
+| `runs/flat_stages.txt`, `runs/clone_list.txt`, `runs/tile_clone_list.txt` | stage table and register clone lists of t-rt9s and p-r13s (`make flat-stages clone-list record-tables`) |
 | `doc/design_review.rst` | the faults found in the plan, their fixes and the tests that cover them |
 | `runs/index.rst` | every run with its stage, slack, area and record |
 
@@ -81,8 +82,8 @@ been made from it.
 | Tile final, extracted (flow) | setup and hold at least 0 | setup -53.4 ps (read entry port into the read data registers), hold -3.4 ps | 95d9b17, t-rt5 |
 | Tile final utilization, SLVT | 60%, SLVT at most 32% | 59.4%, 0.7% | 95d9b17, t-rt5 |
 | Tile clock latency and skew (sign-off) | clock slew at most 60 ps | latency 247 ps, skew 72 ps, port skew 41 ps, clock slew 43.9 ps | 95d9b17, t-rt5 |
-| Stage spread, flat on the routed levels | at most 150 ps over edges 1 to 10, every stage positive | 168.9 ps: every stage positive, best the tile's lane stage 2 +249.3 ps, worst the accumulate loop +80.4 ps, merge +106.2 ps (`runs/flat_stages.txt`) | 5e917e4, p-r10 with t-rt9 |
-| Stage spread, earlier | as above | 329.9 ps: every stage positive, best the density address +350.0 ps, worst the merge +20.0 ps and the loop +80.0 ps (`runs/flat_stages.txt`); 201.9 ps on p-r8 with t-rt7 | 128c524, p-r9 with t-rt8 |
+| Stage spread, flat on the routed levels | at most 150 ps over edges 1 to 10, every stage positive | 168.9 ps: every stage positive, best the tile's lane stage 2 +249.3 ps, worst the accumulate loop +80.4 ps, merge +106.2 ps (`runs/flat_stages.txt` at 303668d) | 5e917e4, p-r10 with t-rt9 |
+| Stage spread, earlier | as above | 329.9 ps: every stage positive, best the density address +350.0 ps, worst the merge +20.0 ps and the loop +80.0 ps (`runs/flat_stages.txt` at beb5cbf); 201.9 ps on p-r8 with t-rt7 | 128c524, p-r9 with t-rt8 |
 | Tile scan flush on the final netlist | every chain, at most 1,600 flops | 5 of 5 chains, longest 705 flops: PASS | 5e917e4, t-rt9 |
 | Tile four-state after reset | no unknown control output | flag_nan, flag_ovf known: PASS | 5e917e4, t-rt9 |
 | Top scan flush on the final netlist | every chain, at most 1,600 flops | 34 of 34 chains (30 through the tiles between head and tail registers, 316 lock-up latches on the top's own), longest 1,412 flops: PASS; 1,738 at p-r8 with four tile chains | 5e917e4, p-r10 |
@@ -113,7 +114,7 @@ been made from it.
 | Top sign-off run, fourth closure pass | SIGNOFF PASS | PASS: 29 checks pass, 5 not applicable; setup +7.1 ps at SS, hold +6.2 ps at FF, port register skew 38.8 ps, clock slew 41.4 ps at TT, no slew pin (worst 313.9 ps at SS), DRC, LVS and levels pass; power 84.8 mW, drop 1.76% VDD and 1.85% VSS (whole run with --record) | 8352620, p-r12 |
 | Tile sign-off run, fourth closure pass | SIGNOFF PASS | PASS: 28 checks pass; the same figures as t-rt9 above; `--release` PASS | 6457a21 and 459204c, t-rt9 |
 | Flat timing, routed levels, fourth closure pass | setup and hold at least 0 | func SS +10.5 ps, func FF hold +6.2 ps, shift SS +791.6 ps, shift FF hold +7.7 ps: all pass | 8352620, p-r12 with t-rt9 |
-| Stage spread, fourth closure pass | at most 150 ps over edges 1 to 10, every stage positive | 170.6 ps: every stage positive, best the density address +251.0 ps and the tile's lane stage 2 +249.3 ps, worst the accumulate loop +80.4 ps (`runs/flat_stages.txt`) | 8352620, p-r12 with t-rt9 |
+| Stage spread, fourth closure pass | at most 150 ps over edges 1 to 10, every stage positive | 170.6 ps: every stage positive, best the density address +251.0 ps and the tile's lane stage 2 +249.3 ps, worst the accumulate loop +80.4 ps (`runs/flat_stages.txt` at 88e7acd) | 8352620, p-r12 with t-rt9 |
 | Scan flush and four-state, fourth closure pass | every chain, at most 1,600 flops; no unknown control output | tile 5 of 5 chains (705 flops), top 34 of 34 (1,412 flops): PASS; four-state PASS at both levels | 8352620, p-r12 with t-rt9 |
 | make signoff from a clean checkout, fourth pass | every step passes | interrupted: the kernel killed the top's detailed route for memory (another clone's sign-off run beside it); every step then run one at a time in the same clone passed, the final stage at 8352620 | 6457a21 and 8352620, p-r12 |
 | Flat timing, routed levels, drain banks | setup and hold at least 0 | func SS -1.8 ps (1 endpoint, show_bank_q into drain_data[0]), func FF hold -5.4 ps (10), shift SS +798.1 ps, shift FF hold -4.7 ps (1) | 5e917e4, p-r10 with t-rt9 |
@@ -128,31 +129,41 @@ been made from it.
 | Top route, subtree balance and input skew in the tree | timing nearly met, no violation | placement +9.0 ps (40 ps margin), clock tree -26.6 / +4.7 ps (121 registers clocked later, 341 lock-up latches), global route +1.2 / -1.7 ps, detailed route +10.3 / -4.9 ps (hold on input ports against the flow's 35 ps margin), 0 markers (2,765 s); 63.2%, SLVT 2.6% | e301ca0, p-r13 |
 | Top sign-off run, register port mend | SIGNOFF PASS | FAIL: slack (setup -5.6 ps at SS, drain_ready into u_drain_out.bank_full_q[1] and dens_addr[2] into the start logic, 3 of 10,249 endpoints; hold passes) and clocks (port register skew 56.3 ps against 50, 67 of 656 port registers over); 27 checks pass, among them hold +2.1 ps at FF, clock slew 40.8 ps at TT, DRC, LVS, levels, drop 1.91% VDD and 1.80% VSS; power 85.4 mW | e301ca0, p-r13 (whole run with --record) |
 | Flat timing, routed levels, register port mend | setup and hold at least 0 | func SS -6.8 ps (4 endpoints, drain_ready into the drain port's bank registers), func FF hold +1.3 ps, shift SS +746.2 ps (`scan_en` into the tiles' gates +2,041.3 ps), shift FF hold +1.3 ps | e301ca0, p-r13 with t-rt9r |
-| Stage spread, register port mend | at most 150 ps over edges 1 to 10, every stage positive | 183.5 ps: every stage positive, best the top's target and density stage +263.9 ps, worst the accumulate loop +80.4 ps (`runs/flat_stages.txt`) | e301ca0, p-r13 with t-rt9r |
+| Stage spread, register port mend | at most 150 ps over edges 1 to 10, every stage positive | 183.5 ps: every stage positive, best the top's target and density stage +263.9 ps, worst the accumulate loop +80.4 ps (`runs/flat_stages.txt` at 9470bf8) | e301ca0, p-r13 with t-rt9r |
 | Scan flush and four-state, register port mend | every chain, at most 1,600 flops; no unknown control output | tile 5 of 5 chains (705 flops), top 34 of 34 (1,412 flops): PASS; four-state PASS at both levels | e301ca0, p-r13 with t-rt9r |
 | Top final stage, port registers by threshold swap | port register skew at most 50 ps, setup and hold at least 0 | 134 delay buffers of 67 chains and 11 hold buffers to SLVT, one chain to RVT, no wire changed; latest port register 48.8 ps after the mean at SS; flow +21.4 / -4.9 ps (hold on input ports against the flow's 35 ps margin) | 331dda0, p-r13s |
 | Top sign-off run, port registers by threshold swap | SIGNOFF PASS | PASS: 30 checks pass; setup +5.8 ps at SS (dens_addr[2] into records_q[24]), hold +2.1 ps at FF, shift setup +746.2 ps, port register skew 48.9 ps at SS, clock slew 40.8 ps at TT, DRC, LVS and levels pass; power 85.6 mW, drop 1.91% VDD and 1.80% VSS. The whole run with --record before it failed only on the two pending rows that its result made stale | 7d9db5d, p-r13s (make signoff); 331dda0 (whole run with --record) |
 | Tile sign-off run, same pass | SIGNOFF PASS | PASS: 28 checks pass, the figures of t-rt9r | 7d9db5d, t-rt9r (make signoff) |
 | Flat timing, port registers by threshold swap | setup and hold at least 0 | func SS +4.2 ps, func FF hold +1.3 ps, shift SS +746.2 ps, shift FF hold +1.3 ps: all pass | 7d9db5d, p-r13s with t-rt9r |
-| Stage spread, port registers by threshold swap | at most 150 ps over edges 1 to 10, every stage positive | 183.5 ps, as on p-r13 (`runs/flat_stages.txt`) | 7d9db5d, p-r13s with t-rt9r |
+| Stage spread, port registers by threshold swap | at most 150 ps over edges 1 to 10, every stage positive | 183.5 ps, as on p-r13 (`runs/flat_stages.txt` at 8d87ed5) | 7d9db5d, p-r13s with t-rt9r |
 | Scan flush and four-state, port registers by threshold swap | every chain, at most 1,600 flops; no unknown control output | tile 5 of 5 chains (705 flops), top 34 of 34 (1,412 flops): PASS; four-state PASS at both levels | 7d9db5d, p-r13s with t-rt9r |
 | make signoff, register port mend | every step passes | every step passed, 68 min 19 s, in the working checkout with the build folder of p-r13s (every stage kept by its digest) | 7d9db5d, t-rt9r and p-r13s |
 | signoff run --release, register port mend | SIGNOFF PASS at both levels | tile PASS, 28 checks (10 min 47 s, four cores); top PASS, 30 checks (52 min 40 s, ten cores), on the build of make signoff | 7d9db5d, t-rt9r and p-r13s |
+| Tile final stage, stage floor by threshold swap | the loop and the merge within 150 ps of the best stage; setup and hold at least 0; the tile's views unchanged | 59 cells to SLVT in one round (18 paths under 130 ps at SS), no wire and no cell of the ports' cones changed; loop +137.3 ps, merge +142.2 ps, setup +27.7 ps, hold +10.0 ps; SS and FF Liberty and LEF byte-equal to t-rt9r's | 03738b3, t-rt9s |
+| Stage spread, stage floor | at most 150 ps over edges 1 to 10, every stage positive | 126.6 ps: every stage positive, best the top's target and density stage +263.9 ps, worst the accumulate loop +137.3 ps, merge +142.2 ps (`runs/flat_stages.txt`) | 03738b3, p-r13s with t-rt9s (make signoff) |
+| Tile sign-off run, stage floor | SIGNOFF PASS | PASS: 27 checks pass, record written (whole run with --record); setup +27.7 ps at SS, hold +9.9 ps at FF, power 2.994 mW (2.992 mW on t-rt9r), drop 0.241%, clock slew 28.8 ps; the other figures as t-rt9r | 03738b3, t-rt9s (make signoff) |
+| Top sign-off run, stage floor | SIGNOFF PASS | PASS: 29 checks pass, record written (whole run with --record); setup +5.8 ps at SS, hold +2.1 ps at FF, shift setup +746.2 ps, port register skew 48.9 ps at SS, clock slew 40.8 ps at TT, DRC, LVS and levels pass; power 85.6 mW, drop 1.91% | 03738b3, p-r13s with t-rt9s (make signoff) |
+| Flat timing, stage floor | setup and hold at least 0 | func SS +4.2 ps, func FF hold +1.3 ps, shift SS +746.2 ps, shift FF hold +1.3 ps: all pass | 03738b3, p-r13s with t-rt9s (make signoff) |
+| Scan flush and four-state, stage floor | every chain, at most 1,600 flops; no unknown control output | tile 5 of 5 chains (705 flops), top 34 of 34 (1,412 flops): PASS; four-state PASS at both levels | 03738b3, p-r13s with t-rt9s (make signoff) |
+| make signoff, stage floor | every step passes | every step passed, 66 min 35 s, in the working checkout with the build folder of t-rt9s and p-r13s (every stage before the tile's final and the top's GDS kept by its digest) | 03738b3, t-rt9s and p-r13s |
+| signoff run --release, stage floor | SIGNOFF PASS at both levels | tile PASS, 28 checks (12 min 25 s, four cores); top PASS, 30 checks (about 52 min, ten cores), on the build of make signoff | 03738b3, t-rt9s and p-r13s |
 
 Figures not in the table have not been measured yet.
 
 ## Open
 
-Every open item is listed in `signoff/pending`. On t-rt9r and p-r13s
-(`runs/register-port-mend.rst`):
+`signoff/pending` is empty: no sign-off item is open. On t-rt9s and p-r13s
+these weaknesses remain (`runs/register-port-mend.rst`,
+`runs/stage-floor.rst`):
 
-- Stage spread 183.5 ps against 150: the accumulate loop (+80.4 ps, an
-  entry payload into an entry clock gate's enable) against the top's target
-  and density stage (+263.9 ps). Three passes of stage moves (2fefc71,
-  15bf14c, ee21597) took it from 398.3 ps to 168.9 ps; a fourth needs the
-  tile built again.
 - The top's port register skew is 48.9 ps at SS against 50 ps, a margin of
   1.1 ps that rests on the final stage's threshold swaps of 67 delay chains.
+- The stage spread rests on the tile's final stage alone: its placement,
+  tree, route and ECO still leave the loop's gate enables at about +80 ps and
+  the merge at about +106 ps at SS, and the final stage raises them by
+  threshold swaps. It keeps every cell of the ports' cones, so the enables'
+  paths from `rst_n` hold by +152.0 ps in the flat table's session and were
+  not raised.
 - The flow's stages time the port budgets from the register nearest the mean
   at both corners of their session, and sign-off from the one nearest the
   slow corner's mean: on p-r13 sign-off launched the inputs 15.8 ps later at
@@ -236,4 +247,4 @@ coverage and mutants at both levels through `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement of the tile,
 `signoff run --early` on the placed tile and on the top's synthesized netlist
 with views of the placed tile, and the floorplan and scan check
-(`scripts/check_floorplan.py`). It took 1,008 s on a clean clone of 4cd8546 on this machine (5 passed, 0 failed), beside the top's build, 1,322 s at low priority on a clean clone of e301ca0 beside the top's detailed route, and 1,100 s at low priority on a clean clone of 7d9db5d beside the top's release run.
+(`scripts/check_floorplan.py`). It took 1,008 s on a clean clone of 4cd8546 on this machine (5 passed, 0 failed), beside the top's build, 1,322 s at low priority on a clean clone of e301ca0 beside the top's detailed route, 1,100 s at low priority on a clean clone of 7d9db5d beside the top's release run, and 948 s at low priority on a clean clone of 03738b3 beside the top's release run.
