@@ -183,7 +183,7 @@ Clock          Functional mode            Shift mode  Drives
 =============  =========================  ==========  ===================================================
 ``clk``        1.0 ns (1.0 GHz)           5.0 ns      the datapath and every port but the register port
 ``cfg_clk``    4.0 ns, asynchronous to    5.0 ns      the port side of the register crossing, scan
-               ``clk``, within the bound              chain 33
+               ``clk``, within the range              chain 33
                of the Top ports table in
                ``interface.rst``
 =============  =========================  ==========  ===================================================
@@ -314,9 +314,11 @@ The ring registers have no reset. The ring keeps forwarding flits while
 power-up the ring outputs are unknown for the first four ``clk`` cycles. A
 register request that is pending when either reset ends is either performed
 normally or acknowledged without action with the ``replay`` flag set, as
-``interface.rst`` describes, and is never performed twice. Each reset alone
-leaves the other domain's state as it is. After both resets the seven control
-outputs are known (four-state check on the final netlists of p-r8 and t-rt7).
+``interface.rst`` describes, and is never performed twice. Under both resets
+at once, a write acknowledged without action may also have acted. Each reset
+alone leaves the other domain's state as it is. After both resets the seven
+control outputs are known (four-state check on the final netlists of p-r8 and
+t-rt7).
 
 Operation
 ---------

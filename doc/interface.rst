@@ -15,8 +15,8 @@ Port                   Dir   Width  Clock       Meaning
 =====================  ====  =====  ==========  ================================================
 ``clk``                in    1                  core clock, 1.0 ns
 ``rst_n``              in    1                  core reset, active low, asynchronous assertion
-``cfg_clk``            in    1                  register port clock, 4.0 ns; any period over three
-                                                ``clk`` periods plus 0.35 ns
+``cfg_clk``            in    1                  register port clock, 4.0 ns; any period from four to
+                                                eight ``clk`` periods
 ``cfg_rst_n``          in    1                  register port reset, active low
 ``ring_in_valid``      in    1      clk         flit present
 ``ring_in_first``      in    1      clk         first flit of a block
@@ -172,10 +172,12 @@ register read during a task                        returns the value at the ``cl
                                                    ``cfg_req`` before that acknowledge, the port completes the replay
                                                    without raising ``cfg_ack`` and performs the next request normally
                                                    with its own acknowledge. ``cfg_ack`` never rises while ``cfg_req``
-                                                   is low. A write that had already reached the ``clk`` side stays
-                                                   done.
-both resets at once                                as each alone: the unit is idle with every register 0, except
-                                                   ``FLAGS.replay`` for a request held through them
+                                                   is low. A write that the port passed on by the first
+                                                   ``cfg_clk`` edge after ``cfg_rst_n`` falls stays done.
+both resets at once                                as each alone: the unit is idle; a request held through them is
+                                                   acknowledged without action, ``FLAGS.replay`` set, and a write
+                                                   passed on during them may also have acted as under ``rst_n``
+                                                   alone; every other register reads 0
 =================================================  ==================================================================
 
 Resets
